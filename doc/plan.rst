@@ -1,0 +1,311 @@
+Aquamarine-CKD plan
+===================
+
+Aquamarine-CKD is the chipkill data path of a space-grade DDR2 controller.
+It reads ten x8 devices at 300 MT/s, four beats per 75 MHz core cycle, and returns four corrected RS(10,8) codewords (256 data bits) to the front end in every core cycle, with no stall.
+Writes take the opposite way through four encoders.
+Around the codec sit the read capture, the statistics, the probe checker and classifier, the error log, the rebuild queue with its scrub sequencer, and the APB registers.
+The block is one flat level, ``ckd_top``, in sky130hd, about 35,000 cells and seven SRAMs.
+
+This note is the specification. What the ports and registers show is in the interface note, and the review findings are in the design review note.
+
+Units
+-----
+
+=========================== ===== ======================================================================
+module                      count contents
+=========================== ===== ======================================================================
+``ckd_lane``                10    strobe-domain capture and beat alignment, elastic buffer, probe pattern and compare, stuck-bit masks, write-lane output register
+``ckd_align``               1     common pop, lane timeout, missing flags, erasure mask staging
+``ckd_decoder``             4     RS(10,8) decoder for one beat, two stages
+``ckd_encoder``             4     two check symbols for one beat, one stage
+``ckd_read_return``         1     tag queue, record pipeline, status, return buffer, front-end output register
+``ckd_write_path``          1     front-end input register, burst tracking, bubble and insertion, rewrite buffer
+``ckd_event_select``        1     histogram events, error log entries and rebuild pushes from each group
+``ckd_histogram_bank``      4     read-modify-write pipeline with forwarding around one 256x32 SRAM
+``ckd_error_log``           1     512 x 64-bit log in two 512x32 SRAMs
+``ckd_rebuild_queue``       1     512-row FIFO in one 512x32 SRAM
+``ckd_scrub_sequencer``     1     patrol, rebuild and probe passes, scrub commands
+``ckd_classifier``          1     device state, erasure mask, rejoin
+``ckd_apb_bridge``          1     APB slave and four-phase handshake into the core
+``ckd_apb_regs``            1     register file in the core domain
+``ckd_clock_mux``           12    port clock mux to ``scan_clk`` in shift mode (kit ``mux2_2``)
+``ckd_clock_gate``          many  clock gate with scan enable (kit ``sdlclkp_1``)
+``ckd_sync``                many  two-flop synchronizer
+``ckd_reset_sync``          12    reset synchronizer, asynchronous assertion and synchronous release
+``ckd_sram_256x32``         4     histogram memory (``sky130_sram_1kbyte_1rw1r_32x256_8``)
+``ckd_sram_512x32``         3     error log and rebuild queue memory (``sky130_sram_2kbyte_1rw1r_32x512_8``)
+=========================== ===== ======================================================================
+
+Clocks and modes
+----------------
+
+================= ========= ==========================================================================
+clock             period    clocks
+================= ========= ==========================================================================
+``core_clk``      13.333 ns everything except the lane write sides and the APB bus side
+``phy_rd{d}_clk`` 13.333 ns the capture, alignment and buffer writes of lane d
+``apb_pclk``      40 ns     the APB bus side of the bridge
+``scan_clk``      40 ns     every register, in shift mode only
+================= ========= ==========================================================================
+
+The twelve functional clocks are asynchronous to each other.
+Each enters through its own ``ckd_clock_mux``, which selects ``scan_clk`` when ``scan_mode`` is 1.
+
+============ ============= =========== ===============================================
+mode         ``scan_mode`` ``scan_en`` clocks timed
+============ ============= =========== ===============================================
+``func``     0             0           ``core_clk``, ``phy_rd*_clk``, ``apb_pclk``
+``shift``    1             1           ``scan_clk``
+============ ============= =========== ===============================================
+
+Setup uncertainty is 0.4 ns and hold uncertainty 0.05 ns on every clock.
+Timing is signed off at ss_100C_1v60 with maximum RC and at ff_n40C_1v95 with minimum RC, with 5% derates on cells and nets and 10% on the SRAMs, which have a typical view only.
+
+Resets
+------
+
+``core_rst_n`` is the controller's data path reset.
+It is asserted asynchronously and released through a ``ckd_reset_sync`` in the core domain and one in each lane's strobe domain.
+It clears every core and lane register, all configuration, the tag queue, the buffers, and the pointers of the log and the rebuild queue, and it starts the histogram clear.
+The scheduler and the PHY write FIFO are reset with it, so no read or write is outstanding across it.
+
+``apb_presetn`` resets the APB bus side and its half of the handshake only.
+Configuration lives in the core domain and survives it.
+
+In shift mode every internal reset is held inactive by ``scan_mode``.
+
+What each reset alone does:
+
+- A core reset alone: the core and the lanes restart from their reset state. The bus side learns of it through a level synchronizer. It ends a waiting access with ``pslverr``, and answers every access with ``pslverr`` while the synchronized reset is high. The core side drops its acknowledge, so the handshake is idle when the core comes out of reset.
+- An APB reset alone: the bus side drops its request and waits until it sees the acknowledge low before it starts another access. An access that the core had already seen completes in the core, and its answer is discarded. The core side starts an access only on a rising request, so a request that was high when a core reset ended is not repeated, and an APB reset cannot create an access.
+
+Minimum lengths, derived:
+
+- ``core_rst_n`` must be low for at least 16 ``core_clk`` cycles. The slices of a read issued just before the reset can arrive up to 10 cycles after its issue and span three slices, and the lanes need three strobe cycles to see the reset through their synchronizers: 10 + 2 + 3 = 15, plus one cycle of phase. The bus side sees the reset through a two-flop synchronizer on ``apb_pclk``, which takes at most three ``apb_pclk`` cycles (120 ns, nine core cycles), well inside the 16.
+- ``apb_presetn`` must be low for at least three ``apb_pclk`` cycles, two for its synchronizer and one to clear the request.
+
+The reset ends two ``core_clk`` rising edges after ``core_rst_n`` rises, when the synchronized reset releases. The ports take their first transfer at the third edge.
+
+Read path
+---------
+
+Read pipeline, in core cycles, for a lane with beat offset 0:
+
+========= ======================================================== =====================
+cycle     step                                                     unit
+========= ======================================================== =====================
+0         slice captured on the strobe edge                        lane, strobe domain
+1         aligned group written into its buffer entry              lane, strobe domain
+2 to 3    write pointer through a two-flop synchronizer            lane
+4         all active lanes ready, pop, read mux, register          lane, align
+5         transport to the centre, syndromes and erasure factors   decoder stage 1
+6         correct                                                  decoder stage 2
+7         front-end output register                                read return
+========= ======================================================== =====================
+
+Capture and alignment
+~~~~~~~~~~~~~~~~~~~~~
+
+Hold repair puts a delay cell ahead of the first flop of each slice input, because the strobe tree is about 1.6 ns at the slow corner and the input window gives only 1.0 ns of hold.
+The lane keeps the previous slice in a holding register.
+With offset 0 a group is the slice that has valid high, written one strobe cycle after capture.
+With offset k the group is completed by the next slice and is written one strobe cycle after that slice.
+After a reset the writer arms only in a strobe cycle with valid low, so it starts at a group boundary.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+Each lane has DEPTH entries of 32 bits, written in the strobe domain and read in the core domain.
+The write pointer and the read pointer are log2(DEPTH)+1 bits wide, Gray coded, and each crosses through a ``ckd_sync``.
+The read pointer is common: every lane's copy advances on every pop, so the lanes stay in step by entry index whatever their state.
+A lane that was erased while its strobe ran keeps writing in step and can leave the mask at any burst boundary.
+
+The read side of lane d computes its occupancy as the synchronized write pointer minus the read pointer, modulo 2 DEPTH:
+
+- 0: empty.
+- 1 to DEPTH: ready.
+- DEPTH-2 to DEPTH: also overflow. The lane may have overwritten an unread entry. ``ERROR.lane_overflow`` is set and the lane is declared wedged.
+- DEPTH+1 and more: behind. The read pointer has passed the write pointer, so the lane is late or dead. It is treated as empty.
+
+The least safe depth follows from the worst occupancy of the earliest lane:
+
+- The synchronized write pointer lags the writes by up to three groups (two flops and one cycle of phase).
+- The latest lane becomes ready up to two cycles after the earliest (one cycle of device skew, one of synchronizer phase), and the pop takes one more cycle.
+- In a continuous stream the earliest lane therefore holds up to six groups, and shows up to three.
+- A lane timeout holds the pop for three cycles. In a continuous stream the backlog never drains, so every timeout adds three groups. Two erased devices and a third dead lane can each cost one timeout: nine groups.
+
+The worst occupancy is 6 + 9 = 15 groups, and the worst seen occupancy is 3 + 9 = 12, below the overflow threshold of DEPTH - 2.
+DEPTH must be a power of two, because a Gray pointer of another length changes several bits at its wrap.
+So the least safe depth is 15, the only power of two from 4 to 16 that covers it is 16, and DEPTH is 16.
+An overflow is flagged from a seen occupancy of 14, because the real occupancy can be three higher. That is above every occupancy that these cases can reach, so a lane that lost nothing is not flagged in them.
+
+Pop, timeout and missing lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane is active when it is neither wedged nor in the erasure mask in use.
+The pop happens in a cycle in which every active lane is ready, or in the third consecutive cycle in which some but not all active lanes are ready.
+An active lane that is not ready at such a pop is missing for that group: it has timed out and the classifier declares it wedged.
+A missing symbol enters the decoder as an erasure, so a group has as erasures the mask in use plus its missing lanes.
+If that makes more than two erasures, the group is uncorrectable, so a third failed device is reported instead of being corrected wrongly.
+A wedged lane that is not erased is missing in every group.
+
+Every read writes exactly two entries in every lane, so the pops come in pairs, and the first pop of each pair is the first group of a burst.
+The align unit loads the erasure mask at the first group of each burst, so both groups of a burst use one mask.
+
+Rejoin: ``LANE_REJOIN`` asks that a wedged lane return.
+The core side waits until no read is outstanding and every active lane is empty, then raises a request to the lane, which crosses through a ``ckd_sync``.
+The lane's writer, in a strobe cycle with valid low, loads its write pointer from its synchronized copy of the read pointer and raises an acknowledge back to the core.
+The classifier then marks the device good, and the request falls.
+Software asks for a rejoin only while no reads are issued, since a read issued during the request could reach the lane before its pointer is loaded.
+
+Read return
+~~~~~~~~~~~
+
+The tag queue keeps 16 issued-read records ``{tag, address}``, in issue order.
+The operation comes from the tag: a tag ``{4'hF, id}`` is one of the block's own reads and its operation is ``id[11:10]``, and any other tag is a front-end read.
+At the first pop of a pair, the head record travels down the pipeline with the group, and at the second pop it leaves the queue.
+Groups of the block's own reads leave the pipeline at the output stage and go to the statistics and, for scrub reads, to the rewrite buffer.
+Front-end groups enter the return buffer, which holds four groups behind the output register.
+
+Latency
+~~~~~~~
+
+From the strobe edge that captures a slice to the front-end output register, a lane with offset 0 takes one strobe cycle to write, up to three cycles to synchronize, one to pop and three more through the decoder and the output register: up to eight core cycles.
+An offset above 0 adds one cycle, and one cycle of device skew adds one, since the pop waits for the latest lane.
+The worst case is 10 cycles against the limit of 12, measured from the earliest lane's capture of the group's first slice.
+
+Codec
+-----
+
+The code is RS(10,8) over GF(2^8) with the primitive polynomial x^8 + x^4 + x^3 + x^2 + 1 and alpha = 0x02.
+Symbol i of a codeword comes from device i and has the locator alpha^i. Devices 0 to 7 carry data and devices 8 and 9 the check symbols.
+The syndromes are S0, the sum of all symbols, and S1, the sum of each symbol times its locator. A codeword has S0 = S1 = 0.
+
+The encoder chooses the two check symbols so that both syndromes are zero. Each check bit is a fixed exclusive-or of data bits.
+
+The decoder forces erased symbols to zero before the syndromes. With E erasures:
+
+- E = 0: S0 = S1 = 0 is clean. If S0 is not zero and S1 = S0 alpha^j for a device j, symbol j is corrected by S0. Anything else is uncorrectable.
+- E = 1 at device i: S0 = S1 = 0 is clean. If S1 = S0 alpha^i, S0 is filled in at i. Anything else is uncorrectable, so one erasure and one error are detected.
+- E = 2 at devices i and j: e_j = (S1 + alpha^i S0) / (alpha^i + alpha^j) and e_i = S0 + e_j are filled in.
+- E > 2: uncorrectable.
+
+The factors f = 1 / (alpha^i + alpha^j) and g = alpha^i f depend only on the erasure positions. Stage 1 looks them up from the erasure vector beside the syndromes, and stage 2 forms f S1 + g S0 with two general multipliers.
+An uncorrectable beat leaves the decoder exactly as received, not zeroed, so that a scrub rewrites it as read.
+
+Write path and ordering
+-----------------------
+
+A front-end group is registered at the input, encoded into the encoder's register, and registered in each lane's write output register, so it reaches ``phy_wr_data`` two edges after the edge that took it.
+The write output register of lane d holds device d's byte of all four beats, and selects the probe pattern instead of the encoded data for a probe write.
+
+When the scheduler takes a rewrite or a probe write, the write path lets a front-end burst whose first group has been taken finish.
+Then it holds ``fe_wr_ready`` low for two cycles, and the write mux puts the inserted groups into the two empty slots.
+The rewrite buffer holds the two corrected groups of the last scrub read as 320-bit codewords.
+A probe write sends no data across the die: each lane makes its own pattern from the burst address.
+
+Statistics
+----------
+
+The event unit turns each group that leaves the decoder into one event for each beat position, at most one log entry and at most one rebuild push, as the interface note gives.
+Counting is frozen for every group that reaches the event unit while ``CTRL.freeze`` is 1. Events already in a bank pipeline finish within three cycles, which is less than an APB access takes, so reads after the freeze write are exact.
+
+Histogram read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM takes its address on a rising edge and gives data after the falling edge, which leaves half a cycle for the increment.
+Port 1 reads and port 0 writes.
+
+================== ========================================================================
+edge               step
+================== ========================================================================
+t                  event address on port 1
+t + 1/2            read data; one 2:1 mux picks forwarded data; saturating increment
+t + 1              incremented value registered beside port 1
+t + 2              value and address registered on port 0; the write lands in that cycle
+================== ========================================================================
+
+A write lands two edges after its read, so an event can find the same counter in either of the two writes in flight, and the bank forwards from both.
+The choice between the two in-flight values and the forwarding select are both decoded a cycle early from the addresses, so only one 2:1 mux stands between the SRAM data and the incrementer.
+The incremented value's trip from port 1 to port 0, about 850 um around the macro, has a full cycle of its own.
+If the loop still misses at the slow corner, the read data is registered on the next rising edge, and the bank forwards from three writes in flight.
+
+The APB reaches a bank through the same pipeline: a read takes a cycle with no event, and a write is a read-modify-write whose new value is the written one.
+After 16 cycles of waiting the access displaces one event, and ``HIST_LOSTp`` counts it.
+The clear after a reset writes zero to the 256 words in 256 cycles.
+
+Error log and rebuild queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Port 0 of both log SRAMs writes the entry at the write pointer, and port 1 serves APB reads.
+``LOG_COUNT`` counts an entry only from the cycle after its write lands, so an APB read never meets a write to the same word.
+The rebuild queue pushes through port 0 and pops through port 1, with one word prefetched for the sequencer.
+
+Probe checker and classifier
+----------------------------
+
+Probe rows are a range of rows of one bank, set over APB, that hold raw pattern data on all ten devices.
+A probe read is compared lane by lane against the pattern of its burst address, so no probe data crosses the die, and every beat whose byte differs is a probe mismatch.
+Over a probe pass each lane records, for each of its eight bits, whether it has seen a 0 and a 1.
+
+When the pass's last probe read has left the decoder, the classifier judges each device that is not wedged: wedged if more than half of its probe beats mismatched, else stuck if any bit has not toggled, else good.
+The stuck-bit masks read over APB are the bits that did not toggle.
+A lane timeout or an overflow declares a device wedged at once. It stays wedged until it rejoins.
+
+The erasure mask holds up to two devices that are stuck or wedged, in the order in which they failed, the lower device first on a tie.
+``ERASE_OVERRIDE`` with enable set replaces it with its own mask.
+
+Scrub sequencer
+---------------
+
+The sequencer works on one burst at a time, in order of priority: a probe pass once started, then a row rebuild while the queue holds rows, then a patrol scrub when enabled and the interval has passed.
+A scrub reads the burst, waits until both of its groups have left the decoder, and then offers the rewrite.
+The rewrite is cancelled when either group was uncorrectable with a missing lane, since the missing symbol cannot be written back.
+A row rebuild scrubs the row's 128 bursts. Patrol visits every burst address in turn. Both skip the probe rows.
+A probe pass offers the probe writes of the whole region, then its probe reads, which may be outstanding together.
+
+Crossings
+---------
+
+There are twenty Gray pointer buses: ten write pointers into the core and ten read pointers into the lanes.
+Each has ``set_max_delay 6.0`` ignoring clock latency, with the hold check cut, and the project's Gray-bus report gives each bus's datapath delay (limit 6.0 ns) and arrival spread across its bits (limit 1.5 ns) at both corners.
+A buffer word is read only behind a synchronized pointer.
+The rejoin request and acknowledge of each lane and the beat offsets are level signals, each through a ``ckd_sync`` or, for the offsets, quasi-static.
+The APB crosses by a four-phase request and acknowledge with held data. The core reset state reaches the bus side through a ``ckd_sync``.
+
+Floorplan
+---------
+
+The macros total 1.62 mm2.
+The core outline is set from the first synthesis at 45% utilization (standard cells and macros over the core), at 1.5:1.
+
+::
+
+                 north: front-end pins in the centre third
+   +--------------------------------------------------------------+
+   | rebuild queue |                                  | hist 2 | hist 3 |
+   | error log 1   |  read return, write path, tag    |  RMW logic for   |
+   | error log 0   |  queue, decoders, encoders,      |  all four banks  |
+   | log, scrub,   |  align, event select, classifier | hist 0 | hist 1 |
+   | APB (channel) |                                  |                  |
+   |---------------------------------------------------------------|
+   | lane 0 | lane 1 | lane 2 | ... | lane 9     (180 um tall)        |
+   +--------------------------------------------------------------+
+     south: PHY pins, device 0 (west) to 9 (east), core_clk at the centre
+     west: scheduler, APB, reset and scan pins
+
+- The lane band runs the full width, 180 um tall at DEPTH 16, at no more than 60% density before taps. Lane d sits above its own tenth of the south edge, with its strobe pin at the centre of that tenth, its slice pins beside it and its 32 write-data bits next to them.
+- The 2 kbyte SRAMs stack in a column in the west wing with channels of 50 um, beside a channel along the west edge for the log, scrub and APB logic and the west pins.
+- The 1 kbyte SRAMs form a 2 x 2 group in the east wing, oriented R0, MY, MX and R180 so that their port 1 edges face one shared channel that holds the four read-modify-write loops.
+- No macro is rotated by 90 degrees, so their met4 supply bars stay vertical and the met5 straps cross them.
+- The centre column holds the codec. Beat data crosses at most half the width in its own stage in both directions.
+
+Power, clock trees and scan
+---------------------------
+
+- Grid: met1 rails, met4 vertical straps, met5 horizontal straps, and a met5 grid over each macro tied to its met4 supply pins. The met5 straps are the block's supply pins. Signals route on met1 to met4. Static IR drop stays under 3% per rail with 6 mW per SRAM.
+- Core tree: rooted at the core clock mux at the south centre. The lane band is fed from a branch at the root, delayed to match. A trunk on met4 runs up the centre column and branches to the west wing, the centre and the east wing. The SRAM clock pins are balanced with the flops, and no clock gate sits on the longest branch. The budget at the slow corner is 0.5 ns for the mux, 1.5 ns for the trunk and 0.8 ns for two leaf levels: 2.8 ns against the limit of 3.0 ns, with skew under 0.6 ns.
+- Strobe trees: one small tree per lane inside its tile, about 1.6 ns through mux, gate and leaf buffer.
+- Clock gating: ``ckd_clock_gate`` on each buffer entry, the decoder and encoder stages and the rewrite buffer, with the test enable on ``scan_en``.
+- Scan: full scan in eight chains balanced within 10%. In shift mode every register runs on ``scan_clk`` through its clock mux, so a chain that passes from one tree to another gets a lockup latch there. No chain ends on the first stage of a synchronizer.
