@@ -20,30 +20,66 @@ Ports
 Clock, reset and test
 ~~~~~~~~~~~~~~~~~~~~~
 
-============== === ===== =====================================================================
-port           dir width meaning
-============== === ===== =====================================================================
-core_clk       in  1     core clock, 75 MHz
-core_rst_n     in  1     data path reset, active low (see Resets)
-scan_clk       in  1     scan clock, 25 MHz, used in shift mode only
-scan_mode      in  1     1 selects ``scan_clk`` for every register and holds every internal reset inactive
-scan_en        in  1     scan shift enable
-scan_in        in  8     scan chain inputs
-scan_out       out 8     scan chain outputs; low when ``scan_mode`` is 0 before scan insertion
-============== === ===== =====================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - core_clk
+     - in
+     - 1
+     - core clock, 75 MHz
+   * - core_rst_n
+     - in
+     - 1
+     - data path reset, active low (see Resets)
+   * - scan_clk
+     - in
+     - 1
+     - scan clock, 25 MHz, used in shift mode only
+   * - scan_mode
+     - in
+     - 1
+     - 1 selects ``scan_clk`` for every register and holds every internal reset inactive
+   * - scan_en
+     - in
+     - 1
+     - scan shift enable
+   * - scan_in
+     - in
+     - 8
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 8
+     - scan chain outputs; low when ``scan_mode`` is 0 before scan insertion
 
 ``scan_mode`` and ``scan_en`` are 0 in functional operation.
 
 PHY read, device d = 0 to 9
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-================= === ===== ===================================================================
-port              dir width meaning
-================= === ===== ===================================================================
-phy_rd{d}_clk     in  1     divided strobe of device d, 75 MHz, any phase, free running
-phy_rd{d}_valid   in  1     this slice holds the first beat of a group
-phy_rd{d}_data    in  32    slice of four beats, beat position p in bits 8p+7:8p
-================= === ===== ===================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - phy_rd{d}_clk
+     - in
+     - 1
+     - divided strobe of device d, 75 MHz, any phase, free running
+   * - phy_rd{d}_valid
+     - in
+     - 1
+     - this slice holds the first beat of a group
+   * - phy_rd{d}_data
+     - in
+     - 32
+     - slice of four beats, beat position p in bits 8p+7:8p
 
 Each device returns a burst as a stream of slices on its own strobe clock, sampled on the rising edge.
 The device's beat offset k (0 to 3, register ``LANE_OFFSET``) says where a group begins inside a slice.
@@ -58,12 +94,21 @@ Reads return in the order in which they were issued.
 PHY write
 ~~~~~~~~~
 
-================= === ===== ===================================================================
-port              dir width meaning
-================= === ===== ===================================================================
-phy_wr_en         out 1     ``phy_wr_data`` holds one group
-phy_wr_data       out 320   beat b, device d in bits 80b+8d+7:80b+8d
-================= === ===== ===================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - phy_wr_en
+     - out
+     - 1
+     - ``phy_wr_data`` holds one group
+   * - phy_wr_data
+     - out
+     - 320
+     - beat b, device d in bits 80b+8d+7:80b+8d
 
 The PHY takes every group with ``phy_wr_en`` high, in order, with no back pressure.
 A burst is two groups, half 0 first; the groups of one burst need not be in consecutive cycles.
@@ -71,29 +116,54 @@ A burst is two groups, half 0 first; the groups of one burst need not be in cons
 Front end read return
 ~~~~~~~~~~~~~~~~~~~~~
 
-================= === ===== ===================================================================
-port              dir width meaning
-================= === ===== ===================================================================
-fe_rd_valid       out 1     a group of read data is offered
-fe_rd_ready       in  1     the front end takes it
-fe_rd_data        out 256   beat b, data byte d (device d) in bits 64b+8d+7:64b+8d
-fe_rd_tag         out 16    tag of the read, as issued
-fe_rd_status      out 8     see below
-================= === ===== ===================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - fe_rd_valid
+     - out
+     - 1
+     - a group of read data is offered
+   * - fe_rd_ready
+     - in
+     - 1
+     - the front end takes it
+   * - fe_rd_data
+     - out
+     - 256
+     - beat b, data byte d (device d) in bits 64b+8d+7:64b+8d
+   * - fe_rd_tag
+     - out
+     - 16
+     - tag of the read, as issued
+   * - fe_rd_status
+     - out
+     - 8
+     - see below
 
 Every read with a tag below 0xF000 returns as two transfers with that tag, half 0 then half 1, in issue order.
 Reads with tags 0xF000 to 0xFFFF are the block's own and never appear here.
 
-========== ==================================================================================
-status bit meaning
-========== ==================================================================================
-0          corrected: a beat had one symbol error in a device that was not erased, now corrected
-1          uncorrectable: a beat could not be corrected; its data is passed as received
-2          erased: at least one device was treated as erased for this group
-3          missing: a lane timed out for this group, and its symbol was treated as erased
-4          half: 0 for the first group of the burst, 1 for the second
-7:5        0
-========== ==================================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - status bit
+     - meaning
+   * - 0
+     - corrected: a beat had one symbol error in a device that was not erased, now corrected
+   * - 1
+     - uncorrectable: a beat could not be corrected; its data is passed as received
+   * - 2
+     - erased: at least one device was treated as erased for this group
+   * - 3
+     - missing: a lane timed out for this group, and its symbol was treated as erased
+   * - 4
+     - half: 0 for the first group of the burst, 1 for the second
+   * - 7:5
+     - 0
 
 Back pressure: the block returns read data at up to one group per cycle and never stalls the PHY.
 Behind the output register a return buffer holds four groups.
@@ -104,13 +174,25 @@ A group that finds the buffer full is dropped, and ``ERROR.read_drop`` is set.
 Front end write
 ~~~~~~~~~~~~~~~
 
-================= === ===== ===================================================================
-port              dir width meaning
-================= === ===== ===================================================================
-fe_wr_valid       in  1     a group of write data is offered
-fe_wr_ready       out 1     the block takes it
-fe_wr_data        in  256   beat b, data byte d in bits 64b+8d+7:64b+8d
-================= === ===== ===================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - fe_wr_valid
+     - in
+     - 1
+     - a group of write data is offered
+   * - fe_wr_ready
+     - out
+     - 1
+     - the block takes it
+   * - fe_wr_data
+     - in
+     - 256
+     - beat b, data byte d in bits 64b+8d+7:64b+8d
 
 A write burst is two transfers, half 0 then half 1.
 The front end hands the scheduler the write command in the cycle of the burst's first data transfer.
@@ -121,16 +203,37 @@ With ``fe_wr_valid`` high in every cycle, the block takes 256 bits per cycle.
 Scheduler
 ~~~~~~~~~
 
-================= === ===== ===================================================================
-port              dir width meaning
-================= === ===== ===================================================================
-sch_issue_valid   in  1     the scheduler issued a read to the memory this cycle
-sch_issue_tag     in  16    its tag
-sch_issue_addr    in  26    its burst address
-sch_scrub_valid   out 1     a scrub command is offered
-sch_scrub_ready   in  1     the scheduler takes it
-sch_scrub_cmd     out 40    ``{op[1:0], id[11:0], address[25:0]}``
-================= === ===== ===================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - sch_issue_valid
+     - in
+     - 1
+     - the scheduler issued a read to the memory this cycle
+   * - sch_issue_tag
+     - in
+     - 16
+     - its tag
+   * - sch_issue_addr
+     - in
+     - 26
+     - its burst address
+   * - sch_scrub_valid
+     - out
+     - 1
+     - a scrub command is offered
+   * - sch_scrub_ready
+     - in
+     - 1
+     - the scheduler takes it
+   * - sch_scrub_cmd
+     - out
+     - 40
+     - ``{op[1:0], id[11:0], address[25:0]}``
 
 The scheduler reports every read it issues, the block's own reads included, at most one per cycle.
 The block keeps the last 16 reads issued and not yet returned. The scheduler must not have more outstanding.
@@ -139,14 +242,24 @@ A group that arrives when no read is outstanding is dropped and sets ``ERROR.no_
 
 Scrub commands carry an operation and an id:
 
-== ============== =====================================================================================
-op name           what the scheduler does
-== ============== =====================================================================================
-0  scrub read     reads the burst, and reports it with tag ``{4'hF, id}``
-1  rewrite        writes the burst with the two groups that the block inserts into the write stream; with ``id[9]`` set, it writes nothing and only ends the scrub (a cancelled rewrite)
-2  probe write    writes the burst with the two groups that the block inserts
-3  probe read     reads the burst, and reports it with tag ``{4'hF, id}``
-== ============== =====================================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - op
+     - name
+     - what the scheduler does
+   * - 0
+     - scrub read
+     - reads the burst, and reports it with tag ``{4'hF, id}``
+   * - 1
+     - rewrite
+     - writes the burst with the two groups that the block inserts into the write stream; with ``id[9]`` set, it writes nothing and only ends the scrub (a cancelled rewrite)
+   * - 2
+     - probe write
+     - writes the burst with the two groups that the block inserts
+   * - 3
+     - probe read
+     - reads the burst, and reports it with tag ``{4'hF, id}``
 
 The id is ``{op[1:0], flag, sequence[8:0]}``. For a scrub read the flag is 1 when it belongs to a row rebuild and 0 for a patrol; for a rewrite it marks a cancelled rewrite.
 The scheduler must keep to these rules, which the block relies on:
@@ -166,7 +279,7 @@ Transfers at reset
 
 No port takes a transfer while the logic behind it is in reset:
 
-- While the core is in reset, and for the two ``core_clk`` rising edges after ``core_rst_n`` rises, ``fe_rd_valid``, ``fe_wr_ready``, ``sch_scrub_valid`` and ``phy_wr_en`` are low, ``sch_issue_valid`` and PHY slices are ignored, and APB accesses end at once with ``apb_pslverr``. The first transfer can happen at the third rising edge after ``core_rst_n`` rises. The scheduler and the PHY write path are reset by the same reset.
+- While the core is in reset, and until the third ``core_clk`` rising edge after ``core_rst_n`` rises, ``fe_rd_valid``, ``fe_wr_ready``, ``sch_scrub_valid`` and ``phy_wr_en`` are low, PHY slices are ignored, and APB accesses end at once with ``apb_pslverr``. The first transfer on any port can happen at the fourth rising edge after ``core_rst_n`` rises, and the scheduler reports no issued read before that edge. The scheduler and the PHY write path are reset by the same reset.
 - After a core reset the lanes drop slices until they see a strobe cycle with valid low, so they always start at a group boundary.
 - While ``apb_presetn`` is low, ``apb_pready`` is low.
 
@@ -177,37 +290,149 @@ Registers
 
 All registers are 32 bits. Fields not listed read 0. Reset values apply at a core reset; an APB reset leaves every register unchanged.
 
-====== =============== ==== ======= ===================================================================================
-offset name            type reset   fields
-====== =============== ==== ======= ===================================================================================
-0x000  ID              RO   434B4401 constant
-0x004  CTRL            RW   0       [0] freeze: histogram counting stops; [1] patrol_enable
-0x008  COMMAND         WO   0       write 1 to start: [0] probe pass, [1] histogram clear, [2] error log clear; reads 0
-0x00C  ERROR           W1C  0       sticky: [0] read_drop, [1] tag_overflow, [2] no_record, [3] lane_overflow
-0x010  LANE_OFFSET     RW   0       beat offset of lane d in [2d+1:2d]
-0x014  ERASE_OVERRIDE  RW   0       [9:0] mask, [16] enable. A write with enable set and more than two mask bits ends with pslverr and changes nothing
-0x018  ERASE_MASK      RO   0       [9:0] erasure mask in use, [16] override in use
-0x01C  DEVICE_STATE    RO   0       state of device d in [2d+1:2d]: 0 good, 1 stuck, 2 wedged
-0x020  LANE_REJOIN     RW   0       [9:0] write 1 to ask that a wedged lane rejoin, write 0 to withdraw; reads the requests still pending
-0x024  STUCK_LOW       RO   0       stuck-bit masks of lanes 0 to 3, lane d in [8d+7:8d]
-0x028  STUCK_MID       RO   0       lanes 4 to 7, lane d in [8(d-4)+7:8(d-4)]
-0x02C  STUCK_HIGH      RO   0       lanes 8 and 9, lane d in [8(d-8)+7:8(d-8)]
-0x030  PROBE_FIRST     RW   0       [15:0] first probe row, [18:16] probe bank
-0x034  PROBE_LAST      RW   0       [15:0] last probe row
-0x038  PROBE_COLUMNS   RW   0       [6:0] bursts per probe row, from column 0; 0 means 128
-0x03C  PATROL_INTERVAL RW   4096    [23:0] core cycles between the end of one patrol scrub and the next; 0 acts as 1
-0x040  SCRUB_STATUS    RO   0       [0] probe pass running, [1] probe pass done (cleared when a pass starts), [2] rebuild running, [3] scrub in flight, [4] histogram clear running
-0x044  LOG_COUNT       RO   0       [9:0] entries in the error log, 0 to 512
-0x048  LOG_LOST        RO   0       entries lost while the log was full (saturates)
-0x04C  LOG_INDEX       RW   0       [8:0] entry that LOG_DATA_LOW and LOG_DATA_HIGH read
-0x050  LOG_DATA_LOW    RO   -       bits 31:0 of entry LOG_INDEX; pslverr if LOG_INDEX >= LOG_COUNT
-0x054  LOG_DATA_HIGH   RO   -       bits 63:32 of entry LOG_INDEX; pslverr if LOG_INDEX >= LOG_COUNT
-0x058  REBUILD_COUNT   RO   0       [9:0] rows waiting in the rebuild queue, 0 to 512
-0x05C  REBUILD_LOST    RO   0       rows lost while the queue was full (saturates)
-0x060  HIST_INDEX      RW   0       [7:0] counter word, [9:8] bank
-0x064  HIST_DATA       RW   -       read: the counter HIST_INDEX names; write: sets it
-0x070  HIST_LOST0      RO   0       events of bank 0 displaced by APB accesses (saturates); bank p at 0x070 + 4p
-====== =============== ==== ======= ===================================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - type
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 434B4401
+     - constant
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - [0] freeze: histogram counting stops; [1] patrol_enable
+   * - 0x008
+     - COMMAND
+     - WO
+     - 0
+     - write 1 to start: [0] probe pass, [1] histogram clear, [2] error log clear; reads 0
+   * - 0x00C
+     - ERROR
+     - W1C
+     - 0
+     - sticky: [0] read_drop, [1] tag_overflow, [2] no_record, [3] lane_overflow
+   * - 0x010
+     - LANE_OFFSET
+     - RW
+     - 0
+     - beat offset of lane d in [2d+1:2d]
+   * - 0x014
+     - ERASE_OVERRIDE
+     - RW
+     - 0
+     - [9:0] mask, [16] enable. A write with enable set and more than two mask bits ends with pslverr and changes nothing
+   * - 0x018
+     - ERASE_MASK
+     - RO
+     - 0
+     - [9:0] erasure mask in use, [16] override in use
+   * - 0x01C
+     - DEVICE_STATE
+     - RO
+     - 0
+     - state of device d in [2d+1:2d]: 0 good, 1 stuck, 2 wedged
+   * - 0x020
+     - LANE_REJOIN
+     - RW
+     - 0
+     - [9:0] write 1 to ask that a wedged lane rejoin, write 0 to withdraw; reads the requests still pending
+   * - 0x024
+     - STUCK_LOW
+     - RO
+     - 0
+     - stuck-bit masks of lanes 0 to 3, lane d in [8d+7:8d]
+   * - 0x028
+     - STUCK_MID
+     - RO
+     - 0
+     - lanes 4 to 7, lane d in [8(d-4)+7:8(d-4)]
+   * - 0x02C
+     - STUCK_HIGH
+     - RO
+     - 0
+     - lanes 8 and 9, lane d in [8(d-8)+7:8(d-8)]
+   * - 0x030
+     - PROBE_FIRST
+     - RW
+     - 1
+     - [15:0] first probe row, [18:16] probe bank
+   * - 0x034
+     - PROBE_LAST
+     - RW
+     - 0
+     - [15:0] last probe row
+   * - 0x038
+     - PROBE_COLUMNS
+     - RW
+     - 0
+     - [6:0] bursts per probe row, from column 0; 0 means 128
+   * - 0x03C
+     - PATROL_INTERVAL
+     - RW
+     - 4096
+     - [23:0] core cycles between the end of one patrol scrub and the next; 0 acts as 1
+   * - 0x040
+     - SCRUB_STATUS
+     - RO
+     - 0
+     - [0] probe pass running, [1] probe pass done (cleared when a pass starts), [2] rebuild running, [3] scrub in flight, [4] histogram clear running
+   * - 0x044
+     - LOG_COUNT
+     - RO
+     - 0
+     - [9:0] entries in the error log, 0 to 512
+   * - 0x048
+     - LOG_LOST
+     - RO
+     - 0
+     - entries lost while the log was full (saturates)
+   * - 0x04C
+     - LOG_INDEX
+     - RW
+     - 0
+     - [8:0] entry that LOG_DATA_LOW and LOG_DATA_HIGH read
+   * - 0x050
+     - LOG_DATA_LOW
+     - RO
+     - -
+     - bits 31:0 of entry LOG_INDEX; pslverr if LOG_INDEX >= LOG_COUNT
+   * - 0x054
+     - LOG_DATA_HIGH
+     - RO
+     - -
+     - bits 63:32 of entry LOG_INDEX; pslverr if LOG_INDEX >= LOG_COUNT
+   * - 0x058
+     - REBUILD_COUNT
+     - RO
+     - 0
+     - [9:0] rows waiting in the rebuild queue, 0 to 512
+   * - 0x05C
+     - REBUILD_LOST
+     - RO
+     - 0
+     - rows lost while the queue was full (saturates)
+   * - 0x060
+     - HIST_INDEX
+     - RW
+     - 0
+     - [7:0] counter word, [9:8] bank
+   * - 0x064
+     - HIST_DATA
+     - RW
+     - -
+     - read: the counter HIST_INDEX names; write: sets it
+   * - 0x070
+     - HIST_LOST0
+     - RO
+     - 0
+     - events of bank 0 displaced by APB accesses (saturates); bank p at 0x070 + 4p
 
 Configuration registers keep their values over an APB reset and are cleared by a core reset.
 ``LANE_OFFSET``, ``PROBE_*`` and ``PATROL_INTERVAL`` are set while no reads are in flight, and a change while reads are in flight has an undefined effect on those reads.
@@ -218,15 +443,27 @@ Histogram
 Bank p counts the events of beat positions p and p+4 of every burst.
 A counter word is addressed by ``{kind[2:0], half, device[3:0]}``. Counters are 32 bits and stop at 0xFFFFFFFF.
 
-==== ====================== ===========================================================================
-kind name                   device field
-==== ====================== ===========================================================================
-0    corrected error        the corrected device
-1    erasure filled         the lowest erased device that received a nonzero value
-2    uncorrectable          15
-3    probe mismatch         the lowest device whose byte differed from the probe pattern
-4    missing lane           the lowest device that was missing
-==== ====================== ===========================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - name
+     - device field
+   * - 0
+     - corrected error
+     - the corrected device
+   * - 1
+     - erasure filled
+     - the lowest erased device that received a nonzero value
+   * - 2
+     - uncorrectable
+     - 15
+   * - 3
+     - probe mismatch
+     - the lowest device whose byte differed from the probe pattern
+   * - 4
+     - missing lane
+     - the lowest device that was missing
 
 Each beat gives at most one event. For a front-end read and for a scrub read it is the first that applies of kinds 2, 0, 1 and 4.
 A probe read gives only kind 3.
@@ -238,16 +475,30 @@ Error log
 A front-end read or scrub read group that has a corrected error (kind 0) or an uncorrectable beat writes one 64-bit entry, describing its lowest such beat.
 Probe reads write no entry.
 
-====== ========= =============================================================
-bits   field     meaning
-====== ========= =============================================================
-63:38  address   burst address of the read
-37:22  syndrome  ``{S1, S0}`` of the beat
-21:18  device    corrected device, 15 when uncorrectable
-17:16  beat      beat position in the group (0 to 3)
-15:14  kind      0 corrected, 1 uncorrectable
-13:0   time      core cycles since reset divided by 256, modulo 2^14
-====== ========= =============================================================
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 63:38
+     - address
+     - burst address of the read
+   * - 37:22
+     - syndrome
+     - ``{S1, S0}`` of the beat
+   * - 21:18
+     - device
+     - corrected device, 15 when uncorrectable
+   * - 17:16
+     - beat
+     - beat position in the group (0 to 3)
+   * - 15:14
+     - kind
+     - 0 corrected, 1 uncorrectable
+   * - 13:0
+     - time
+     - core cycles since reset divided by 256, modulo 2^14
 
 The log holds 512 entries in arrival order. When it is full, further entries are lost and counted in ``LOG_LOST``.
 ``COMMAND`` bit 2 empties it and clears ``LOG_LOST``.
@@ -256,7 +507,7 @@ Rebuild queue
 ~~~~~~~~~~~~~
 
 A front-end read group or a patrol scrub read group with a corrected error (kind 0) pushes its row, ``{bank, row}``, onto the rebuild queue.
-Rebuild scrub reads, probe reads, fills of erased devices and uncorrectable groups push nothing.
+Rebuild scrub reads, probe reads, fills of erased devices and uncorrectable beats push nothing, but a group with a corrected error pushes its row even if another of its beats is uncorrectable.
 A row equal to the last row pushed is not pushed again, until that row has been taken off the queue for its rebuild.
 A push that finds 512 rows waiting is lost and counted in ``REBUILD_LOST``.
 
@@ -267,6 +518,7 @@ The block offers at most one scrub command at a time and has at most one scrub r
 Patrol and rebuild scrub reads are always followed by a rewrite of the same burst, or by a cancelled rewrite when the data could not be read back whole (a lane was missing and the group was uncorrectable).
 The rewrite carries each beat corrected, or exactly as read where the beat was uncorrectable.
 A probe pass writes every burst of the probe region with the probe pattern, then reads each back, in row and then column order.
+A region whose last row is below its first is empty, which it is after reset: patrol and rebuild then skip nothing, and a probe pass ends at once without changing any device state.
 
 When the scheduler takes a rewrite or a probe write, the write path lets a front-end burst whose first group has been taken finish, then holds ``fe_wr_ready`` low for two cycles and puts the two inserted groups into the write stream where that bubble reaches the PHY.
 The inserted burst therefore follows every front-end burst that started at or before the edge on which the command was taken, and comes before every later one.
@@ -278,17 +530,28 @@ The first 64 outputs are skipped, and the next 64 give the burst, bit 8b+i being
 Requests that meet
 ------------------
 
-================================================== ==============================================================================================
-case                                               outcome
-================================================== ==============================================================================================
-event and APB access to one histogram bank         The APB access uses a cycle with no event in that bank. After 16 cycles of waiting it displaces one event, which is counted in HIST_LOSTp
-event and APB write to the same counter            In the order they reach the bank; an event that follows the write counts on top of the written value
-two events to one counter in consecutive cycles    Both count (forwarded)
-log write and APB read of the log                  Only entries counted in LOG_COUNT can be read, and a counted entry never changes until the log is cleared
-rebuild push and pop in one cycle                  Both happen; a push to a full queue is lost even if a pop happens in that cycle
-rewrite and front-end write                        The inserted burst follows every front-end burst started by the edge that took the command (see above)
-erasure mask change and groups in flight           A new mask applies from the first group of the next burst popped from the lanes; both groups of a burst use one mask
-APB access during a core reset                     Ends at once with pslverr; an access waiting when a core reset begins ends with pslverr
-APB reset in the middle of an access               The access may or may not take effect in the core; the core never performs it twice, and never performs an access that the bus did not start
-``fe_rd_ready`` low                                See Front end read return
-================================================== ==============================================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - event and APB access to one histogram bank
+     - The APB access uses a cycle with no event in that bank. After 16 cycles of waiting it displaces one event, which is counted in HIST_LOSTp
+   * - event and APB write to the same counter
+     - In the order they reach the bank; an event that follows the write counts on top of the written value
+   * - two events to one counter in consecutive cycles
+     - Both count (forwarded)
+   * - log write and APB read of the log
+     - Only entries counted in LOG_COUNT can be read, and a counted entry never changes until the log is cleared
+   * - rebuild push and pop in one cycle
+     - Both happen; a push to a full queue is lost even if a pop happens in that cycle
+   * - rewrite and front-end write
+     - The inserted burst follows every front-end burst started by the edge that took the command (see above)
+   * - erasure mask change and groups in flight
+     - A new mask applies from the first group of the next burst popped from the lanes; both groups of a burst use one mask
+   * - APB access during a core reset
+     - Ends at once with pslverr; an access waiting when a core reset begins ends with pslverr
+   * - APB reset in the middle of an access
+     - The access may or may not take effect in the core; the core never performs it twice, and never performs an access that the bus did not start
+   * - ``fe_rd_ready`` low
+     - See Front end read return

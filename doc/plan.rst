@@ -85,7 +85,7 @@ Minimum lengths, derived:
 - ``core_rst_n`` must be low for at least 16 ``core_clk`` cycles. The slices of a read issued just before the reset can arrive up to 10 cycles after its issue and span three slices, and the lanes need three strobe cycles to see the reset through their synchronizers: 10 + 2 + 3 = 15, plus one cycle of phase. The bus side sees the reset through a two-flop synchronizer on ``apb_pclk``, which takes at most three ``apb_pclk`` cycles (120 ns, nine core cycles), well inside the 16.
 - ``apb_presetn`` must be low for at least three ``apb_pclk`` cycles, two for its synchronizer and one to clear the request.
 
-The reset ends two ``core_clk`` rising edges after ``core_rst_n`` rises, when the synchronized reset releases. The ports take their first transfer at the third edge.
+The reset ends two ``core_clk`` rising edges after ``core_rst_n`` rises, when the synchronized reset releases. The ports take their first transfer at the fourth edge, because every port's handshake comes from a register.
 
 Read path
 ---------
@@ -217,14 +217,23 @@ Histogram read-modify-write
 The SRAM takes its address on a rising edge and gives data after the falling edge, which leaves half a cycle for the increment.
 Port 1 reads and port 0 writes.
 
-================== ========================================================================
-edge               step
-================== ========================================================================
-t                  event address on port 1
-t + 1/2            read data; one 2:1 mux picks forwarded data; saturating increment
-t + 1              incremented value registered beside port 1
-t + 2              value and address registered on port 0; the write lands in that cycle
-================== ========================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - t
+     - event address on port 1
+   * - t + 1/2
+     - read data; one 2:1 mux picks forwarded data; the low byte is incremented
+   * - t + 1
+     - the incremented low byte, its carry and the upper 24 bits are registered beside port 1
+   * - t + 1 to t + 2
+     - the carry is added into the upper 24 bits and saturation is resolved, on the way to port 0
+   * - t + 2
+     - value and address registered on port 0; the write lands in that cycle
+
+The whole 32-bit increment does not fit the half cycle once synthesis maps it for area, so only the low byte is incremented there and the carry into the upper bytes takes the following cycle.
 
 A write lands two edges after its read, so an event can find the same counter in either of the two writes in flight, and the bank forwards from both.
 The choice between the two in-flight values and the forwarding select are both decoded a cycle early from the addresses, so only one 2:1 mux stands between the SRAM data and the incrementer.

@@ -17,15 +17,6 @@ module ckd_decoder (
 
 `include "ckd_gf.vh"
 
-    // Erasure pair factor 1 / (a^i + a^j)
-    function [7:0] pair_inverse;
-        input [3:0] first;
-        input [3:0] second;
-        begin
-            pair_inverse = gf_inv(gf_pow(first) ^ gf_pow(second));
-        end
-    endfunction
-
     // STAGE 1
     // Syndromes of the input with erased symbols forced to zero
     reg [7:0] zeroed_symbol;
@@ -57,21 +48,37 @@ module ckd_decoder (
     wire [1:0] erased_class = (erased_count > 4'd2) ? 2'd3 : erased_count[1:0];
 
     // Pair factors f = 1 / (a^i + a^j) and g = a^i * f, zero unless exactly two are erased
-    reg       pair_hit;
+    wire [359:0] pair_f_terms;
+    wire [359:0] pair_g_terms;
+
+    genvar first;
+    genvar second;
+
+    generate
+        for (first = 0; first < 9; first = first + 1) begin : pair_first
+            for (second = first + 1; second < 10; second = second + 1) begin : pair_second
+                localparam integer INDEX = first * (19 - first) / 2 + second - first - 1;
+                localparam [7:0] FACTOR_F = gf_inv(gf_pow(first) ^ gf_pow(second));
+                localparam [7:0] FACTOR_G = gf_mul(gf_pow(first), FACTOR_F);
+
+                wire hit = (in_erased == ((10'd1 << first) | (10'd1 << second)));
+
+                assign pair_f_terms[8*INDEX +: 8] = FACTOR_F & {8{hit}};
+                assign pair_g_terms[8*INDEX +: 8] = FACTOR_G & {8{hit}};
+            end
+        end
+    endgenerate
+
     reg [7:0] factor_f;
     reg [7:0] factor_g;
-    integer   i;
-    integer   j;
+    integer   p;
 
     always @* begin
         factor_f = 8'h00;
         factor_g = 8'h00;
-        for (i = 0; i < 9; i = i + 1) begin
-            for (j = i + 1; j < 10; j = j + 1) begin
-                pair_hit = (in_erased == ((10'd1 << i) | (10'd1 << j)));
-                factor_f = factor_f | (pair_inverse(i, j) & {8{pair_hit}});
-                factor_g = factor_g | (gf_mul(gf_pow(i), pair_inverse(i, j)) & {8{pair_hit}});
-            end
+        for (p = 0; p < 45; p = p + 1) begin
+            factor_f = factor_f | pair_f_terms[8*p +: 8];
+            factor_g = factor_g | pair_g_terms[8*p +: 8];
         end
     end
 
@@ -175,9 +182,12 @@ module ckd_decoder (
     end
 
     // Corrected symbols, or as received when uncorrectable
-    wire [9:0] keep_raw = ~stage1_erased | {10{uncorrectable}};
-    wire [9:0] take_first = first_erased & ~{10{uncorrectable}};
-    wire [9:0] take_second = second_erased & ~{10{uncorrectable}};
+    // Each device's select uses only its own locator match, which keeps the uncorrectable flag and its fanout off this path.
+    // With one erasure the word is correctable exactly when S1 = S0 * a^i, and the fill is then S0.
+    wire [9:0] keep_raw = ~stage1_erased | {10{erase_many}} | (~locator_match & {10{erase_one}});
+    wire [9:0] take_s0 = error_device | (stage1_erased & locator_match & {10{erase_one}});
+    wire [9:0] take_first = first_erased & {10{erase_two}};
+    wire [9:0] take_second = second_erased & {10{erase_two}};
 
     reg [79:0] corrected;
     integer    s;
@@ -185,7 +195,7 @@ module ckd_decoder (
     always @* begin
         for (s = 0; s < 10; s = s + 1) begin
             corrected[8*s +: 8] = (stage1_symbols[8*s +: 8] & {8{keep_raw[s]}})
-                                ^ (stage1_s0 & {8{error_device[s]}})
+                                ^ (stage1_s0 & {8{take_s0[s]}})
                                 ^ (first_value & {8{take_first[s]}})
                                 ^ (second_value & {8{take_second[s]}});
         end

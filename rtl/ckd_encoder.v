@@ -11,11 +11,13 @@ module ckd_encoder (
 
 `include "ckd_gf.vh"
 
-    // Weight of a data byte in p9, (a^d + a^8) / (a^8 + a^9)
-    function [7:0] check9_weight;
-        input [3:0] position;
+    localparam [7:0] CHECK_SCALE = gf_inv(gf_pow(8) ^ gf_pow(9));
+
+    // Weight of data byte d in p9, (a^d + a^8) / (a^8 + a^9)
+    function automatic [7:0] check9_weight;
+        input integer position;
         begin
-            check9_weight = gf_mul(gf_pow(position) ^ gf_pow(8), gf_inv(gf_pow(8) ^ gf_pow(9)));
+            check9_weight = gf_mul(gf_pow(position) ^ gf_pow(8), CHECK_SCALE);
         end
     endfunction
 

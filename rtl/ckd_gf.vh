@@ -1,7 +1,7 @@
 // GF(2^8) arithmetic over x^8+x^4+x^3+x^2+1 for the RS(10,8) codec.
 
     // Multiply by alpha
-    function [7:0] gf_times_alpha;
+    function automatic [7:0] gf_times_alpha;
         input [7:0] a;
         begin
             gf_times_alpha = {a[6:0], 1'b0} ^ (8'h1d & {8{a[7]}});
@@ -9,7 +9,7 @@
     endfunction
 
     // General product, as a sum of shifted copies of a
-    function [7:0] gf_mul;
+    function automatic [7:0] gf_mul;
         input [7:0] a;
         input [7:0] b;
         reg   [7:0] shifted;
@@ -25,8 +25,8 @@
     endfunction
 
     // Locator alpha^n
-    function [7:0] gf_pow;
-        input [3:0] n;
+    function automatic [7:0] gf_pow;
+        input integer n;
         integer     k;
         begin
             gf_pow = 8'h01;
@@ -37,7 +37,7 @@
     endfunction
 
     // Inverse as a^254, zero for zero
-    function [7:0] gf_inv;
+    function automatic [7:0] gf_inv;
         input [7:0] a;
         integer     k;
         begin
