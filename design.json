@@ -7,6 +7,7 @@
     "rtl/ckd_classifier.v",
     "rtl/ckd_clock_gate.v",
     "rtl/ckd_clock_mux.v",
+    "rtl/ckd_decoder.v",
     "rtl/ckd_encoder.v",
     "rtl/ckd_error_log.v",
     "rtl/ckd_event_select.v",
@@ -88,7 +89,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": 40.0,
+      "period_ns": null,
       "target_ns": 40.0
     }
   ],
@@ -118,7 +119,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=erasures",
+      "+test=probe",
+      "+test=histogram",
+      "+test=log",
+      "+test=scrub",
+      "+test=backpressure",
+      "+test=lanes",
+      "+test=apb",
+      "+test=reset_core",
+      "+test=resets"
     ]
   },
   "spec": "doc/plan.rst",

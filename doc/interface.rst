@@ -157,9 +157,9 @@ Reads with tags 0xF000 to 0xFFFF are the block's own and never appear here.
    * - 1
      - uncorrectable: a beat could not be corrected; its data is passed as received
    * - 2
-     - erased: at least one device was treated as erased for this group
+     - erased: the erasure mask in use for this group was not empty
    * - 3
-     - missing: a lane timed out for this group, and its symbol was treated as erased
+     - missing: an active lane was not ready at the pop of this group, and its symbol was treated as an erasure
    * - 4
      - half: 0 for the first group of the burst, 1 for the second
    * - 7:5
@@ -282,6 +282,7 @@ No port takes a transfer while the logic behind it is in reset:
 - While the core is in reset, and until the third ``core_clk`` rising edge after ``core_rst_n`` rises, ``fe_rd_valid``, ``fe_wr_ready``, ``sch_scrub_valid`` and ``phy_wr_en`` are low, PHY slices are ignored, and APB accesses end at once with ``apb_pslverr``. The first transfer on any port can happen at the fourth rising edge after ``core_rst_n`` rises, and the scheduler reports no issued read before that edge. The scheduler and the PHY write path are reset by the same reset.
 - After a core reset the lanes drop slices until they see a strobe cycle with valid low, so they always start at a group boundary.
 - While ``apb_presetn`` is low, ``apb_pready`` is low.
+- The bus side learns of a core reset through a synchronizer, so for up to three ``apb_pclk`` cycles after ``core_rst_n`` falls an access can still end with OKAY, and a write that ends so may be cleared by the reset. An access that ends after the reset is seen ends with ``pslverr``.
 
 Reset lengths and effects are in the plan, section Resets.
 
@@ -332,7 +333,7 @@ All registers are 32 bits. Fields not listed read 0. Reset values apply at a cor
      - ERASE_MASK
      - RO
      - 0
-     - [9:0] erasure mask in use, [16] override in use
+     - [9:0] erasure mask in use, which changes at the first group of the next burst popped from the lanes; [16] override enabled
    * - 0x01C
      - DEVICE_STATE
      - RO
@@ -509,14 +510,16 @@ Rebuild queue
 A front-end read group or a patrol scrub read group with a corrected error (kind 0) pushes its row, ``{bank, row}``, onto the rebuild queue.
 Rebuild scrub reads, probe reads, fills of erased devices and uncorrectable beats push nothing, but a group with a corrected error pushes its row even if another of its beats is uncorrectable.
 A row equal to the last row pushed is not pushed again, until that row has been taken off the queue for its rebuild.
-A push that finds 512 rows waiting is lost and counted in ``REBUILD_LOST``.
+A push that finds 512 rows waiting is lost and counted in ``REBUILD_LOST``. A lost push does not become the last row pushed, so the second group of the same burst is counted as lost too.
+The row handed to the sequencer counts as waiting until the sequencer takes it.
 
 Scrub and probe commands
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The block offers at most one scrub command at a time and has at most one scrub read outstanding.
 Patrol and rebuild scrub reads are always followed by a rewrite of the same burst, or by a cancelled rewrite when the data could not be read back whole (a lane was missing and the group was uncorrectable).
-The rewrite carries each beat corrected, or exactly as read where the beat was uncorrectable.
+The rewrite carries each beat corrected, or exactly as read where the beat was uncorrectable. A cancelled rewrite puts no groups into the write stream and makes no bubble.
+Patrol starts at address 0 after a core reset and skips every burst of a probe row.
 A probe pass writes every burst of the probe region with the probe pattern, then reads each back, in row and then column order.
 A region whose last row is below its first is empty, which it is after reset: patrol and rebuild then skip nothing, and a probe pass ends at once without changing any device state.
 

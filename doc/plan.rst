@@ -258,7 +258,8 @@ Probe rows are a range of rows of one bank, set over APB, that hold raw pattern 
 A probe read is compared lane by lane against the pattern of its burst address, so no probe data crosses the die, and every beat whose byte differs is a probe mismatch.
 Over a probe pass each lane records, for each of its eight bits, whether it has seen a 0 and a 1.
 
-When the pass's last probe read has left the decoder, the classifier judges each device that is not wedged: wedged if more than half of its probe beats mismatched, else stuck if any bit has not toggled, else good.
+When the pass's last probe read has left the decoder, the classifier judges each device that is not wedged afresh: wedged if more than half of its probe beats mismatched, else stuck if any bit has not toggled, else good. A device found stuck by one pass is good again after a pass in which every bit toggled.
+The comparison is local to each lane, so an erased lane is compared like any other, and the stuck-bit masks of every lane, wedged ones included, are latched at the end of the pass.
 The stuck-bit masks read over APB are the bits that did not toggle.
 A lane timeout or an overflow declares a device wedged at once. It stays wedged until it rejoins.
 

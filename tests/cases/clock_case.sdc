@@ -1,0 +1,5 @@
+create_clock -name core_clk -period 13.333 [get_ports core_clk]
+set_propagated_clock [all_clocks]
+set_max_transition -clock_path 0.05 [get_clocks core_clk]
+set_input_delay -clock core_clk 1.0 [get_ports d]
+set_output_delay -clock core_clk 1.0 [get_ports q]
