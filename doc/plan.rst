@@ -92,17 +92,36 @@ Read path
 
 Read pipeline, in core cycles, for a lane with beat offset 0:
 
-========= ======================================================== =====================
-cycle     step                                                     unit
-========= ======================================================== =====================
-0         slice captured on the strobe edge                        lane, strobe domain
-1         aligned group written into its buffer entry              lane, strobe domain
-2 to 3    write pointer through a two-flop synchronizer            lane
-4         all active lanes ready, pop, read mux, register          lane, align
-5         transport to the centre, syndromes and erasure factors   decoder stage 1
-6         correct                                                  decoder stage 2
-7         front-end output register                                read return
-========= ======================================================== =====================
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+     - unit
+   * - 0
+     - slice captured on the strobe edge
+     - lane, strobe domain
+   * - 1
+     - aligned group written into its buffer entry
+     - lane, strobe domain
+   * - 2 to 3
+     - write pointer through a two-flop synchronizer
+     - lane
+   * - 4
+     - occupancy flags registered
+     - lane
+   * - 5
+     - all active lanes ready, pop, read mux, register
+     - lane, align
+   * - 6
+     - transport to the centre, syndromes and erasure factors
+     - decoder stage 1
+   * - 7
+     - correct
+     - decoder stage 2
+   * - 8
+     - front-end output register
+     - read return
 
 Capture and alignment
 ~~~~~~~~~~~~~~~~~~~~~
@@ -121,24 +140,24 @@ The write pointer and the read pointer are log2(DEPTH)+1 bits wide, Gray coded, 
 The read pointer is common: every lane's copy advances on every pop, so the lanes stay in step by entry index whatever their state.
 A lane that was erased while its strobe ran keeps writing in step and can leave the mask at any burst boundary.
 
-The read side of lane d computes its occupancy as the synchronized write pointer minus the read pointer, modulo 2 DEPTH:
+The read side of lane d computes its occupancy as the synchronized write pointer minus the read pointer, modulo 2 DEPTH, and registers its flags for the next cycle, for both outcomes of the current pop. The flags therefore leave the lane from flops, and the pop that crosses the die only drives a 2:1 mux in each lane. The flags are one cycle older than the pointer, which costs a cycle of latency and of occupancy:
 
 - 0: empty.
 - 1 to DEPTH: ready.
-- DEPTH-2 to DEPTH: also overflow. The lane may have overwritten an unread entry. ``ERROR.lane_overflow`` is set and the lane is declared wedged.
+- DEPTH-3 to DEPTH: also overflow. The lane may have overwritten an unread entry. ``ERROR.lane_overflow`` is set and the lane is declared wedged.
 - DEPTH+1 and more: behind. The read pointer has passed the write pointer, so the lane is late or dead. It is treated as empty.
 
 The least safe depth follows from the worst occupancy of the earliest lane:
 
-- The synchronized write pointer lags the writes by up to three groups (two flops and one cycle of phase).
+- The registered flags lag the writes by up to four groups (two synchronizer flops, the flag register and one cycle of phase).
 - The latest lane becomes ready up to two cycles after the earliest (one cycle of device skew, one of synchronizer phase), and the pop takes one more cycle.
-- In a continuous stream the earliest lane therefore holds up to six groups, and shows up to three.
+- In a continuous stream the earliest lane therefore holds up to seven groups, and shows up to three.
 - A lane timeout holds the pop for three cycles. In a continuous stream the backlog never drains, so every timeout adds three groups. Two erased devices and a third dead lane can each cost one timeout: nine groups.
 
-The worst occupancy is 6 + 9 = 15 groups, and the worst seen occupancy is 3 + 9 = 12, below the overflow threshold of DEPTH - 2.
+The worst occupancy is 7 + 9 = 16 groups, and the worst seen occupancy is 3 + 9 = 12, below the overflow threshold of DEPTH - 3.
 DEPTH must be a power of two, because a Gray pointer of another length changes several bits at its wrap.
-So the least safe depth is 15, the only power of two from 4 to 16 that covers it is 16, and DEPTH is 16.
-An overflow is flagged from a seen occupancy of 14, because the real occupancy can be three higher. That is above every occupancy that these cases can reach, so a lane that lost nothing is not flagged in them.
+So the least safe depth is 16, the only power of two from 4 to 16 that covers it is 16, and DEPTH is 16.
+An overflow is flagged from a seen occupancy of 13, because the real occupancy can be four higher. That is above every occupancy that these cases can reach, so a lane that lost nothing is not flagged in them.
 
 Pop, timeout and missing lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -171,9 +190,9 @@ Front-end groups enter the return buffer, which holds four groups behind the out
 Latency
 ~~~~~~~
 
-From the strobe edge that captures a slice to the front-end output register, a lane with offset 0 takes one strobe cycle to write, up to three cycles to synchronize, one to pop and three more through the decoder and the output register: up to eight core cycles.
+From the strobe edge that captures a slice to the front-end output register, a lane with offset 0 takes one strobe cycle to write, up to three cycles to synchronize, one to register the flags, one to pop and three more through the decoder and the output register: up to nine core cycles.
 An offset above 0 adds one cycle, and one cycle of device skew adds one, since the pop waits for the latest lane.
-The worst case is 10 cycles against the limit of 12, measured from the earliest lane's capture of the group's first slice.
+The worst case is 11 cycles against the limit of 12, measured from the earliest lane's capture of the group's first slice.
 
 Codec
 -----

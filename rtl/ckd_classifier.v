@@ -66,6 +66,18 @@ module ckd_classifier (
     reg  [9:0]  auto_mask;
 
     genvar d;
+    // IDLE
+    // Registered, because it gathers the tag queue and every lane across the die
+    reg idle_held;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            idle_held <= 1'b0;
+        end else begin
+            idle_held <= idle;
+        end
+    end
+
     generate
         for (d = 0; d < 10; d = d + 1) begin : g_device
 
@@ -136,7 +148,7 @@ module ckd_classifier (
                     device_request <= 1'b0;
                 end else if (accept | ~device_pending) begin
                     device_request <= 1'b0;
-                end else if (idle & ~rejoin_ack[d]) begin
+                end else if (idle_held & ~rejoin_ack[d]) begin
                     device_request <= 1'b1;
                 end
             end

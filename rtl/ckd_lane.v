@@ -46,7 +46,7 @@ module ckd_lane #(
     localparam POINTER_WIDTH = INDEX_WIDTH + 1;
     localparam [3:0] DEVICE_CODE = DEVICE;
     localparam [POINTER_WIDTH-1:0] FULL_LEVEL = DEPTH;
-    localparam [POINTER_WIDTH-1:0] OVERFLOW_LEVEL = DEPTH - 2;
+    localparam [POINTER_WIDTH-1:0] OVERFLOW_LEVEL = DEPTH - 3;
 
     function [POINTER_WIDTH-1:0] gray_to_binary;
         input [POINTER_WIDTH-1:0] gray;
@@ -217,15 +217,34 @@ module ckd_lane #(
     );
 
     // OCCUPANCY
-    wire [POINTER_WIDTH-1:0] occupancy = gray_to_binary(wptr_synced) - read_pointer;
+    // The flags are registered for both outcomes of this cycle's pop, so that they
+    // leave the lane straight from flops and the late pop only drives a 2:1 mux.
+    wire [POINTER_WIDTH-1:0] write_binary = gray_to_binary(wptr_synced);
+    wire [POINTER_WIDTH-1:0] read_pointer_next = read_pointer + 1'b1;
+    wire [POINTER_WIDTH-1:0] occupancy_stay = write_binary - read_pointer;
+    wire [POINTER_WIDTH-1:0] occupancy_popped = write_binary - read_pointer_next;
+    wire ready_stay = (occupancy_stay != {POINTER_WIDTH{1'b0}}) & (occupancy_stay <= FULL_LEVEL);
+    wire ready_popped = (occupancy_popped != {POINTER_WIDTH{1'b0}}) & (occupancy_popped <= FULL_LEVEL);
+    wire overflow_stay = (occupancy_stay >= OVERFLOW_LEVEL) & (occupancy_stay <= FULL_LEVEL);
+    wire overflow_popped = (occupancy_popped >= OVERFLOW_LEVEL) & (occupancy_popped <= FULL_LEVEL);
+    reg  ready_flag;
+    reg  overflow_flag;
 
-    assign ready = (occupancy != {POINTER_WIDTH{1'b0}}) & (occupancy <= FULL_LEVEL);
-    assign overflow = (occupancy >= OVERFLOW_LEVEL) & (occupancy <= FULL_LEVEL);
-    assign empty = ~ready;
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            ready_flag <= 1'b0;
+            overflow_flag <= 1'b0;
+        end else begin
+            ready_flag <= pop ? ready_popped : ready_stay;
+            overflow_flag <= pop ? overflow_popped : overflow_stay;
+        end
+    end
+
+    assign ready = ready_flag;
+    assign overflow = overflow_flag;
+    assign empty = ~ready_flag;
 
     // READ SIDE
-    wire [POINTER_WIDTH-1:0] read_pointer_next = read_pointer + 1'b1;
-
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             read_pointer <= {POINTER_WIDTH{1'b0}};
