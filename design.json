@@ -129,7 +129,8 @@
       "+test=lanes",
       "+test=apb",
       "+test=reset_core",
-      "+test=resets"
+      "+test=resets",
+      "+test=rejoin"
     ]
   },
   "spec": "doc/plan.rst",

@@ -147,6 +147,8 @@ The read side of lane d computes its occupancy as the synchronized write pointer
 - DEPTH-3 to DEPTH: also overflow. The lane may have overwritten an unread entry. ``ERROR.lane_overflow`` is set and the lane is declared wedged.
 - DEPTH+1 and more: behind. The read pointer has passed the write pointer, so the lane is late or dead. It is treated as empty.
 
+A lane whose strobe stops while it is erased falls behind, and once the read pointer is 13 to 16 entries past its write pointer it shows overflow and is declared wedged, which is its true state.
+
 The least safe depth follows from the worst occupancy of the earliest lane:
 
 - The registered flags lag the writes by up to four groups (two synchronizer flops, the flag register and one cycle of phase).
@@ -176,7 +178,7 @@ Rejoin: ``LANE_REJOIN`` asks that a wedged lane return.
 The core side waits until no read is outstanding and every active lane is empty, then raises a request to the lane, which crosses through a ``ckd_sync``.
 The lane's writer, in a strobe cycle with valid low, loads its write pointer from its synchronized copy of the read pointer and raises an acknowledge back to the core.
 The classifier then marks the device good, and the request falls.
-Software asks for a rejoin only while no reads are issued, since a read issued during the request could reach the lane before its pointer is loaded.
+Software asks for a rejoin only while no reads are issued, since a read issued during the request could reach the lane before its pointer is loaded. The block's own scrub reads are not held back during a rejoin, so patrol must be disabled and the rebuild queue empty while one is pending.
 
 Read return
 ~~~~~~~~~~~
@@ -282,7 +284,7 @@ The comparison is local to each lane, so an erased lane is compared like any oth
 The stuck-bit masks read over APB are the bits that did not toggle.
 A lane timeout or an overflow declares a device wedged at once. It stays wedged until it rejoins.
 
-The erasure mask holds up to two devices that are stuck or wedged, in the order in which they failed, the lower device first on a tie.
+The erasure mask holds up to two devices that are stuck or wedged. Devices enter it in the order in which they fail, the lower device first on a tie, and a place that frees up goes to the lowest-numbered failed device that is waiting.
 ``ERASE_OVERRIDE`` with enable set replaces it with its own mask.
 
 Scrub sequencer

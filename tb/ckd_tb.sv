@@ -274,12 +274,13 @@ module ckd_tb;
   initial begin wait (test_number == 8);  test_apb();          test_done = 1'b1; end
   initial begin wait (test_number == 9);  test_reset_core();   test_done = 1'b1; end
   initial begin wait (test_number == 10); test_resets();       test_done = 1'b1; end
+  initial begin wait (test_number == 11); test_rejoin();       test_done = 1'b1; end
 
   initial begin
     int model_errors;
-    string names [11];
+    string names [12];
     names = '{"workload", "erasures", "probe", "histogram", "log", "scrub", "backpressure", "lanes", "apb",
-              "reset_core", "resets"};
+              "reset_core", "resets", "rejoin"};
     #1.0;
     model_errors = self_check(4);
     if (model_errors != 0)

@@ -27,14 +27,45 @@
     end
   endfunction
 
+  // Good devices leave the mask; the free places go to the lowest failed devices outside it
+  function automatic void classifier_refill();
+    for (int d = 0; d < 10; d++)
+      if (classifier_mask[d] && device_state_model[d] == 2'd0) begin
+        classifier_mask[d] = 1'b0;
+        classifier_count--;
+      end
+    for (int d = 0; d < 10; d++)
+      if (device_state_model[d] != 2'd0)
+        classifier_add(d);
+  endfunction
+
+  function automatic void devices_rejoined(logic [9:0] lanes);
+    for (int d = 0; d < 10; d++)
+      if (lanes[d]) begin
+        wedged[d] = 1'b0;
+        device_state_model[d] = 2'd0;
+      end
+    classifier_refill();
+    update_mask(80);
+  endfunction
+
+  // Devices that fail in one cycle enter the mask together, lowest first
+  function automatic void devices_failed(logic [9:0] lanes);
+    lanes &= ~wedged;
+    if (lanes == 10'b0)
+      return;
+    for (int d = 0; d < 10; d++)
+      if (lanes[d]) begin
+        wedged[d] = 1'b1;
+        device_state_model[d] = 2'd2;
+        classifier_add(d);
+      end
+    update_mask(80);
+  endfunction
+
   // A device that stops delivering is wedged at its first missing group
   function automatic void device_failed(int d);
-    if (!wedged[d]) begin
-      wedged[d] = 1'b1;
-      device_state_model[d] = 2'd2;
-      classifier_add(d);
-      update_mask(80);
-    end
+    devices_failed(10'(1) << d);
   endfunction
 
   // CANDIDATE OUTCOMES
@@ -330,9 +361,7 @@
         device_state_model[d] = 2'd0;
       end
     end
-    for (int d = 0; d < 10; d++)
-      if (device_state_model[d] != 2'd0)
-        classifier_add(d);
+    classifier_refill();
     update_mask(80);
   endfunction
 

@@ -100,6 +100,13 @@
     device_failed(d);
   endtask
 
+  task automatic stop_strobes(logic [9:0] lanes);
+    for (int d = 0; d < 10; d++)
+      if (lanes[d])
+        strobe_stop[d] = 1'b1;
+    devices_failed(lanes);
+  endtask
+
   // The mask in use changes at a burst boundary, so a few reads go ahead of the register reads
   task automatic settle_mask();
     for (int i = 0; i < 2; i++)
@@ -149,11 +156,50 @@
   endtask
 
   // ERASURES
+  // Every pair of erased devices, on every beat position. The erased symbols are corrupted, and in one
+  // read of three a third device has an error too, which two erasures leave no way to detect, so the
+  // filled values are arbitrary. Patrol runs alongside, and its rewrites carry the filled check symbols.
+  task automatic erasure_pairs();
+    reg_write(REG_PATROL_INTERVAL, 32'd1);
+    reg_write(REG_CTRL, 32'h2);
+    for (int first = 0; first < 9; first++)
+      for (int second = first + 1; second < 10; second++) begin
+        logic [9:0] pair;
+        pair = (10'd1 << first) | (10'd1 << second);
+        set_override(pair, 1'b1);
+        for (int i = 0; i < 3; i++) begin
+          logic [639:0] inject;
+          inject = '0;
+          for (int n = 0; n < 8; n++) begin
+            inject |= symbol_error(n / 4, n % 4, first, 8'($urandom_range(1, 255)));
+            inject |= symbol_error(n / 4, n % 4, second, 8'($urandom_range(1, 255)));
+          end
+          if (i == 1)
+            for (int half = 0; half < 2; half++) begin
+              int third;
+              third = $urandom_range(0, 9);
+              while (pair[third])
+                third = $urandom_range(0, 9);
+              inject |= symbol_error(half, $urandom_range(0, 3), third, 8'($urandom_range(1, 255)));
+            end
+          queue_read(random_address(1), inject);
+        end
+        wait_reads_done(300, $sformatf("erasure pair %0d and %0d", first, second));
+      end
+    reg_write(REG_CTRL, 32'h0);
+    for (int guard = 0; guard < 400 && scrub_read_open; guard++)
+      @(posedge core_clk);
+    if (scrub_read_open)
+      fail("erasure pairs: the last patrol scrub never finished");
+    reg_write(REG_PATROL_INTERVAL, 32'd4096);
+  endtask
+
   task automatic test_erasures();
     int base;
     start_up(1'b0);
     random_offsets();
     spread_phases(0.001 * $urandom_range(0, 999));
+    erasure_pairs();
 
     // one device erased: its corruption is filled over, an error elsewhere is detected
     set_override(10'b0000001000, 1'b1);
@@ -243,12 +289,10 @@
     probe_active = 1'b0;
   endtask
 
-  task automatic probe_results(string what);
+  task automatic stuck_expect(string what);
     logic [31:0] stuck [3];
     logic [31:0] care [3];
     logic [11:0] addresses [3];
-    int          reads_done;
-    check_state(what);
     stuck = '{32'h0, 32'h0, 32'h0};
     care = '{32'h0, 32'h0, 32'h0};
     for (int d = 0; d < 10; d++) begin
@@ -261,6 +305,12 @@
     addresses = '{REG_STUCK_LOW, REG_STUCK_MID, REG_STUCK_HIGH};
     for (int i = 0; i < 3; i++)
       reg_expect(addresses[i], stuck[i], care[i], {what, ": stuck-bit mask"});
+  endtask
+
+  task automatic probe_results(string what);
+    int reads_done;
+    check_state(what);
+    stuck_expect(what);
     reads_done = 0;
     for (int p = 0; p < 4; p++)
       for (int half = 0; half < 2; half++)
@@ -272,6 +322,32 @@
     hist_expect(0, histogram_word(KIND_PROBE, 0, 9), {what, ": probe mismatch count"});
     reg_expect(REG_LOG_COUNT, 32'h0, 32'h3FF, {what, ": LOG_COUNT"});
     reg_expect(REG_REBUILD_COUNT, 32'h0, 32'h3FF, {what, ": REBUILD_COUNT"});
+  endtask
+
+  // Every device mismatches on exactly half of its probe beats, which is not more than half, so one
+  // mismatch more from a lane's compare wedges the device. The devices in over get one beat more.
+  task automatic balanced_pass(int bank, int row, int columns, logic [9:0] over, string what);
+    set_probe_region(bank, row, row, columns);
+    build_probe_list();
+    foreach (probe_list[i]) begin
+      logic [639:0] fault;
+      fault = '0;
+      for (int d = 0; d < 10; d++) begin
+        int order [8];
+        int count;
+        order = '{0, 1, 2, 3, 4, 5, 6, 7};
+        order.shuffle();
+        count = (over[d] && i == 0) ? 5 : 4;
+        for (int n = 0; n < count; n++)
+          fault[80*order[n] + 8*d +: 8] = 8'($urandom_range(1, 255));
+      end
+      hard_fault[probe_list[i]] = fault;
+    end
+    probe_pass(what);
+    foreach (probe_list[i])
+      hard_fault.delete(probe_list[i]);
+    check_state(what);
+    stuck_expect(what);
   endtask
 
   task automatic test_probe();
@@ -321,6 +397,13 @@
     probe_pass("stuck bit");
     probe_results("stuck bit");
     stuck_mask[4] = 8'h00;
+
+    // the pattern of every lane at every step of its sequence: across these rows each feedback
+    // step that reaches the burst takes both values
+    balanced_pass(5, 16'h3347, 4, 10'b0, "half mismatched, bank 5");
+    balanced_pass(2, 16'h087C, 4, 10'b0, "half mismatched, bank 2");
+    balanced_pass(2, 16'hB985, 4, 10'b0, "half mismatched, bank 2 again");
+    balanced_pass(7, 16'hD496, 0, 10'b0010000100, "half mismatched and two devices over");
 
     // a dead device during the probe reads
     restart_core(0.62);
@@ -811,6 +894,94 @@
       queue_read(random_address(1), symbol_error(i % 2, i % 4, (i % 2 == 0) ? 8 : 5, 8'($urandom_range(1, 255))));
     wait_quiet(400, "single errors after the override");
     final_checks(32'h0, "lanes");
+  endtask
+
+  // REJOIN
+  task automatic rejoin_lanes(logic [9:0] lanes, string what);
+    logic [31:0] pending;
+    int          polls;
+    for (int d = 0; d < 10; d++)
+      if (lanes[d])
+        strobe_stop[d] = 1'b0;
+    wait_cycles(20);
+    reg_write(REG_LANE_REJOIN, {22'b0, lanes});
+    polls = 0;
+    do begin
+      reg_read(REG_LANE_REJOIN, pending);
+      polls++;
+    end while ((pending[9:0] & lanes) != 10'b0 && polls < 40);
+    if ((pending[9:0] & lanes) != 10'b0)
+      fail($sformatf("%s: rejoin of lanes %b never completed", what, pending[9:0] & lanes));
+    devices_rejoined(lanes);
+  endtask
+
+  // Half of the reads have one symbol error in every beat, on the given device in even beats
+  task automatic checked_reads(int count, int device, string what);
+    for (int i = 0; i < count; i++) begin
+      logic [639:0] inject;
+      inject = '0;
+      if (i % 2 == 1)
+        for (int n = 0; n < 8; n++)
+          inject |= symbol_error(n / 4, n % 4, (n % 2 == 0) ? device : $urandom_range(0, 9), 8'($urandom_range(1, 255)));
+      queue_read(random_address(1), inject);
+    end
+    wait_reads_done(400, what);
+  endtask
+
+  task automatic test_rejoin();
+    int order [10];
+    start_up(1'b0);
+    random_offsets();
+    spread_phases(0.001 * $urandom_range(0, 999));
+
+    // A rejoin is asked for only while no reads are issued, so the scheduler holds back the rebuild
+    // scrubs that the corrected reads queue
+    scrub_ready_mode = 1;
+
+    // An erased lane that dies is not waited for, so the common read pointer runs past its write
+    // pointer until the occupancy reads as overflow. The lane is then wedged until it rejoins.
+    order = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9};
+    order.shuffle();
+    foreach (order[i]) begin
+      int    d;
+      string what;
+      d = order[i];
+      what = $sformatf("dead erased lane %0d", d);
+      set_override(10'(1) << d, 1'b1);
+      stop_strobe(d);
+      for (int r = 0; r < 10; r++)
+        queue_read(random_address(1), '0);
+      wait_reads_done(400, what);
+      reg_expect(REG_ERROR, 32'h8, 32'hF, {what, ": ERROR"});
+      reg_write(REG_ERROR, 32'h8);
+      reg_expect(REG_DEVICE_STATE, device_state_expected(), 32'hFFFFF, {what, ": DEVICE_STATE"});
+      reg_expect(REG_ERASE_MASK, erase_mask_expected(), 32'h103FF, {what, ": ERASE_MASK"});
+      set_override(10'b0, 1'b0);
+      rejoin_lanes(10'(1) << d, what);
+      checked_reads(8, d, $sformatf("lane %0d after its rejoin", d));
+    end
+    reg_expect(REG_ERROR, 32'h0, 32'hF, "after every lane rejoined: ERROR");
+    check_state("after every lane rejoined");
+
+    // Two devices at the ends of the die fail together and take both places at once. Two more fail
+    // together and wait, missing in every group. The dead lanes' pointers pass the overflow
+    // occupancy while they are wedged, which must not set ERROR.lane_overflow.
+    stop_strobes(10'b1000000001);
+    checked_reads(12, 4, "two devices failed together");
+    check_state("two devices failed together");
+    stop_strobes(10'b0000110000);
+    checked_reads(12, 2, "four failed devices");
+    check_state("four failed devices");
+    reg_expect(REG_ERROR, 32'h0, 32'hF, "four failed devices: ERROR");
+
+    // the two places free up together and the waiting devices take them
+    rejoin_lanes(10'b1000000001, "rejoin at both ends of the die");
+    check_state("rejoin at both ends of the die");
+    checked_reads(8, 9, "after the rejoin at both ends");
+    rejoin_lanes(10'b0000110000, "rejoin of the waiting devices");
+    check_state("rejoin of the waiting devices");
+    checked_reads(8, 5, "after every device rejoined");
+    final_checks(32'h0, "rejoin");
   endtask
 
   // APB
