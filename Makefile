@@ -1,26 +1,27 @@
-# Top-level make targets of ckd_top. Stage targets come from flow/flow.mk.
+# Top-level targets of ckd_top. Flow stages come from flow/flow.mk and the
+# project's own checks from scripts/checks.mk.
 
 SIGNOFF_CONFIG := signoff/ckd_top.toml
 THREADS        ?= 8
 
-.PHONY: all ci bench early floorplan-check signoff
+.PHONY: all ci sources early signoff
 
 all: place
 
--include flow/flow.mk
+include flow/flow.mk
+include scripts/checks.mk
 
 # CHECKS THAT NEED ONLY THE SOURCES
-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/bench
+sources:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/sources
 
-# CONTINUOUS INTEGRATION: sources, then the flow through global placement
-ci: bench place early floorplan-check
+# CONTINUOUS INTEGRATION
+# The sources, the project's own checks on bad inputs, then the flow through
+# placement with its early sign-off and the floorplan check.
+ci: sources fourstate check-cases place early floorplan_check
 
-early: build/flow/place.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early build/flow/place.odb --out build/signoff/early
-
-floorplan-check: build/flow/place.odb
-	python3 scripts/check_floorplan.py build/flow/place.odb
+early: $(FLOW_OUT)/place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_OUT)/place.odb --out build/signoff/early
 
 # FULL SIGN-OFF, outside CI
 signoff:

@@ -1,11 +1,4 @@
 #!/usr/bin/env tclsh
-# Writes run-time copies of the SRAM views into the folder given as the only
-# argument. The Liberty copy drops the 0.04 ns max_transition on the macro
-# pins, which no standard cell can meet and which stops repair_design at the
-# slow corner; the SDC sets the limit instead. The LEF copy gives every input
-# pin ANTENNAGATEAREA 0.06, so that the router and repair_antennas see the
-# gates behind the pins.
-
 set out_dir [lindex $argv 0]
 set macro_dir $env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set macros {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
@@ -26,6 +19,9 @@ proc write_file {path text} {
 
 foreach macro $macros {
     # LIBERTY
+    # The 0.04 ns max_transition on the address and mask pins is met by no
+    # kit cell and stops repair_design at the slow corner; the SDC sets the
+    # limit for those pins instead.
     set removed 0
     set lines {}
     foreach line [split [read_file $macro_dir/lib/${macro}_TT_1p8V_25C.lib] "\n"] {
@@ -41,6 +37,8 @@ foreach macro $macros {
     write_file $out_dir/${macro}_TT_1p8V_25C.lib [join $lines "\n"]
 
     # LEF
+    # The kit's LEF has no antenna values, so the router and repair_antennas
+    # would see no gate behind the SRAM inputs.
     set added 0
     set lines {}
     foreach line [split [read_file $macro_dir/lef/${macro}.lef] "\n"] {

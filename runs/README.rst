@@ -1,0 +1,59 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something. The records beside this table give the tool's lines, the cause and the fix.
+Timing at placement is at ss_100C_1v60 with ideal clocks, 5% derates, 10% on the SRAMs and 0.4 ns of setup uncertainty, after the constraints are read again on the placed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - cells
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - `first-synthesis <first-synthesis.rst>`_
+     - 1910a2f
+     - synthesis
+     - 45,055
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2.137 mm2 of cells and macros
+   * - `first-placement <first-placement.rst>`_
+     - 1910a2f
+     - placement
+     - 45,055 before repair
+     - -3.61
+     - -802.7
+     - not timed
+     - congested, not counted
+     - not run
+     - die 2,718 x 1,812 um
+   * - `trial-tree <trial-tree.rst>`_
+     - 1910a2f
+     - trial clock tree
+     - as above
+     - not used
+     - not used
+     - not timed
+     - not run
+     - not run
+     - as above
+   * - `placement <placement.rst>`_
+     - 376ae74
+     - placement
+     - 41,865 before repair
+     - 0.00 (worst +0.82)
+     - 0.00
+     - not timed
+     - 1,087 congested gcells
+     - not run
+     - die 2,718 x 1,812 um, 45.1%
