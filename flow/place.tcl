@@ -2,13 +2,16 @@ source [file dirname [info script]]/settings.tcl
 
 read_db $flow_out/pdn.odb
 read_timing_views
-read_constraints
 
 # SCAN FLOPS
 # Chains are stitched after placement, by location.
 set_dft_config -max_chains $scan_chains -clock_mixing clock_mix
 scan_replace
 global_connect
+
+# The constraints are read after the scan flops replace the plain ones, since
+# exceptions read before were lost on the replaced flops.
+read_constraints
 
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters $tie_master -left 1 -right 1

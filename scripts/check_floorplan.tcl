@@ -1,10 +1,6 @@
-# Holds the floorplan and placed databases and the flow settings to the
-# floorplan and scan targets. Run with openroad -exit -no_init; the databases
-# come from build/flow unless CHECK_FLOORPLAN_DB and CHECK_PLACE_DB name others.
-# Exits with 1 on any miss, and a check that cannot run is a miss.
-
 source [file dirname [info script]]/../flow/settings.tcl
 
+# DATABASES
 set floorplan_db [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? $::env(CHECK_FLOORPLAN_DB) : "$flow_out/floorplan.odb"}]
 set place_db [expr {[info exists ::env(CHECK_PLACE_DB)] ? $::env(CHECK_PLACE_DB) : "$flow_out/place.odb"}]
 
