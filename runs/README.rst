@@ -48,12 +48,12 @@ Timing at placement is at ss_100C_1v60 with ideal clocks, 5% derates, 10% on the
      - not run
      - as above
    * - `placement <placement.rst>`_
-     - 376ae74
+     - 376ae74, flow e0a2325
      - placement
      - 41,865 before repair
-     - 0.00 (worst +0.82)
+     - 0.00 (worst +0.88)
      - 0.00
      - not timed
-     - 1,087 congested gcells
+     - 808 congested gcells
      - not run
      - die 2,718 x 1,812 um, 45.1%

@@ -14,7 +14,7 @@ Runs and their records are in [runs/](runs/README.rst).
 
 The design is **not signed off**. The RTL, the testbench and the flow through placement are complete, and the placed design meets the core period at the slow corner.
 Clock trees, scan stitching, routing, GDS and the whole sign-off run are the next pass.
-Figures below come from commit e4b8e31 (bench, coverage, mutants) and from the `placement` run of RTL commit 376ae74 with the flow of commit b5cb921.
+Figures below come from the source checks of `make ci` at commit b5cb921 (bench, coverage, mutants) and from the `placement` run of RTL commit 376ae74 with the flow of commit e0a2325.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -22,11 +22,11 @@ Figures below come from commit e4b8e31 (bench, coverage, mutants) and from the `
 | write throughput | 256 bits per cycle | 256 | bench `+test=workload` |
 | read latency, slice pins to front end | at most 12 cycles | 9 | bench `+test=workload` |
 | bench runs | all pass | 12 of 12 | `signoff --only bench` |
-| mutants caught | 85% of 30, 70% of 20 | 96.7%, 90% | `signoff --only mutants` |
-| line and branch coverage | 90% | 98.4%, 97.7% | `signoff --only coverage` (commit 54db9bd) |
+| mutants caught | 85% of 30, 70% of 20 | 93.3%, 90% | `signoff --only mutants` |
+| line and branch coverage | 90% | 98.4%, 97.7% | `signoff --only coverage` |
 | cells after synthesis | about 35,000 (ceiling 105,000) | 41,865 | `placement` |
 | utilization at the floorplan, aspect | 45%, 1.5:1 | 45.1%, 2,718 x 1,812 um | `placement` |
-| setup at ss_100C_1v60, placed, ideal clocks | WNS no worse than -0.67 ns | 0.00 (worst slack +0.82 ns) | `placement` |
+| setup at ss_100C_1v60, placed, ideal clocks | WNS no worse than -0.67 ns | 0.00 (worst slack +0.88 ns) | `placement` |
 | core clock insertion | at most 3.0 ns | 6.9 (stock trial tree, open) | `trial-tree` |
 | core clock skew | at most 0.6 ns | 2.6 (stock trial tree, open) | `trial-tree` |
 | Gray bus delay and spread | 6.0 ns, 1.5 ns | not measured on a layout yet | |
@@ -36,7 +36,7 @@ Figures below come from commit e4b8e31 (bench, coverage, mutants) and from the `
 
 Closed: specification and review table, reference model, RTL of every unit, self-checking testbench, constraints for both modes, sign-off configuration, floorplan, power grid, placement, the project's own check scripts (each seen to fail on a bad input under `tests/cases/`).
 
-Open: the planned core clock tree (the stock tree misses insertion and skew), scan stitching with lockup latches, global-route congestion beside the SRAM column, routing, extraction, GDS, power and IR drop, the Gray-bus and clock reports on a layout, the whole sign-off run, RTL freeze.
+Open: 173 slew misses in lane 7 after placement repair, the planned core clock tree (the stock tree misses insertion and skew), scan stitching with lockup latches, global-route congestion beside the SRAM column, routing, extraction, GDS, power and IR drop, the Gray-bus and clock reports on a layout, the whole sign-off run, RTL freeze.
 Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst) and in the run records.
 
 ## Tools
