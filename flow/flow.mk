@@ -13,12 +13,13 @@ OPENROAD_RUN   = /usr/bin/time -f '%e s elapsed, %M kB peak' openroad -exit -no_
 
 export FLOW_OUT FLOW_SDC FLOW_PLATFORM
 
-.PHONY: synth floorplan place cts_trial floorplan_check floorplan_check_bad FORCE
+.PHONY: synth floorplan place cts_trial cts floorplan_check floorplan_check_bad FORCE
 
 synth: $(FLOW_OUT)/synth.v
 floorplan: $(FLOW_OUT)/pdn.odb
 place: $(FLOW_OUT)/place.odb
 cts_trial: $(FLOW_OUT)/cts_trial.odb
+cts: $(FLOW_OUT)/cts.odb
 
 # A stage reruns when the md5 of one of its inputs changes. The .inputs file
 # is rewritten only then, so make's date check follows content alone.
@@ -37,6 +38,7 @@ $(eval $(call stage_inputs,floorplan,$(FLOW_OUT)/synth.v $(FLOW_SDC) $(SETTINGS)
 $(eval $(call stage_inputs,pdn,$(FLOW_OUT)/floorplan.odb $(SETTINGS) $(FLOW_DIR)/pdn.tcl,$(FLOW_OUT)/floorplan.odb))
 $(eval $(call stage_inputs,place,$(FLOW_OUT)/pdn.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/place.tcl,$(FLOW_OUT)/pdn.odb))
 $(eval $(call stage_inputs,cts_trial,$(FLOW_OUT)/place.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/cts_trial.tcl,$(FLOW_OUT)/place.odb))
+$(eval $(call stage_inputs,cts,$(FLOW_OUT)/place.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/cts.tcl,$(FLOW_OUT)/place.odb))
 
 # SRAM VIEWS
 $(FLOW_OUT)/platform.done: $(FLOW_OUT)/platform.inputs
@@ -64,6 +66,9 @@ $(FLOW_OUT)/place.odb: $(FLOW_OUT)/place.inputs
 
 $(FLOW_OUT)/cts_trial.odb: $(FLOW_OUT)/cts_trial.inputs
 	cd $(CKD_ROOT) && $(OPENROAD_RUN) $(FLOW_OUT)/cts_trial.log $(FLOW_DIR)/cts_trial.tcl
+
+$(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.inputs
+	cd $(CKD_ROOT) && $(OPENROAD_RUN) $(FLOW_OUT)/cts.log $(FLOW_DIR)/cts.tcl
 
 # FLOORPLAN AND SCAN TARGETS ON THE PLACED DESIGN
 floorplan_check: $(FLOW_OUT)/place.odb

@@ -57,3 +57,13 @@ Timing at placement is at ss_100C_1v60 with ideal clocks, 5% derates, 10% on the
      - 808 congested gcells
      - not run
      - die 2,718 x 1,812 um, 45.1%
+   * - `designed-tree <designed-tree.rst>`_
+     - 376ae74, flow of this commit
+     - core clock tree
+     - as placement
+     - 0.00 (worst +0.34)
+     - 0.00
+     - not timed
+     - not run
+     - not run
+     - as placement

@@ -1,0 +1,496 @@
+source [file dirname [info script]]/settings.tcl
+
+# CORE TREE
+set trunk_master      sky130_fd_sc_hd__clkbuf_16
+set west_wing_edge    880.0
+set east_wing_edge    1500.0
+set north_edge        1000.0
+set core_cluster_size 40
+set core_cluster_diameter 100
+set trunk_repeat_length 2200.0
+set pad_stage_delay   0.2       ;# clkbuf_16 into one buffer input, measured at the slow corner
+set clock_wire_r     1.567e-04    ;# kohm/um, met3 and met4 in setRC.tcl
+set clock_wire_c     1.815e-04    ;# pF/um, mean of met3 and met4 in setRC.tcl
+
+read_db $flow_out/place.odb
+read_timing_views
+read_constraints
+
+set_placement_padding -masters $tie_master -left 1 -right 1
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# CLOCK WIRES
+# Trunk and branches run on met3 and met4, so clock wires are estimated with
+# the mean of the two layers rather than met3 alone.
+set_wire_rc -clock -resistance $clock_wire_r -capacitance $clock_wire_c
+
+# CORE CLOCK MUX
+set mux_inst [$block findInst u_core_clk_mux/u_cell]
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set band_top [[lindex [[$block findRegion lane0] getBoundaries] 0] yMax]
+$mux_inst setLocation [$pin_box xMin] $band_top
+$mux_inst setPlacementStatus FIRM
+set mux_box [$mux_inst getBBox]
+set core_net [[$mux_inst findITerm X] getNet]
+
+proc gate_output {inst} {
+    if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+        return ""
+    }
+    return [[$inst findITerm GCLK] getNet]
+}
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc flops_below {net} {
+    set flops {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sky130_fd_sc_hd__clkbuf_* $master]} {
+            set output [[$inst findITerm X] getNet]
+        } else {
+            set output [gate_output $inst]
+        }
+        if {$output ne ""} {
+            if {$output ne "NULL"} {
+                lappend flops {*}[flops_below $output]
+            }
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend flops "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $flops
+}
+
+proc add_buffer {name x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_master] $name]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    return $inst
+}
+
+proc drive {driver loads} {
+    set net [[$driver findITerm X] getNet]
+    foreach load $loads {
+        [$load findITerm A] connect $net
+    }
+}
+
+# STROBE AND APB TREES
+# These are stock. The core mux output is cut while they are built, so that
+# the stock run leaves core_clk to the trunk below.
+set core_output [$mux_inst findITerm X]
+$core_output disconnect
+repair_clock_inverters
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
+$core_output connect $core_net
+
+# SINK GROUPS
+# Flops, clock gates and SRAM clock pins on the mux net are sorted by where
+# they sit. The west wing spans the full height and is split at north_edge,
+# which keeps its trees one level shallower. The gates south of north_edge
+# are split at the centre line, because one branch over all of them had a
+# slew of 1 ns.
+set groups [dict create]
+set sram_pins {}
+foreach iterm [$core_net getITerms] {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lappend sram_pins $iterm
+        continue
+    }
+    lassign [centre_of $inst] x y
+    set x [expr {double($x) / $dbu}]
+    set y [expr {double($y) / $dbu}]
+    set half [expr {$y > $north_edge ? "north" : "south"}]
+    set side [expr {$x * $dbu < [$pin_box xMin] ? "west" : "east"}]
+    if {[gate_output $inst] ne ""} {
+        if {$x < $west_wing_edge} {
+            set group gates_west
+        } elseif {$half eq "north"} {
+            set group gates_north
+        } else {
+            set group gates_south_$side
+        }
+    } elseif {$y < $band_top / $dbu} {
+        set group lane_$side
+    } elseif {$x < $west_wing_edge} {
+        set group west_$half
+    } elseif {$x < $east_wing_edge} {
+        set group centre
+    } else {
+        set group east
+    }
+    dict lappend groups $group $iterm
+}
+
+# SRAM clock pins leave the mux net now and join a register leaf after the
+# tree is built.
+foreach iterm $sram_pins {
+    $iterm disconnect
+}
+
+# ROOT AND TRUNK
+# The mux drives one root buffer, since every further clkbuf_16 on its output
+# cost it about 50 ps. The root drives a bank of branch buffers beside it, and
+# each branch drives one trunk wire: up the centre column to a wing or centre
+# tap, along the lane band to a lane tap, or straight to a group of clock
+# gates. Gates hang on the trunk wire without a tap, so that the gate delay
+# takes the place of the tap and the tree builder's first level. A trunk wire
+# longer than trunk_repeat_length gets a repeater halfway along its route up
+# the column, since the 2.5 mm wire to the west gates reached a slew of 0.9 ns.
+set root_buffer [add_buffer core_clk_root [$mux_box xMax] [$mux_box yMin]]
+[$root_buffer findITerm A] connect $core_net
+set bank_x [expr {[$mux_box xMax] + [[$root_buffer getMaster] getWidth]}]
+set bank_y [$mux_box yMin]
+set taps [dict create]
+set branches [dict create]
+dict for {group iterms} $groups {
+    set branch [add_buffer core_clk_branch_${group} $bank_x $bank_y]
+    set bank_x [expr {$bank_x + [[$branch getMaster] getWidth]}]
+    drive $root_buffer [list $branch]
+    dict set branches $group $branch
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [centre_of [$iterm getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $iterms]
+    set tap_x [expr {$sum_x / $count}]
+    set tap_y [expr {$sum_y / $count}]
+    set driver $branch
+    set rise [expr {$tap_y - $bank_y}]
+    set span [expr {(abs($tap_x - $bank_x) + abs($rise)) / $dbu}]
+    if {$span > $trunk_repeat_length} {
+        set half [expr {$span / 2 * $dbu}]
+        set repeater_y [expr {$bank_y + min($half, abs($rise)) * ($rise < 0 ? -1 : 1)}]
+        set repeater_x [expr {$bank_x + max(0, $half - abs($rise)) * ($tap_x < $bank_x ? -1 : 1)}]
+        set repeater [add_buffer core_clk_repeat_${group} $repeater_x $repeater_y]
+        drive $branch [list $repeater]
+        set driver $repeater
+    }
+    if {[string match gates_* $group]} {
+        set tap $driver
+    } else {
+        set tap [add_buffer core_clk_${group} $tap_x $tap_y]
+        drive $driver [list $tap]
+    }
+    set tap_net [[$tap findITerm X] getNet]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $tap_net
+    }
+    dict set taps $group $tap
+    puts [format "tap %-12s %5d sinks at %.0f %.0f" $group $count \
+        [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+}
+global_connect
+
+# CLOCK TREES
+# Every net below a tap, gated ones included, is listed: a gated net left off
+# the list gets no tree.
+proc nets_below {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set gated [gate_output [$iterm getInst]]
+            if {$gated ne "" && $gated ne $net} {
+                lappend nets {*}[nets_below $gated]
+            }
+        }
+    }
+    return $nets
+}
+
+set core_nets {}
+dict for {group tap} $taps {
+    set nets [nets_below [[$tap findITerm X] getNet]]
+    if {[string match gates_* $group]} {
+        set nets [lrange $nets 1 end]
+    }
+    lappend core_nets {*}$nets
+}
+
+# A second tree run in one session stops with CTS-0065 unless the wire
+# segment unit is reset, and crashed while writing dummy loads, so the core
+# run goes without them. Net names go in as one string: a Tcl list braces the
+# escaped brackets of names such as g_queue\[9\].slot_clk, and the tree
+# builder then misses them.
+cts::reset_wire_segment_distance_unit
+clock_tree_synthesis -clk_nets [join [lmap net $core_nets {$net getName}]] \
+    -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_enable -sink_clustering_size $core_cluster_size \
+    -sink_clustering_max_diameter $core_cluster_diameter -repair_clock_nets -dont_use_dummy_load
+
+# LEAF LEVELS
+# The tree builder hangs some flops on a branch net beside the buffers of the
+# next level, and those flops arrive a stage early (0.5 to 0.7 ns). On every
+# core net that drives both, the flops move behind a buffer of their own.
+set level_count 0
+set pending [lmap tap [dict values $taps] {[$tap findITerm X] getNet}]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set early {}
+    set next {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sky130_fd_sc_hd__clkbuf_* $master]} {
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+                lappend next $output
+            }
+        } elseif {[gate_output $inst] ne ""} {
+            lappend pending [gate_output $inst]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend early $iterm
+        }
+    }
+    lappend pending {*}$next
+    if {![llength $next] || ![llength $early]} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $early {
+        lassign [centre_of [$iterm getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set leaf [add_buffer core_clk_level_[incr level_count] \
+        [expr {$sum_x / [llength $early]}] [expr {$sum_y / [llength $early]}]]
+    [$leaf findITerm A] connect $net
+    foreach iterm $early {
+        $iterm disconnect
+        $iterm connect [[$leaf findITerm X] getNet]
+    }
+}
+global_connect
+puts "leaf levels: $level_count buffers added"
+
+# SRAM CLOCK PINS
+# Each SRAM clock pin joins the leaf net of the nearest ungated flop on the
+# built tree, so that it arrives with the flops instead of on a macro tree
+# that the tree builder would balance with delay buffers.
+set leaf_flops {}
+dict for {group iterms} $groups {
+    if {[string match gates_* $group]} {
+        continue
+    }
+    foreach iterm $iterms {
+        lappend leaf_flops [$iterm getInst] {*}[centre_of [$iterm getInst]]
+    }
+}
+foreach iterm $sram_pins {
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set nearest ""
+    set best 1e12
+    foreach {flop flop_x flop_y} $leaf_flops {
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $flop
+        }
+    }
+    set leaf_net [[$nearest findITerm CLK] getNet]
+    $iterm connect $leaf_net
+    puts [format "%s/%s on %s, %.0f um from %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$leaf_net getName] [expr {$best / $dbu}] [$nearest getName]]
+}
+
+# The SDC takes its port references from the built tree.
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -resistance $clock_wire_r -capacitance $clock_wire_c
+set_propagated_clock [all_clocks]
+$mux_inst setPlacementStatus PLACED
+
+# LEGALIZATION
+adopt_lane_cells
+detailed_placement
+
+# BRANCH DELAYS
+# The tree builder balances no gated tree against the rest, and a gated tree
+# of two levels (the encoder and decoder stages) arrives up to 0.7 ns before
+# the deepest one. Each gated tree or tap whose earliest sink lies more than
+# the skew limit below the latest gets buffers after its gate or branch, one
+# per pad_stage_delay short. Arrivals are read on the legalized tree.
+estimate_parasitics -placement
+set core_pins [all_registers -clock core_clk -clock_pins]
+set latest [tcl::mathfunc::max {*}[lmap pin $core_pins {get_property $pin arrival_max_rise}]]
+set floor [expr {$latest - $core_skew_limit}]
+set pad_count 0
+set pad_nets {}
+dict for {group tap} $taps {
+    foreach iterm [[[$tap findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [gate_output [$iterm getInst]] ne ""} {
+            lappend pad_nets [gate_output [$iterm getInst]]
+        }
+    }
+    if {![string match gates_* $group]} {
+        lappend pad_nets [[$tap findITerm A] getNet]
+    }
+}
+puts [format "latest sink %.3f ns, floor %.3f ns" $latest $floor]
+foreach pad_net $pad_nets {
+    set earliest [tcl::mathfunc::min {*}[lmap pin [flops_below $pad_net] {get_property [get_pins $pin] arrival_max_rise}]]
+    set stages [expr {int(ceil(($floor - $earliest) / $pad_stage_delay))}]
+    if {$stages <= 0} {
+        continue
+    }
+    set loads [lmap iterm [$pad_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set driver [[$pad_net getFirstOutput] getInst]
+    lassign [centre_of $driver] x y
+    set driver_net $pad_net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set pad [add_buffer core_clk_pad_[incr pad_count] $x $y]
+        [$pad findITerm A] connect $driver_net
+        set driver_net [[$pad findITerm X] getNet]
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $driver_net
+    }
+    puts [format "%s: earliest %.3f ns, %d pad stages" [$pad_net getName] $earliest $stages]
+}
+global_connect
+
+adopt_lane_cells
+detailed_placement
+check_placement -verbose
+write_db $flow_out/cts.odb
+
+# TREE LEVELS
+estimate_parasitics -placement
+report_clock_latency -clock core_clk
+foreach inst [concat [list $mux_inst $root_buffer] [dict values $branches] [dict values $taps]] {
+    set pin [get_pins [$inst getName]/X]
+    puts [format "%-32s arrival %.3f ns, slew %.3f ns" [$inst getName] \
+        [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
+}
+
+# Flops below each tap, through buffers and gates
+dict for {group tap} $taps {
+    set latencies [lmap pin [flops_below [[$tap findITerm X] getNet]] {get_property [get_pins $pin] arrival_max_rise}]
+    puts [format "%-13s %5d flops, latency %.3f to %.3f ns" $group [llength $latencies] \
+        [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+}
+
+# Stages from the mux to the latest and earliest sink of each tap
+proc trace_up {pin_name} {
+    set iterm [[ord::get_db_block] findITerm $pin_name]
+    set stages {}
+    while {1} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set output [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+        lappend stages [format "%s %s %.3f" [$inst getName] [[$inst getMaster] getName] [get_property $output arrival_max_rise]]
+        if {[$inst getName] eq "u_core_clk_mux/u_cell"} {
+            break
+        }
+        set iterm [expr {[gate_output $inst] ne "" ? [$inst findITerm CLK] : [$inst findITerm A]}]
+    }
+    return [lreverse $stages]
+}
+
+dict for {group tap} $taps {
+    set latest ""
+    set earliest ""
+    set worst 0.0
+    set best 1e9
+    foreach pin [flops_below [[$tap findITerm X] getNet]] {
+        set arrival [get_property [get_pins $pin] arrival_max_rise]
+        if {$arrival > $worst} {
+            set worst $arrival
+            set latest $pin
+        }
+        if {$arrival < $best} {
+            set best $arrival
+            set earliest $pin
+        }
+    }
+    foreach {label pin arrival} [list latest $latest $worst earliest $earliest $best] {
+        puts [format "%s %s %s %.3f ns" $group $label $pin $arrival]
+        foreach stage [trace_up $pin] {
+            puts "    $stage"
+        }
+    }
+}
+
+# CORE INSERTION AND SKEW
+# Latency from the core_clk port to every register and SRAM clock pin,
+# late arrivals at the slow corner
+set sram_cells [get_cells -filter "ref_name =~ sky130_sram_*"]
+set flop_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {![string match sky130_sram_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend flop_pins $pin
+    }
+}
+set sinks [dict create flops $flop_pins srams [get_pins -of_objects $sram_cells -filter "name =~ clk*"]]
+set all_latencies {}
+dict for {kind pins} $sinks {
+    set latencies {}
+    set slowest ""
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF"} {
+            error "no core_clk arrival at [get_full_name $pin]"
+        }
+        lappend latencies $arrival
+        if {$arrival == [tcl::mathfunc::max {*}$latencies]} {
+            set slowest [get_full_name $pin]
+        }
+    }
+    set all_latencies [concat $all_latencies $latencies]
+    puts [format "core_clk %-5s %6d sinks, latency %.3f to %.3f ns, slowest %s" $kind [llength $latencies] \
+        [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $slowest]
+}
+set insertion [tcl::mathfunc::max {*}$all_latencies]
+set skew [expr {$insertion - [tcl::mathfunc::min {*}$all_latencies]}]
+puts [format "core_clk insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f)" \
+    $insertion $core_latency_limit $skew $core_skew_limit]
+
+# STROBE AND APB LATENCIES
+set other_ports apb_pclk
+for {set d 0} {$d < $lane_count} {incr d} {
+    lappend other_ports phy_rd${d}_clk
+}
+foreach clock $other_ports {
+    set latencies [lmap pin [all_registers -clock $clock -clock_pins] {get_property $pin arrival_max_rise}]
+    puts [format "%-11s %5d sinks, latency %.3f to %.3f ns" $clock [llength $latencies] \
+        [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+}
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_tns
+report_wns
+report_worst_slack -max

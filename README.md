@@ -27,8 +27,8 @@ Figures below come from the source checks of `make ci` at commit b5cb921 (bench,
 | cells after synthesis | about 35,000 (ceiling 105,000) | 41,865 | `placement` |
 | utilization at the floorplan, aspect | 45%, 1.5:1 | 45.1%, 2,718 x 1,812 um | `placement` |
 | setup at ss_100C_1v60, placed, ideal clocks | WNS no worse than -0.67 ns | 0.00 (worst slack +0.88 ns) | `placement` |
-| core clock insertion | at most 3.0 ns | 6.9 (stock trial tree, open) | `trial-tree` |
-| core clock skew | at most 0.6 ns | 2.6 (stock trial tree, open) | `trial-tree` |
+| core clock insertion | at most 3.0 ns | 3.82 (designed tree, open; stock tree 6.9) | `designed-tree` |
+| core clock skew | at most 0.6 ns | 0.59 (designed tree; stock tree 2.6) | `designed-tree` |
 | Gray bus delay and spread | 6.0 ns, 1.5 ns | not measured on a layout yet | |
 | static IR drop | 3% per rail | not run | |
 | scan | eight chains | flops replaced, chains not stitched | |
@@ -36,7 +36,7 @@ Figures below come from the source checks of `make ci` at commit b5cb921 (bench,
 
 Closed: specification and review table, reference model, RTL of every unit, self-checking testbench, constraints for both modes, sign-off configuration, floorplan, power grid, placement, the project's own check scripts (each seen to fail on a bad input under `tests/cases/`).
 
-Open: 173 slew misses in lane 7 after placement repair, the planned core clock tree (the stock tree misses insertion and skew), scan stitching with lockup latches, global-route congestion beside the SRAM column, routing, extraction, GDS, power and IR drop, the Gray-bus and clock reports on a layout, the whole sign-off run, RTL freeze.
+Open: 173 slew misses in lane 7 after placement repair, 0.8 ns of core insertion over the limit with the designed tree, the strobe trees (2.3 to 2.8 ns against the plan's 1.6 ns), scan stitching with lockup latches, global-route congestion beside the SRAM column, routing, extraction, GDS, power and IR drop, the Gray-bus and clock reports on a layout, the whole sign-off run, RTL freeze.
 Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst) and in the run records.
 
 ## Tools
@@ -50,7 +50,7 @@ Only `signoff` judges sign-off. Its verdict SIGNOFF PASS is the only one that co
 |---|---|
 | `make ci` | the test command: sign-off's source checks (lock, design, bench, coverage, mutants), the four-state simulation, the project's checks on bad inputs, the flow through placement, early sign-off on the placed database, and the floorplan check |
 | `make sources` | sign-off's source checks only |
-| `make synth`, `make floorplan`, `make place`, `make cts_trial` | flow stages; each saves its database under `build/flow/` and reruns only when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make place`, `make cts_trial`, `make cts` | flow stages; each saves its database under `build/flow/` and reruns only when the content of its inputs changes |
 | `make fourstate`, `make check-cases` | the project's own simulations and checks |
 | `make gray-report`, `make clock-report` | Gray-bus and clock-tree reports on a layout with parasitics |
 | `make signoff` | the whole sign-off run |
