@@ -13,7 +13,7 @@ Runs and their records are in [runs/](runs/README.rst).
 ## Status
 
 The design is **not signed off**. The RTL, the testbench and the flow through placement are complete, and the placed design meets the core period at the slow corner.
-Clock trees, scan stitching, routing, GDS and the whole sign-off run are the next pass.
+The designed core clock tree meets skew and misses insertion by 0.8 ns. Scan stitching, routing, GDS and the whole sign-off run are the next pass.
 Figures below come from the source checks of `make ci` at commit b5cb921 (bench, coverage, mutants) and from the `placement` run of RTL commit 376ae74 with the flow of commit e0a2325.
 
 | target | limit | measured | run |
