@@ -327,7 +327,7 @@ The core outline is set from the first synthesis at 45% utilization (standard ce
      west: scheduler, APB, reset and scan pins
 
 - The lane band runs the full width, 180 um tall at DEPTH 16, at no more than 60% density before taps. Lane d sits above its own tenth of the south edge, with its strobe pin at the centre of that tenth, its slice pins beside it and its 32 write-data bits next to them.
-- The 2 kbyte SRAMs stack in a column in the west wing with channels of 50 um, beside a channel along the west edge for the log, scrub and APB logic and the west pins.
+- The 2 kbyte SRAMs stack in a column in the west wing with channels of about 65 um, beside a channel along the west edge for the log, scrub and APB logic and the west pins. Their top edges sit on a 6.9 um routing gcell line, since an edge inside a gcell row left the top-edge pins in a row with almost no vertical capacity. The channels between stacked SRAMs are kept free of logic during global placement, because logic there pulls its nets across the next SRAM.
 - The 1 kbyte SRAMs form a 2 x 2 group in the east wing, oriented R0, MY, MX and R180 so that their port 1 edges face one shared channel that holds the four read-modify-write loops.
 - No macro is rotated by 90 degrees, so their met4 supply bars stay vertical and the met5 straps cross them.
 - The centre column holds the codec. Beat data crosses at most half the width in its own stage in both directions.

@@ -16,8 +16,58 @@ read_constraints
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters $tie_master -left 1 -right 1
 
+# CHANNEL KEEP-OUT
+# Logic that the placer puts between two stacked SRAMs pulls its nets across
+# the next SRAM, where no signal layer is free. Fixed spacers hold each such
+# channel and its mouths during global placement and go before legalization,
+# so repair and clock buffers can still use the channel. A soft blockage does
+# not serve here: the placer counts it inside every lane fence and diverges
+# (GPL-0305).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set spacer_master [[ord::get_db] findMaster sky130_fd_sc_hd__fill_8]
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+set halo [expr {round($macro_halo * $dbu)}]
+set channels {}
+foreach lower $macros {
+    set a [$lower getBBox]
+    foreach upper $macros {
+        set b [$upper getBBox]
+        set gap [expr {double([$b yMin] - [$a yMax]) / $dbu}]
+        set x0 [expr {max([$a xMin], [$b xMin])}]
+        set x1 [expr {min([$a xMax], [$b xMax])}]
+        if {$gap > 0 && $gap < 2 * $macro_channel && $x1 > $x0} {
+            lappend channels [list [expr {$x0 - $halo}] [$a yMax] [expr {$x1 + $halo}] [$b yMin]]
+        }
+    }
+}
+set spacers {}
+foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] < $y0 || [$row_box yMax] > $y1} {
+            continue
+        }
+        set site [[$row getSite] getWidth]
+        set step [$spacer_master getWidth]
+        set x [expr {[$row_box xMin] + max(0, ($x0 - [$row_box xMin] + $site - 1) / $site * $site)}]
+        while {$x + $step <= min($x1, [$row_box xMax])} {
+            set spacer [odb::dbInst_create $block $spacer_master channel_spacer_[llength $spacers]]
+            $spacer setLocation $x [$row_box yMin]
+            $spacer setPlacementStatus FIRM
+            lappend spacers $spacer
+            incr x $step
+        }
+    }
+}
+puts "channel keep-out: [llength $channels] channels, [llength $spacers] spacers"
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+foreach spacer $spacers {
+    odb::dbInst_destroy $spacer
+}
 write_db $flow_out/place_global.odb
 
 # ELECTRICAL REPAIR
@@ -52,7 +102,9 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 3
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $flow_out/place_congestion.rpt
+# The router writes no report when nothing overflows, so an old one is removed first.
+file delete $flow_out/place_congestion.rpt
+global_route -verbose -allow_congestion -congestion_iterations 5 -congestion_report_file $flow_out/place_congestion.rpt
 
 # PICTURE
 write_def $flow_out/place.def

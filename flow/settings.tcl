@@ -33,11 +33,11 @@ set site_name         unithd
 set target_util       0.45
 set die_aspect        1.5
 set core_margin       20.24      ;# 44 sites, a little over 7 rows
-set macro_channel     50.0
+set macro_channel     60.0
 set west_channel      120.0      ;# log, scrub and APB logic and the west pins
 set macro_halo        10.0
-set row_rule_pitch    6.9        ;# macro top edges sit 0.8 um above a multiple
-set row_rule_offset   0.8
+set row_rule_pitch    6.9        ;# routing gcell
+set row_rule_offset   0.0        ;# macro top edges on a gcell line
 set lane_count        10
 set lane_band_height  190.0      ;# 180 um left the lanes at 61% after scan and repair
 set lane_band_density 0.60

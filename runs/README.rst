@@ -67,3 +67,13 @@ Timing at placement is at ss_100C_1v60 with ideal clocks, 5% derates, 10% on the
      - not run
      - not run
      - as placement
+   * - `congestion <congestion.rst>`_
+     - 376ae74, flow of this commit
+     - placement and core clock tree
+     - 41,865 before repair
+     - 0.00 (worst +1.30)
+     - 0.00
+     - not timed
+     - 0
+     - not run
+     - die 2,718 x 1,812 um, 45.1%

@@ -13,8 +13,8 @@ Runs and their records are in [runs/](runs/README.rst).
 ## Status
 
 The design is **not signed off**. The RTL, the testbench and the flow through placement are complete, and the placed design meets the core period at the slow corner.
-The designed core clock tree meets skew and misses insertion by 0.8 ns. Scan stitching, routing, GDS and the whole sign-off run are the next pass.
-Figures below come from the source checks of `make ci` at commit b5cb921 (bench, coverage, mutants) and from the `placement` run of RTL commit 376ae74 with the flow of commit e0a2325.
+Global routing after placement has no overflow. The designed core clock tree misses insertion by 0.85 ns and skew by 1 ps. Scan stitching, routing, GDS and the whole sign-off run are the next pass.
+Figures below come from the source checks of `make ci` at commit b5cb921 (bench, coverage, mutants) and from the `congestion` run of RTL commit 376ae74 with the flow of the commit that records it.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -26,9 +26,10 @@ Figures below come from the source checks of `make ci` at commit b5cb921 (bench,
 | line and branch coverage | 90% | 98.4%, 97.7% | `signoff --only coverage` |
 | cells after synthesis | about 35,000 (ceiling 105,000) | 41,865 | `placement` |
 | utilization at the floorplan, aspect | 45%, 1.5:1 | 45.1%, 2,718 x 1,812 um | `placement` |
-| setup at ss_100C_1v60, placed, ideal clocks | WNS no worse than -0.67 ns | 0.00 (worst slack +0.88 ns) | `placement` |
-| core clock insertion | at most 3.0 ns | 3.82 (designed tree, open; stock tree 6.9) | `designed-tree` |
-| core clock skew | at most 0.6 ns | 0.59 (designed tree; stock tree 2.6) | `designed-tree` |
+| setup at ss_100C_1v60, placed, ideal clocks | WNS no worse than -0.67 ns | 0.00 (worst slack +1.30 ns) | `congestion` |
+| global-route overflow after placement | 0 | 0 | `congestion` |
+| core clock insertion | at most 3.0 ns | 3.85 (designed tree, open; stock tree 6.9) | `congestion` |
+| core clock skew | at most 0.6 ns | 0.601 (designed tree, 1 ps over; stock tree 2.6) | `congestion` |
 | Gray bus delay and spread | 6.0 ns, 1.5 ns | not measured on a layout yet | |
 | static IR drop | 3% per rail | not run | |
 | scan | eight chains | flops replaced, chains not stitched | |
@@ -36,7 +37,7 @@ Figures below come from the source checks of `make ci` at commit b5cb921 (bench,
 
 Closed: specification and review table, reference model, RTL of every unit, self-checking testbench, constraints for both modes, sign-off configuration, floorplan, power grid, placement, the project's own check scripts (each seen to fail on a bad input under `tests/cases/`).
 
-Open: 173 slew misses in lane 7 after placement repair, 0.8 ns of core insertion over the limit with the designed tree, the strobe trees (2.3 to 2.8 ns against the plan's 1.6 ns), scan stitching with lockup latches, global-route congestion beside the SRAM column, routing, extraction, GDS, power and IR drop, the Gray-bus and clock reports on a layout, the whole sign-off run, RTL freeze.
+Open: 35 slew misses after placement repair, 0.85 ns of core insertion and 1 ps of skew over the limits with the designed tree, the strobe trees (2.3 to 2.8 ns against the plan's 1.6 ns), scan stitching with lockup latches, routing, extraction, GDS, power and IR drop, the Gray-bus and clock reports on a layout, the whole sign-off run, RTL freeze.
 Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst) and in the run records.
 
 ## Tools
