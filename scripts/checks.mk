@@ -32,6 +32,12 @@ clock-report:
 fourstate:
 	scripts/fourstate_sim
 
+# SCAN SHIFT SIMULATION, every chain of the database or netlist
+.PHONY: scan-shift
+
+scan-shift:
+	SCAN_DESIGN=$(CHECK_DESIGN) SCAN_OUT=$(CHECK_OUT)/scan_shift scripts/scan_shift_sim
+
 # BAD INPUTS
 # Each must fail its check with the expected words, since a crash is no catch.
 # Arguments are the case name, command, expected words and log.
@@ -53,3 +59,5 @@ check-cases:
 	$(call expect_failure,core clock skew,$(clock_case) CKD_CORNER=fast $(netlist_timer) scripts/clock_report.tcl,skew over 0.6 ns,$(CHECK_OUT)/cases/clock_skew.log)
 	$(call expect_failure,clock-path slew,$(clock_case) CKD_CORNER=slow $(netlist_timer) scripts/clock_report.tcl,slew over the SDC,$(CHECK_OUT)/cases/clock_slew.log)
 	$(call expect_failure,unknown control output,FOURSTATE_OUT=$(CHECK_OUT)/cases/fourstate FOURSTATE_RTL=tests/cases/fourstate_unknown_output.v scripts/fourstate_sim,FOURSTATE FAIL: a control output was X or Z,$(CHECK_OUT)/cases/fourstate.log)
+	$(call expect_failure,scan enable tied low,SCAN_DESIGN=tests/cases/scan_enable_low.v SCAN_OUT=$(CHECK_OUT)/cases/scan_enable scripts/scan_shift_sim,SCAN SHIFT FAIL: scan_out\[5\] differs,$(CHECK_OUT)/cases/scan_enable.log)
+	$(call expect_failure,scan flop on no chain,SCAN_DESIGN=tests/cases/scan_flop_off_chain.v SCAN_OUT=$(CHECK_OUT)/cases/scan_off_chain scripts/scan_shift_sim,SCAN SHIFT FAIL: 1 flops or latches are on no chain,$(CHECK_OUT)/cases/scan_off_chain.log)

@@ -52,6 +52,11 @@ names = ["fe_rd_status[5]", "fe_rd_status[6]", "fe_rd_status[7]"]
 reason = "Status bits 7 to 5 are reserved and read 0."
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches where a scan chain passes from one clock tree to the next. Each holds its bit for the low phase of the launching clock, so that skew between the trees cannot cause a hold miss in shift mode."
+
+[[allow]]
 what = "unread_input"
 names = ["apb_penable"]
 reason = "The bridge starts an access in the setup phase and ends it with pready, so it needs no access phase flag."
