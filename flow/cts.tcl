@@ -2,6 +2,8 @@ source [file dirname [info script]]/settings.tcl
 
 # CORE TREE
 set trunk_master      sky130_fd_sc_hd__clkbuf_16
+set core_mux_master   sky130_fd_sc_hd__mux2_8
+set core_gate_master  sky130_fd_sc_hd__sdlclkp_4
 set west_wing_edge    880.0
 set east_wing_edge    1500.0
 set north_edge        1000.0
@@ -9,10 +11,8 @@ set core_cluster_size 40
 set core_cluster_diameter 100
 set trunk_repeat_length 2200.0
 set pad_stage_delay   0.2       ;# clkbuf_16 into one buffer input, measured at the slow corner
-set clock_wire_r     1.567e-04    ;# kohm/um, met3 and met4 in setRC.tcl
-set clock_wire_c     1.815e-04    ;# pF/um, mean of met3 and met4 in setRC.tcl
 
-read_db $flow_out/place.odb
+read_db $flow_out/scan.odb
 read_timing_views
 read_constraints
 
@@ -21,8 +21,6 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # CLOCK WIRES
-# Trunk and branches run on met3 and met4, so clock wires are estimated with
-# the mean of the two layers rather than met3 alone.
 set_wire_rc -clock -resistance $clock_wire_r -capacitance $clock_wire_c
 
 # CORE CLOCK MUX
@@ -33,6 +31,36 @@ $mux_inst setLocation [$pin_box xMin] $band_top
 $mux_inst setPlacementStatus FIRM
 set mux_box [$mux_inst getBBox]
 set core_net [[$mux_inst findITerm X] getNet]
+
+# STRONGER ROOT CELLS
+# The mux drives the branch bank itself, and every core clock gate drives its
+# subtree's first level, so both take the largest drive of their function.
+# swapMaster loses the connections of pins whose order differs between the
+# two masters (mux2_2 and mux2_8), so they are made again by pin name.
+proc resize {inst master_name} {
+    set connections {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    if {![$inst swapMaster [[ord::get_db] findMaster $master_name]]} {
+        error "[$inst getName] could not take $master_name"
+    }
+    foreach {pin net} $connections {
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] ne $net} {
+            $iterm connect $net
+        }
+    }
+}
+
+resize $mux_inst $core_mux_master
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_1"} {
+        resize $inst $core_gate_master
+    }
+}
 
 proc gate_output {inst} {
     if {![string match *dlclkp* [[$inst getMaster] getName]]} {
@@ -148,25 +176,25 @@ foreach iterm $sram_pins {
 }
 
 # ROOT AND TRUNK
-# The mux drives one root buffer, since every further clkbuf_16 on its output
-# cost it about 50 ps. The root drives a bank of branch buffers beside it, and
-# each branch drives one trunk wire: up the centre column to a wing or centre
-# tap, along the lane band to a lane tap, or straight to a group of clock
-# gates. Gates hang on the trunk wire without a tap, so that the gate delay
-# takes the place of the tap and the tree builder's first level. A trunk wire
+# The mux drives a bank of branch buffers beside it, and each branch drives
+# one trunk wire: up the centre column to the root of a register tree, along
+# the lane band to a lane tree, or straight to a group of clock gates. No tap
+# buffer stands at the end of a trunk wire, since the tree builder puts its
+# own root there and a tap before it cost a stage. Gates hang on the trunk
+# wire too, so that the gate delay takes the place of the tree builder's
+# first level. A trunk wire
 # longer than trunk_repeat_length gets a repeater halfway along its route up
 # the column, since the 2.5 mm wire to the west gates reached a slew of 0.9 ns.
-set root_buffer [add_buffer core_clk_root [$mux_box xMax] [$mux_box yMin]]
-[$root_buffer findITerm A] connect $core_net
-set bank_x [expr {[$mux_box xMax] + [[$root_buffer getMaster] getWidth]}]
+set bank_x [$mux_box xMax]
 set bank_y [$mux_box yMin]
 set taps [dict create]
 set branches [dict create]
+set tap_homes [dict create]
 dict for {group iterms} $groups {
     set branch [add_buffer core_clk_branch_${group} $bank_x $bank_y]
-    set bank_x [expr {$bank_x + [[$branch getMaster] getWidth]}]
-    drive $root_buffer [list $branch]
     dict set branches $group $branch
+    set bank_x [expr {$bank_x + [[$branch getMaster] getWidth]}]
+    drive $mux_inst [list $branch]
     set sum_x 0.0
     set sum_y 0.0
     foreach iterm $iterms {
@@ -188,12 +216,8 @@ dict for {group iterms} $groups {
         drive $branch [list $repeater]
         set driver $repeater
     }
-    if {[string match gates_* $group]} {
-        set tap $driver
-    } else {
-        set tap [add_buffer core_clk_${group} $tap_x $tap_y]
-        drive $driver [list $tap]
-    }
+    set tap $driver
+    dict set tap_homes $group [$tap getLocation]
     set tap_net [[$tap findITerm X] getNet]
     foreach iterm $iterms {
         $iterm disconnect
@@ -240,6 +264,14 @@ clock_tree_synthesis -clk_nets [join [lmap net $core_nets {$net getName}]] \
     -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size $core_cluster_size \
     -sink_clustering_max_diameter $core_cluster_diameter -repair_clock_nets -dont_use_dummy_load
+
+# The tree builder moves the driver of each net that it is given to the
+# centre of its sinks. The branches go back to the bank, so that each one
+# drives its trunk wire to the builder's root buffer.
+dict for {group tap} $taps {
+    lassign [dict get $tap_homes $group] x y
+    $tap setLocation $x $y
+}
 
 # LEAF LEVELS
 # The tree builder hangs some flops on a branch net beside the buffers of the
@@ -353,7 +385,7 @@ dict for {group tap} $taps {
         }
     }
     if {![string match gates_* $group]} {
-        lappend pad_nets [[$tap findITerm A] getNet]
+        lappend pad_nets [[$tap findITerm X] getNet]
     }
 }
 puts [format "latest sink %.3f ns, floor %.3f ns" $latest $floor]
@@ -380,6 +412,106 @@ foreach pad_net $pad_nets {
 }
 global_connect
 
+# SCAN CLOCK BALANCE
+# In shift mode every tree hangs on scan_clk behind its port mux, and the
+# trees' latencies differ by up to 2 ns (APB, strobe and core), which shift
+# paths between trees would see as skew. Delay buffers on each mux's scan
+# input even out the arrivals without touching the functional clocks. The
+# first pass assumes a slow stage, and the second adds stages by the measured
+# one. The probe clock exists only in this session.
+set scan_muxes [dict create core_clk u_core_clk_mux/u_cell apb_pclk u_apb_clk_mux/u_cell]
+for {set d 0} {$d < $lane_count} {incr d} {
+    dict set scan_muxes phy_rd${d}_clk u_rd${d}_clk_mux/u_cell
+}
+create_clock -name scan_probe -period 40.0 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_probe]
+
+proc shift_arrivals {} {
+    estimate_parasitics -placement
+    set arrivals [dict create]
+    dict for {clock mux} $::scan_muxes {
+        set sinks {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set arrival [get_property $pin arrival_max_rise]
+            if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+                lappend sinks $arrival
+            }
+        }
+        set mean [expr {[tcl::mathop::+ {*}$sinks] / [llength $sinks]}]
+        set functional_in [get_property [get_pins $mux/A0] arrival_max_rise]
+        set scan_in [get_property [get_pins $mux/A1] arrival_max_rise]
+        dict set arrivals $clock [expr {$scan_in + $mean - $functional_in}]
+    }
+    return $arrivals
+}
+
+proc add_scan_delay {mux stages} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $mux]
+    lassign [$inst getLocation] x y
+    set input [$inst findITerm A1]
+    set net [$input getNet]
+    $input disconnect
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set name scan_clk_delay_[incr ::scan_delay_count]
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_delay_master] $name]
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        [$delay findITerm A] connect $net
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        [$delay findITerm X] connect $net
+    }
+    $input connect $net
+}
+
+# Each pass pads the early trees toward the latest with one delay cell,
+# coarse then fine. A pass under-pads with a slow guess for its cell, adds
+# the rest by the delay that it measured, and leaves the remainder to the
+# next, finer cell.
+proc balance_pass {master guess} {
+    set ::scan_delay_master $master
+    set before [shift_arrivals]
+    set target [tcl::mathfunc::max {*}[dict values $before]]
+    set first [dict create]
+    dict for {clock arrival} $before {
+        set stages [expr {int(floor(($target - $arrival) / $guess))}]
+        dict set first $clock $stages
+        if {$stages > 0} {
+            add_scan_delay [dict get $::scan_muxes $clock] $stages
+        }
+    }
+    set middle [shift_arrivals]
+    set added 0.0
+    set counted 0
+    dict for {clock stages} $first {
+        if {$stages > 0} {
+            set added [expr {$added + ([dict get $middle $clock] - [dict get $before $clock]) / $stages}]
+            incr counted
+        }
+    }
+    set stage_delay [expr {$counted ? $added / $counted : $guess}]
+    set target [tcl::mathfunc::max {*}[dict values $middle]]
+    dict for {clock arrival} $middle {
+        set stages [expr {int(round(($target - $arrival) / $stage_delay))}]
+        if {$stages > 0} {
+            add_scan_delay [dict get $::scan_muxes $clock] $stages
+        }
+    }
+    puts [format "scan clock balance: %s, %.3f ns a stage" $master $stage_delay]
+}
+
+set scan_delay_count 0
+set before [shift_arrivals]
+balance_pass sky130_fd_sc_hd__clkdlybuf4s50_2 1.2
+balance_pass sky130_fd_sc_hd__clkbuf_2 0.3
+set after [shift_arrivals]
+puts "scan clock balance: $scan_delay_count delay buffers"
+dict for {clock arrival} $before {
+    puts [format "  %-12s shift arrival %.3f -> %.3f ns" $clock $arrival [dict get $after $clock]]
+}
+global_connect
+
 adopt_lane_cells
 detailed_placement
 check_placement -verbose
@@ -388,7 +520,7 @@ write_db $flow_out/cts.odb
 # TREE LEVELS
 estimate_parasitics -placement
 report_clock_latency -clock core_clk
-foreach inst [concat [list $mux_inst $root_buffer] [dict values $branches] [dict values $taps]] {
+foreach inst [concat [list $mux_inst] [dict values $branches] [dict values $taps]] {
     set pin [get_pins [$inst getName]/X]
     puts [format "%-32s arrival %.3f ns, slew %.3f ns" [$inst getName] \
         [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]

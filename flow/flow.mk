@@ -4,6 +4,7 @@ FLOW_BUILD   ?= build/flow
 FLOW_THREADS ?= 6
 FLOW_RTL     ?= $(sort $(wildcard $(CKD_ROOT)/rtl/*.v)) $(wildcard $(CKD_ROOT)/rtl/*.vh)
 FLOW_SDC     ?= $(CKD_ROOT)/constraints/ckd_func.sdc
+SHIFT_SDC    ?= $(CKD_ROOT)/constraints/ckd_shift.sdc
 FLOW_HOME    ?= /opt/orfs/flow
 
 FLOW_OUT      := $(abspath $(FLOW_BUILD))
@@ -13,13 +14,15 @@ OPENROAD_RUN   = /usr/bin/time -f '%e s elapsed, %M kB peak' openroad -exit -no_
 
 export FLOW_OUT FLOW_SDC FLOW_PLATFORM
 
-.PHONY: synth floorplan place cts_trial cts floorplan_check floorplan_check_bad FORCE
+.PHONY: synth floorplan place scan cts_trial cts repair floorplan_check floorplan_check_bad FORCE
 
 synth: $(FLOW_OUT)/synth.v
 floorplan: $(FLOW_OUT)/pdn.odb
 place: $(FLOW_OUT)/place.odb
+scan: $(FLOW_OUT)/scan.odb
 cts_trial: $(FLOW_OUT)/cts_trial.odb
 cts: $(FLOW_OUT)/cts.odb
+repair: $(FLOW_OUT)/repair.odb
 
 # A stage reruns when the md5 of one of its inputs changes. The .inputs file
 # is rewritten only then, so make's date check follows content alone.
@@ -38,7 +41,10 @@ $(eval $(call stage_inputs,floorplan,$(FLOW_OUT)/synth.v $(FLOW_SDC) $(SETTINGS)
 $(eval $(call stage_inputs,pdn,$(FLOW_OUT)/floorplan.odb $(SETTINGS) $(FLOW_DIR)/pdn.tcl,$(FLOW_OUT)/floorplan.odb))
 $(eval $(call stage_inputs,place,$(FLOW_OUT)/pdn.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/place.tcl,$(FLOW_OUT)/pdn.odb))
 $(eval $(call stage_inputs,cts_trial,$(FLOW_OUT)/place.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/cts_trial.tcl,$(FLOW_OUT)/place.odb))
-$(eval $(call stage_inputs,cts,$(FLOW_OUT)/place.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/cts.tcl,$(FLOW_OUT)/place.odb))
+$(eval $(call stage_inputs,scan,$(FLOW_OUT)/place.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/scan.tcl,$(FLOW_OUT)/place.odb))
+$(eval $(call stage_inputs,cts,$(FLOW_OUT)/scan.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/cts.tcl,$(FLOW_OUT)/scan.odb))
+$(eval $(call stage_inputs,repair_func,$(FLOW_OUT)/cts.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/repair.tcl,$(FLOW_OUT)/cts.odb))
+$(eval $(call stage_inputs,repair,$(FLOW_OUT)/repair_func.odb $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/repair.tcl,$(FLOW_OUT)/repair_func.odb))
 
 # SRAM VIEWS
 $(FLOW_OUT)/platform.done: $(FLOW_OUT)/platform.inputs
@@ -69,6 +75,17 @@ $(FLOW_OUT)/cts_trial.odb: $(FLOW_OUT)/cts_trial.inputs
 
 $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.inputs
 	cd $(CKD_ROOT) && $(OPENROAD_RUN) $(FLOW_OUT)/cts.log $(FLOW_DIR)/cts.tcl
+
+# SCAN CHAINS, before the tree so that the lockup latches join it
+$(FLOW_OUT)/scan.odb: $(FLOW_OUT)/scan.inputs
+	cd $(CKD_ROOT) && $(OPENROAD_RUN) $(FLOW_OUT)/scan.log $(FLOW_DIR)/scan.tcl
+
+# TIMING REPAIR AFTER THE TREE, functional mode then shift mode
+$(FLOW_OUT)/repair_func.odb: $(FLOW_OUT)/repair_func.inputs
+	cd $(CKD_ROOT) && REPAIR_MODE=func $(OPENROAD_RUN) $(FLOW_OUT)/repair_func.log $(FLOW_DIR)/repair.tcl
+
+$(FLOW_OUT)/repair.odb: $(FLOW_OUT)/repair.inputs
+	cd $(CKD_ROOT) && REPAIR_MODE=shift $(OPENROAD_RUN) $(FLOW_OUT)/repair_shift.log $(FLOW_DIR)/repair.tcl
 
 # FLOORPLAN AND SCAN TARGETS ON THE PLACED DESIGN
 floorplan_check: $(FLOW_OUT)/place.odb

@@ -67,6 +67,11 @@ set cts_cluster_diameter 60
 set core_latency_limit 3.0
 set core_skew_limit   0.6
 
+# Trunk and branches run on met3 and met4, so clock wires are estimated with
+# the mean of the two layers rather than met3 alone.
+set clock_wire_r      1.567e-04    ;# kohm/um, met3 and met4 in setRC.tcl
+set clock_wire_c      1.815e-04    ;# pF/um
+
 # TIMING
 set derate_cell       0.05
 set derate_net        0.05
@@ -118,7 +123,7 @@ proc adopt_lane_cells {} {
             continue
         }
         set name [$inst getName]
-        set clock_buffer [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]
+        set clock_buffer [string match sky130_fd_sc_hd__clk*buf* [[$inst getMaster] getName]]
         set bbox [$inst getBBox]
         set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
         set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
