@@ -21,7 +21,8 @@ Clocks and resets
 -----------------
 
 - ``core_clk`` and the ten ``phy_rd{d}_clk`` are 75 MHz, ``apb_pclk`` and ``scan_clk`` 25 MHz. The functional clocks are asynchronous to each other, and ``scan_clk`` is used only with ``scan_mode`` high.
-- The core clock tree inside the block is built to at most 3.0 ns of insertion at the slow corner, so that the scheduler and the PHY write path can match it.
+- The core clock tree inside the block is meant to reach its registers within 3.0 ns at the slow corner, so that the scheduler and the PHY write path can match it. The current layout misses this: the tree reaches its registers between 3.1 and 3.7 ns on placement parasitics (run ``scan-and-tree``). The port budgets count from the mean arrival, so a neighbour that matches the block must take its latency from the block's Liberty view.
+- In shift mode ``scan_clk`` reaches the registers about 9 to 10 ns after the port, through delay buffers that even out the twelve trees. The scan port budgets count from the mean arrival too.
 - ``core_rst_n`` must be low for at least 16 core cycles and ``apb_presetn`` for at least three APB cycles. ``core_rst_n`` must reset the scheduler and the PHY write FIFO too.
 
 Rules the neighbours keep
@@ -35,4 +36,4 @@ Constraints and views
 ---------------------
 
 - ``constraints/ckd_func.sdc`` and ``constraints/ckd_shift.sdc`` are the block's constraints for the two modes. Port budgets count from the mean clock arrival at the block's registers, except the read slices, which count from the strobe edge at the pin.
-- The hand-off views (GDS, abstract LEF, Liberty, netlist, SPEF) come from the first full pass, which has not run yet.
+- ``make handoff`` writes the hand-off views under ``build/flow/handoff/``: the abstract LEF, a Liberty timing model for each corner (ss_100C_1v60 and ff_n40C_1v95, each written in a session of its own so that neither takes the other's delays), the extracted SPEF of each corner, the routed netlist and the SDC of each mode. The GDS is ``build/flow/final.gds``.

@@ -336,7 +336,18 @@ Power, clock trees and scan
 ---------------------------
 
 - Grid: met1 rails, met4 vertical straps, met5 horizontal straps, and a met5 grid over each macro tied to its met4 supply pins. The met5 straps are the block's supply pins. Signals route on met1 to met4. Static IR drop stays under 3% per rail with 6 mW per SRAM.
-- Core tree: rooted at the core clock mux at the south centre. The lane band is fed from a branch at the root, delayed to match. A trunk on met4 runs up the centre column and branches to the west wing, the centre and the east wing. The SRAM clock pins are balanced with the flops, and no clock gate sits on the longest branch. The budget at the slow corner is 0.5 ns for the mux, 1.5 ns for the trunk and 0.8 ns for two leaf levels: 2.8 ns against the limit of 3.0 ns, with skew under 0.6 ns.
-- Strobe trees: one small tree per lane inside its tile, about 1.6 ns through mux, gate and leaf buffer.
+- Core tree: rooted at the core clock mux at the south centre, placed at the top edge of the lane band. The mux cell is mux2_8 in the layout, and it drives a bank of ten branch buffers beside it. Six branches drive trunk wires to the roots of register trees (the two halves of the lane band, the west wing north and south, the centre and the east wing), and four drive wires to which the 39 clock gates are hung, so that a gate takes the place of a tree level. Every core clock gate is sdlclkp_4 in the layout. A branch whose earliest sink lies more than the skew limit below the latest gets padding buffers. The SRAM clock pins hang on the leaf net of the nearest ungated flop.
+- The built tree takes 0.85 ns in the mux and 0.3 to 0.8 ns in the branch wires, and the tree builder puts two or three levels below each root and gate, each 0.4 to 0.9 ns at the slow corner. The plan's budget of 2.8 ns assumed two leaf levels of 0.4 ns, and the built tree reaches 3.68 ns with a skew of 0.595 ns (run ``scan-and-tree``). The insertion limit of 3.0 ns is not met.
+- Strobe trees: one stock tree per lane inside its tile, 2.2 to 2.6 ns through mux, gate and buffers. The plan's estimate was 1.6 ns. The slice inputs arrive 1.0 ns after their strobe at the pin, so the strobe tree's latency is covered by hold buffers on the capture inputs.
+- Scan clock: in shift mode every tree hangs on ``scan_clk`` behind its port mux, and the trees' latencies differ by up to 2 ns. Delay buffers on each mux's ``scan_clk`` input bring the trees' mean shift arrivals within 0.35 ns of each other, so that shift paths between trees see no more skew than paths within a tree. The functional clocks are not touched.
 - Clock gating: ``ckd_clock_gate`` on each buffer entry, the decoder and encoder stages and the rewrite buffer, with the test enable on ``scan_en``.
 - Scan: full scan in eight chains balanced within 10%. In shift mode every register runs on ``scan_clk`` through its clock mux, so a chain that passes from one tree to another gets a lockup latch there. No chain ends on the first stage of a synchronizer.
+- The layout stitches the 13,550 scan flops into chains of 1,693 and 1,694 flops, in tree order (APB, core, then lanes 9 to 0) and along a space-filling curve within each tree, with 11 dlxtn lockup latches. ``scan_en`` has its own buffer tree to every scan cell and clock gate.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 376ae74, the last commit that changed ``rtl/``.
+From then on an RTL change needs a reason from a report, a review finding or a failing test, written in its commit message.
+At the freeze the floorplan that 45% starting utilization gives is a die of 2,718 x 1,812 um (4.925 mm2), with a core of 2,677.2 x 1,768 um.
+

@@ -77,3 +77,13 @@ Timing at placement is at ss_100C_1v60 with ideal clocks, 5% derates, 10% on the
      - 0
      - not run
      - die 2,718 x 1,812 um, 45.1%
+   * - `scan-and-tree <scan-and-tree.rst>`_
+     - 376ae74, flow of commit 3366c91
+     - scan chains, core clock tree, repair after the tree
+     - 41,865 before repair
+     - 0.00 (worst +0.78, both corners)
+     - 0.00
+     - +0.10 ns in both modes after 1,567 hold buffers
+     - not routed
+     - not run
+     - die 2,718 x 1,812 um (4,925,016 um2)
