@@ -24,5 +24,13 @@ early: $(FLOW_OUT)/place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_OUT)/place.odb --out build/signoff/early
 
 # FULL SIGN-OFF, outside CI
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# The flow from synthesis to the final views, the sign-off command, then the
+# project's own checks on the final layout. Every part runs, and the target
+# fails at the end if any part failed.
+signoff: final handoff
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	for check in scan-shift fourstate gray-report clock-report floorplan_check; do \
+	    CHECK_PLACE_DB=$(FLOW_OUT)/final.odb $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
+	done; \
+	exit $$status

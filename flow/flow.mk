@@ -104,3 +104,5 @@ floorplan_check_bad: $(FLOW_OUT)/place.odb
 .DELETE_ON_ERROR:
 
 FORCE:
+
+include $(FLOW_DIR)/route.mk

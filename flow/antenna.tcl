@@ -1,0 +1,68 @@
+# Antenna repair puts each diode beside the gate that it protects and
+# legalizes it at once. A diode for a gate in a lane fence belongs to no
+# group, so that legalization pushed it out of the lane band, up to 70 um
+# from its gate, and each later round added another. The fences are lifted
+# for the repair and rebuilt after it, and every diode inside a fence joins
+# that fence. The other cells are held firm meanwhile: free to move, they
+# drifted across the lifted fence lines, and bringing them back moved
+# 200 mm of cells (5% more wire). They are returned, and released with
+# release_cells only after the incremental global route, since the router
+# takes every released cell for a moved one and routes the whole design
+# again, without regard to antennas (943 nets over their ratio).
+proc repair_antennas_in_fences {diode_master args} {
+    set block [ord::get_db_block]
+    set fences {}
+    foreach region [$block getRegions] {
+        set groups [$region getGroups]
+        if {[llength $groups] != 1} {
+            continue
+        }
+        set group [lindex $groups 0]
+        set box [lindex [$region getBoundaries] 0]
+        lappend fences [list [$region getName] [$group getName] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$group getInsts]]
+        odb::dbGroup_destroy $group
+        odb::dbRegion_destroy $region
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
+
+    repair_antennas $diode_master {*}$args
+
+    set diodes [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] getName] eq $diode_master ? $inst : [continue]}
+    }]
+    set fenced 0
+    foreach fence $fences {
+        lassign $fence region_name group_name x0 y0 x1 y1 members
+        set region [odb::dbRegion_create $block $region_name]
+        $region setRegionType EXCLUSIVE
+        odb::dbBox_create $region $x0 $y0 $x1 $y1
+        set group [odb::dbGroup_create $region $group_name]
+        foreach inst $members {
+            $group addInst $inst
+        }
+        foreach inst $diodes {
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {[$inst getGroup] eq "NULL" && $x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                $group addInst $inst
+                incr fenced
+            }
+        }
+    }
+    puts "antenna diodes: [llength $diodes], $fenced of them in a lane fence"
+    return $held
+}
+
+proc release_cells {cells} {
+    foreach inst $cells {
+        $inst setPlacementStatus PLACED
+    }
+}

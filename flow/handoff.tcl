@@ -1,0 +1,76 @@
+source [file dirname [info script]]/settings.tcl
+
+set corner      [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow"}]
+set handoff_dir $flow_out/handoff
+file mkdir $handoff_dir
+
+# One corner a session, since a second corner loaded beside it leaks its
+# clock-to-output times into the first one's model.
+set timing_corners [list $corner]
+read_db $flow_out/final.odb
+read_timing_views
+set ::clock_tree_built 1
+
+# ABSTRACT AND NETLISTS
+# The abstract fully blocks each layer that the block uses, met5 included,
+# where the straps are the supply pins. Only the straps are kept on met5, so
+# that the level above can route between them.
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $handoff_dir/$design_name.lef
+    set lef_file [open $handoff_dir/$design_name.lef]
+    set lines [split [read $lef_file] \n]
+    close $lef_file
+    set kept {}
+    set in_obstruction 0
+    set layer ""
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obstruction 1
+        } elseif {[regexp {^\s*END\s*$} $line]} {
+            set in_obstruction 0
+            set layer ""
+        } elseif {$in_obstruction} {
+            regexp {^\s*LAYER\s+(\S+)} $line -> layer
+        }
+        if {$in_obstruction && $layer eq "met5"} {
+            continue
+        }
+        lappend kept $line
+    }
+    set lef_file [open $handoff_dir/$design_name.lef w]
+    puts -nonewline $lef_file [join $kept \n]
+    close $lef_file
+
+    file copy -force $flow_out/final.v $handoff_dir/$design_name.v
+    file copy -force $flow_out/final_pg.v $handoff_dir/${design_name}_pg.v
+    file copy -force $flow_out/final.gds $handoff_dir/$design_name.gds
+}
+
+# PARASITICS
+# The platform's extraction rules hold a single process model, so both
+# corners get the same wire parasitics and differ in their cell views.
+define_process_corner -ext_model_index 0 $corner
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $handoff_dir/${design_name}_$corner.spef
+read_spef $handoff_dir/${design_name}_$corner.spef
+
+# TIMING MODEL
+# The model is written without the SDC's input driving cells, whose delay it
+# would add to every input arc, and without derates and uncertainty, which
+# the level above applies to the model's arcs itself.
+set sdc_file [open $flow_sdc]
+set sdc_lines [split [read $sdc_file] \n]
+close $sdc_file
+set model_sdc $flow_out/handoff_model.sdc
+set sdc_file [open $model_sdc w]
+puts $sdc_file [join [lsearch -all -inline -not -regexp $sdc_lines {^\s*set_driving_cell\s}] \n]
+close $sdc_file
+set flow_sdc $model_sdc
+read_constraints
+unset_timing_derate
+set_clock_uncertainty -setup 0.0 [all_clocks]
+set_clock_uncertainty -hold 0.0 [all_clocks]
+write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
+    $handoff_dir/${design_name}_$corner.lib
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,48 @@
+HANDOFF_DIR := $(FLOW_OUT)/handoff
+FUNC_SDC    := $(CKD_ROOT)/constraints/ckd_func.sdc
+SHIFT_SDC   := $(CKD_ROOT)/constraints/ckd_shift.sdc
+
+.PHONY: grt route final handoff final_gds_bad
+
+grt: $(FLOW_OUT)/grt.odb
+route: $(FLOW_OUT)/route.odb
+final: $(FLOW_OUT)/final.gds
+handoff: $(HANDOFF_DIR)/ckd_shift.sdc
+
+$(eval $(call stage_inputs,grt,$(FLOW_OUT)/repair.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/repair.odb))
+$(eval $(call stage_inputs,route,$(FLOW_OUT)/grt.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/route.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/grt.odb))
+$(eval $(call stage_inputs,final,$(FLOW_OUT)/route.odb $(SETTINGS) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/gds.py,$(FLOW_OUT)/route.odb))
+$(eval $(call stage_inputs,handoff,$(FLOW_OUT)/final.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/handoff_sdc.tcl,$(FLOW_OUT)/final.gds))
+
+# GLOBAL AND DETAILED ROUTING
+$(FLOW_OUT)/grt.odb: $(FLOW_OUT)/grt.inputs
+	cd $(CKD_ROOT) && $(OPENROAD_RUN) $(FLOW_OUT)/grt.log $(FLOW_DIR)/grt.tcl
+
+$(FLOW_OUT)/route.odb: $(FLOW_OUT)/route.inputs
+	cd $(CKD_ROOT) && $(OPENROAD_RUN) $(FLOW_OUT)/route.log $(FLOW_DIR)/route.tcl
+
+# FILL, DATABASE, NETLISTS AND GDS
+# The GDS is written last, so it stands for the whole stage.
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.inputs
+	cd $(CKD_ROOT) && $(OPENROAD_RUN) $(FLOW_OUT)/final.log $(FLOW_DIR)/final.tcl
+
+# HAND-OFF VIEWS
+# One session for each corner's views, then one for each mode's SDC. The
+# shift SDC is written last.
+$(HANDOFF_DIR)/ckd_shift.sdc: $(FLOW_OUT)/handoff.inputs
+	cd $(CKD_ROOT) && FLOW_CORNER=slow FLOW_SDC=$(FUNC_SDC) $(OPENROAD_RUN) $(FLOW_OUT)/handoff_slow.log $(FLOW_DIR)/handoff.tcl
+	cd $(CKD_ROOT) && FLOW_CORNER=fast FLOW_SDC=$(FUNC_SDC) $(OPENROAD_RUN) $(FLOW_OUT)/handoff_fast.log $(FLOW_DIR)/handoff.tcl
+	cd $(CKD_ROOT) && FLOW_SDC=$(FUNC_SDC) $(OPENROAD_RUN) $(FLOW_OUT)/handoff_func.log $(FLOW_DIR)/handoff_sdc.tcl
+	cd $(CKD_ROOT) && FLOW_SDC=$(SHIFT_SDC) $(OPENROAD_RUN) $(FLOW_OUT)/handoff_shift.log $(FLOW_DIR)/handoff_sdc.tcl
+
+# The via check must fail on a GDS streamed without the technology LEF,
+# which holds the router's via definitions.
+final_gds_bad: $(FLOW_OUT)/final.gds
+	mkdir -p $(FLOW_OUT)/check_bad
+	if $(PYTHON_EXE) $(FLOW_DIR)/gds.py $(FLOW_OUT)/final.def $(FLOW_OUT)/check_bad/final.gds \
+	    $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt ckd_top \
+	    --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(wildcard $(FLOW_PLATFORM)/*.lef) \
+	    --gds $(wildcard $(FLOW_HOME)/platforms/sky130hd/gds/*.gds) \
+	    $(foreach lef,$(wildcard $(FLOW_PLATFORM)/*.lef),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(basename $(notdir $(lef))).gds) \
+	    > $(FLOW_OUT)/check_bad/gds.log; then \
+	    echo "gds.py passed a GDS without the technology LEF"; exit 1; fi
