@@ -31,6 +31,6 @@ signoff: final handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	for check in scan-shift fourstate gray-report clock-report floorplan_check; do \
-	    CHECK_PLACE_DB=$(FLOW_OUT)/final.odb $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
+	    $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status

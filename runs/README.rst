@@ -87,3 +87,13 @@ Timing at placement is at ss_100C_1v60 with ideal clocks, 5% derates, 10% on the
      - not routed
      - not run
      - die 2,718 x 1,812 um (4,925,016 um2)
+   * - `first-route <first-route.rst>`_
+     - 376ae74, flow of commit 324c1ad
+     - routed, filled, GDS, whole sign-off run
+     - 70,017 placed (with 15,395 diodes)
+     - +0.536 (setup met)
+     - 0.00
+     - -0.148 ns, at most four endpoints per mode and corner
+     - 0
+     - 0 (router and KLayout deck)
+     - die 4,925,016 um2, 52.6% of the core

@@ -60,13 +60,25 @@ foreach clock [all_clocks] {
         }
     }
 
-    # Registers on the falling edge would need the other edge's latency
+    # Registers on the falling edge would need the other edge's latency. The
+    # scan lockup latches open on the falling edge by design and sit on the
+    # launching flop's own leaf, so they are counted apart.
     set rising [all_registers -rise_clock $name -clock_pins]
     set falling 0
+    set lockups 0
     foreach pin [all_registers -fall_clock $name -clock_pins] {
-        if {$pin ni $rising && ![get_property [get_cells -of_objects $pin] is_memory]} {
+        set cell [get_cells -of_objects $pin]
+        if {$pin in $rising || [get_property $cell is_memory]} {
+            continue
+        }
+        if {[string match scan_lockup_* [get_full_name $cell]]} {
+            incr lockups
+        } else {
             incr falling
         }
+    }
+    if {$lockups} {
+        puts "$name: $lockups scan lockup latches, not counted as sinks"
     }
     set tree [get_fanout -from $sources -flat]
 

@@ -12,32 +12,38 @@ Runs and their records are in [runs/](runs/README.rst).
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and the flow through placement are complete, and the placed design meets the core period at the slow corner.
-Global routing after placement has no overflow. The designed core clock tree misses insertion by 0.85 ns and skew by 1 ps. Scan stitching, routing, GDS and the whole sign-off run are the next pass.
-Figures below come from the source checks of `make ci` at commit b5cb921 (bench, coverage, mutants) and from the `congestion` run of RTL commit 376ae74 with the flow of the commit that records it.
+The design is **not signed off**. The first full pass has run: scan, clock trees, repair, routing, GDS and the whole sign-off run in both modes at every corner.
+Sign-off ends in SIGNOFF FAIL with 25 checks passed and four failed (crossings, slack, clocks, electrical); with the rows of `signoff/pending` it reads as open.
+DRC, LVS, routing, antennas, the power grid, IR drop, equivalence, gate-level simulation, coverage and mutants pass.
+The RTL is frozen at commit 376ae74 (see the RTL freeze section of the specification).
+Figures below come from the `first-route` run: the flow of commit 324c1ad on RTL commit 376ae74, and sign-off version 1.6d.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| read throughput | 256 bits per cycle | 256 | bench `+test=workload` |
-| write throughput | 256 bits per cycle | 256 | bench `+test=workload` |
-| read latency, slice pins to front end | at most 12 cycles | 9 | bench `+test=workload` |
-| bench runs | all pass | 12 of 12 | `signoff --only bench` |
-| mutants caught | 85% of 30, 70% of 20 | 93.3%, 90% | `signoff --only mutants` |
-| line and branch coverage | 90% | 98.4%, 97.7% | `signoff --only coverage` |
-| cells after synthesis | about 35,000 (ceiling 105,000) | 41,865 | `placement` |
-| utilization at the floorplan, aspect | 45%, 1.5:1 | 45.1%, 2,718 x 1,812 um | `placement` |
-| setup at ss_100C_1v60, placed, ideal clocks | WNS no worse than -0.67 ns | 0.00 (worst slack +1.30 ns) | `congestion` |
-| global-route overflow after placement | 0 | 0 | `congestion` |
-| core clock insertion | at most 3.0 ns | 3.85 (designed tree, open; stock tree 6.9) | `congestion` |
-| core clock skew | at most 0.6 ns | 0.601 (designed tree, 1 ps over; stock tree 2.6) | `congestion` |
-| Gray bus delay and spread | 6.0 ns, 1.5 ns | not measured on a layout yet | |
-| static IR drop | 3% per rail | not run | |
-| scan | eight chains | flops replaced, chains not stitched | |
-| sign-off in `func` and `shift` | SIGNOFF PASS | not run | |
+| read throughput | 256 bits per cycle | 256 | sign-off bench, `first-route` |
+| write throughput | 256 bits per cycle | 256 | sign-off bench, `first-route` |
+| read latency, slice pins to front end | at most 12 cycles | 9 | sign-off bench, `first-route` |
+| bench runs, on RTL and on both netlists | all pass | all pass (bench 27 of 27, gatesim 24 of 24) | `first-route` |
+| mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30), 90% (18 of 20); survivors 3, 30, 90 and 98 | `first-route` |
+| line and branch coverage | 90% | 98.4%, 97.7% | `first-route` |
+| cells after synthesis | about 35,000 (ceiling 105,000) | 41,858 | `first-route` |
+| die outline at 45% starting utilization, aspect | 45%, 1.5:1 | 2,718 x 1,812 um (4,925,016 um2) | `first-route` |
+| setup at ss_100C_1v60 and every corner, both modes | no negative slack | +0.536 ns worst | `first-route` |
+| hold at every corner, both modes | no negative slack | -0.148 ns, at most four endpoints per mode and corner (open) | `first-route` |
+| core clock insertion | at most 3.0 ns | 4.218 ns at ss_100C_1v60 (open) | clock report, `first-route` |
+| core clock skew | at most 0.6 ns | 0.957 ns at ss_100C_1v60 (open) | clock report, `first-route` |
+| clock-pin slew | sign-off's 150 ps at tt_025C_1v80 | 419 ps at 2,343 of 13,561 pins (open) | `first-route` |
+| slew, capacitance, port buffers | Liberty and the SDC's 0.75 ns | 3,061 slew misses at ss, 461 ports without a buffer (open) | `first-route` |
+| Gray bus delay and spread, both corners | 6.0 ns, 1.5 ns | delay met; spread 1.72 ns on 6 of 20 buses at ss (open) | Gray-bus report, `first-route` |
+| clock-domain crossings | every crossing listed and built to its scheme | one scan link from a synchronizer's first stage (open) | `first-route` |
+| static IR drop, 6 mW per SRAM | 3% per rail | 0.05% | `first-route` |
+| power on the workload | reported | 152.7 mW at tt_025C_1v80 | `first-route` |
+| DRC, LVS, routing, antennas | clean | clean | `first-route` |
+| scan | eight chains within 10%, lockup latches | 8 chains of 1,693 to 1,694 flops, 11 lockup latches, shift simulation passes | `first-route` |
 
-Closed: specification and review table, reference model, RTL of every unit, self-checking testbench, constraints for both modes, sign-off configuration, floorplan, power grid, placement, the project's own check scripts (each seen to fail on a bad input under `tests/cases/`).
+Closed: specification and review table, reference model, RTL of every unit (frozen), self-checking testbench, constraints for both modes, the flow from synthesis to GDS and the hand-off views, scan chains with lockup latches and the shift simulation, a routed, extracted `ckd_top` with its GDS, one whole sign-off run, the project's own checks (each seen to fail on a bad input under `tests/cases/`).
 
-Open: 35 slew misses after placement repair, 0.85 ns of core insertion and 1 ps of skew over the limits with the designed tree, the strobe trees (2.3 to 2.8 ns against the plan's 1.6 ns), scan stitching with lockup latches, routing, extraction, GDS, power and IR drop, the Gray-bus and clock reports on a layout, the whole sign-off run, RTL freeze.
+Open: hold misses at a few endpoints, slew misses from antenna diodes and the SRAM address nets, port buffers, clock-pin slew at the leaves, core insertion and skew, the spread of six Gray buses, and one scan link out of a synchronizer's first stage. Each stands in `signoff/pending` with its figure and cause, and the `first-route` record gives the next steps.
 Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst) and in the run records.
 
 ## Tools
@@ -51,9 +57,10 @@ Only `signoff` judges sign-off. Its verdict SIGNOFF PASS is the only one that co
 |---|---|
 | `make ci` | the test command: sign-off's source checks (lock, design, bench, coverage, mutants), the four-state simulation, the project's checks on bad inputs, the flow through placement, early sign-off on the placed database, and the floorplan check |
 | `make sources` | sign-off's source checks only |
-| `make synth`, `make floorplan`, `make place`, `make cts_trial`, `make cts` | flow stages; each saves its database under `build/flow/` and reruns only when the content of its inputs changes |
-| `make fourstate`, `make check-cases` | the project's own simulations and checks |
-| `make gray-report`, `make clock-report` | Gray-bus and clock-tree reports on a layout with parasitics |
-| `make signoff` | the whole sign-off run |
+| `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make repair`, `make grt`, `make route`, `make final` | flow stages; each saves its database under `build/flow/` and reruns only when the content of its inputs changes |
+| `make handoff` | the hand-off views under `build/flow/handoff/`: GDS, abstract LEF, Liberty and SPEF for each corner, netlists, and the SDC of each mode |
+| `make fourstate`, `make scan-shift`, `make check-cases` | the project's own simulations, and its checks on bad inputs |
+| `make gray-report`, `make clock-report`, `make floorplan_check` | Gray-bus and clock-tree reports on the final layout with sign-off's parasitics, and the floorplan check on the placed design |
+| `make signoff` | the flow from a clean checkout to the hand-off views, the whole sign-off run, then the project's own checks; it fails if any of them fails |
 
 `build/` holds every result and is never committed. `.ci/run` runs `make ci` on a clean checkout.
