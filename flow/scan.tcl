@@ -164,6 +164,10 @@ proc link_length {flops} {
     return $length
 }
 
+proc first_stage {inst} {
+    regexp {(^|/)u_[^/]*sync/stage1} [$inst getName]
+}
+
 set sequence {}
 foreach root $tree_order {
     set keyed {}
@@ -174,6 +178,20 @@ foreach root $tree_order {
     set flops [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
     set curve_length [link_length $flops]
     set flops [untangle $flops]
+
+    # A tree's last flop drives the lockup latch where a chain passes on to
+    # the next tree, and a synchronizer's first stage may feed nothing but
+    # its second stage, so the nearest flop before it that is no first stage
+    # takes the last place.
+    set i [expr {[llength $flops] - 1}]
+    while {$i > 0 && [first_stage [lindex $flops $i]]} {
+        incr i -1
+    }
+    if {$i < [llength $flops] - 1} {
+        set moved [lindex $flops $i]
+        set flops [concat [lreplace $flops $i $i] [list $moved]]
+        puts "$root: [$moved getName] moved to the end of the tree"
+    }
     puts [format "%-24s links %.0f um on the curve, %.0f um untangled" $root \
         [expr {double($curve_length) / $dbu}] [expr {double([link_length $flops]) / $dbu}]]
     foreach inst $flops {
@@ -195,9 +213,6 @@ for {set c 0} {$c < $scan_chains} {incr c} {
 # A synchronizer's first stage must not drive a scan output, since its
 # metastable settling would then reach the port. Such a last flop trades
 # places with the nearest flop of its tree before it that is no first stage.
-proc first_stage {inst} {
-    regexp {(^|/)u_[^/]*sync/stage1} [$inst getName]
-}
 
 set chain_index 0
 foreach chain $chains {
