@@ -13,7 +13,7 @@ Runs and their records are in [runs/](runs/README.rst).
 ## Status
 
 The design is **not signed off**. The first full pass has run: scan, clock trees, repair, routing, GDS and the whole sign-off run in both modes at every corner.
-Sign-off ends in SIGNOFF FAIL with 25 checks passed and four failed (crossings, slack, clocks, electrical); with the rows of `signoff/pending` it reads as open.
+Sign-off ended in SIGNOFF FAIL with 25 checks passed and four failed (crossings, slack, clocks, electrical), which were then entered in `signoff/pending`. The scan fix for the crossings miss (commit 0fc0c81) has not been through a routed run yet.
 DRC, LVS, routing, antennas, the power grid, IR drop, equivalence, gate-level simulation, coverage and mutants pass.
 The RTL is frozen at commit 376ae74 (see the RTL freeze section of the specification).
 Figures below come from the `first-route` run: the flow of commit 324c1ad on RTL commit 376ae74, and sign-off version 1.6d.
