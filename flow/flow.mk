@@ -95,10 +95,14 @@ floorplan_check: $(FLOW_OUT)/place.odb
 floorplan_check_bad: $(FLOW_OUT)/place.odb
 	mkdir -p $(FLOW_OUT)/check_bad
 	cd $(CKD_ROOT) && CHECK_SOURCE_DB=$(FLOW_OUT)/place.odb CHECK_PLACE_DB=$(FLOW_OUT)/check_bad/place.odb \
+	    CHECK_SOURCE_FLOORPLAN_DB=$(FLOW_OUT)/floorplan.odb CHECK_FLOORPLAN_DB=$(FLOW_OUT)/check_bad/floorplan.odb \
 	    openroad -exit -no_init -threads 1 tests/cases/floorplan_bad.tcl > $(FLOW_OUT)/check_bad/mutate.log
-	cd $(CKD_ROOT) && if CHECK_PLACE_DB=$(FLOW_OUT)/check_bad/place.odb \
-	    openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl; then \
+	cd $(CKD_ROOT) && if CHECK_PLACE_DB=$(FLOW_OUT)/check_bad/place.odb CHECK_FLOORPLAN_DB=$(FLOW_OUT)/check_bad/floorplan.odb \
+	    openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl > $(FLOW_OUT)/check_bad/check.log; then \
 	    echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	for check in utilization macro_orientation bank_mirroring macro_channels pin_sides; do \
+	    grep -q "^FAIL  $$check " $(FLOW_OUT)/check_bad/check.log || { echo "check_floorplan missed $$check"; exit 1; }; \
+	    echo "caught: floorplan $$check"; done
 
 # A stage that fails after writing its database leaves none behind
 .DELETE_ON_ERROR:

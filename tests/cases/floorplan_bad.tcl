@@ -17,3 +17,13 @@ $queue setLocation [[$queue getBBox] xMin] [expr {[[$log_high getBBox] yMax] + 2
 place_pin -pin_name fe_rd_valid -layer met3 -location {0 900} -pin_size {1.6 0.3} -force_to_die_boundary
 
 write_db $::env(CHECK_PLACE_DB)
+
+# FLOORPLAN CROWDED BY ABOUT 3% OF THE CORE
+set floorplan [odb::dbDatabase_create]
+odb::read_db $floorplan $::env(CHECK_SOURCE_FLOORPLAN_DB)
+set floorplan_block [[$floorplan getChip] getBlock]
+set filler [$floorplan findMaster sky130_fd_sc_hd__fill_8]
+for {set i 0} {$i < 15000} {incr i} {
+    odb::dbInst_create $floorplan_block $filler extra_cell_$i
+}
+odb::write_db $floorplan $::env(CHECK_FLOORPLAN_DB)
