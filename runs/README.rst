@@ -97,3 +97,13 @@ Timing at placement is at ss_100C_1v60 with ideal clocks, 5% derates, 10% on the
      - 0
      - 0 (router and KLayout deck)
      - die 4,925,016 um2, 52.6% of the core
+   * - `leaf-clusters <leaf-clusters.rst>`_
+     - 376ae74, scan stage of commit 0fc0c81
+     - trial core trees on placement parasitics
+     - as scan-and-tree
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - as scan-and-tree
