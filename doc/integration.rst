@@ -21,8 +21,8 @@ Clocks and resets
 -----------------
 
 - ``core_clk`` and the ten ``phy_rd{d}_clk`` are 75 MHz, ``apb_pclk`` and ``scan_clk`` 25 MHz. The functional clocks are asynchronous to each other, and ``scan_clk`` is used only with ``scan_mode`` high.
-- The core clock tree inside the block is meant to reach its registers within 3.0 ns at the slow corner, so that the scheduler and the PHY write path can match it. The current layout misses this: the tree reaches its registers between 3.1 and 3.7 ns on placement parasitics (run ``scan-and-tree``). The port budgets count from the mean arrival, so a neighbour that matches the block must take its latency from the block's Liberty view.
-- In shift mode ``scan_clk`` reaches the registers about 9 to 10 ns after the port, through delay buffers that even out the twelve trees. The scan port budgets count from the mean arrival too.
+- The core clock tree inside the block is meant to reach its registers within 3.0 ns at the slow corner, so that the scheduler and the PHY write path can match it. The current layout misses this: on the routed, extracted layout the tree reaches its registers between 2.95 and 4.22 ns at the slow corner and between 1.08 and 1.55 ns at the fast one (run ``first-route``). The port budgets count from the mean arrival, so a neighbour that matches the block must take its latency from the block's Liberty view.
+- In shift mode ``scan_clk`` reaches the registers 8.2 to 10.2 ns after the port at the slow corner (2.9 to 3.5 ns at the fast one), through delay buffers that even out the twelve trees. The scan port budgets count from the mean arrival too.
 - ``core_rst_n`` must be low for at least 16 core cycles and ``apb_presetn`` for at least three APB cycles. ``core_rst_n`` must reset the scheduler and the PHY write FIFO too.
 
 Rules the neighbours keep
