@@ -124,3 +124,18 @@ Causes and next steps:
 - The scan stage must not end a tree's segment on a synchronizer's first stage.
 
 Not done in this run: the ECO stage, density fill (the deck's note says density was not checked), and any check inside the SRAMs, which DRC and LVS take as black boxes. The mutants check passed with four survivors (3 and 30 in the classifier, 90 and 98 in control logic); each still needs a better test. The power and IR figures rest on the typical-only SRAM view and 6 mW per SRAM, so they are estimates.
+
+Clean rebuild
+-------------
+
+``make signoff THREADS=8 FLOW_THREADS=8`` on a clean checkout of commit db56f2f, with the pending rows in place, rebuilt the design from synthesis and gave the same stage figures (tree 3.675 ns and 0.595 ns, the same detailed-route violations by iteration), then:
+
+::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN ckd_top (not signed off): 26 passed; open: crossings, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+    SCAN SHIFT PASS: chain lengths 1694 1694 1694 1694 1694 1694 1693 1693
+    GRAY BUS REPORT FAIL: 6 of 20 buses at the slow corner
+    CLOCK REPORT FAIL in mode func at the slow corner: core_clk: insertion over 3.0 ns, core_clk: skew over 0.6 ns
+
+The target exits non-zero on the two failing reports, as it should.

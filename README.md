@@ -14,6 +14,7 @@ Runs and their records are in [runs/](runs/README.rst).
 
 The design is **not signed off**. The first full pass has run: scan, clock trees, repair, routing, GDS and the whole sign-off run in both modes at every corner.
 Sign-off ended in SIGNOFF FAIL with 25 checks passed and four failed (crossings, slack, clocks, electrical), which were then entered in `signoff/pending`. The scan fix for the crossings miss (commit 0fc0c81) has not been through a routed run yet.
+`make signoff` on a clean checkout of commit db56f2f rebuilt every result from synthesis to the hand-off views with the same figures (sign-off's record check passed against `runs/signoff.csv`), and ended in SIGNOFF OPEN with 26 checks passed and the four pending ones open; the target then failed on the Gray-bus and clock reports, as the pending rows say.
 DRC, LVS, routing, antennas, the power grid, IR drop, equivalence, gate-level simulation, coverage and mutants pass.
 The RTL is frozen at commit 376ae74 (see the RTL freeze section of the specification).
 Figures below come from the `first-route` run: the flow of commit 324c1ad on RTL commit 376ae74, and sign-off version 1.6d.
