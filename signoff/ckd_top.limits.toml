@@ -82,3 +82,8 @@ min = 256
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 12
+
+# Outline at the RTL freeze: 45% starting utilization, 1.5:1 (2,718 x 1,812 um)
+[[goal]]
+figure = "die_area_um2"
+max = 4925016
