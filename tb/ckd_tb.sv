@@ -8,7 +8,7 @@ module ckd_tb;
   real    apb_period_ns = 40.0;
   string  test_name = "workload";
   int     seed = 1;
-  real    watchdog_us = 300.0;
+  real    watchdog_us = 300.0;     // a test may extend it before a long step
   bit     verbose = 1'b0;
 
   // REGISTER MAP
@@ -230,7 +230,8 @@ module ckd_tb;
   // WATCHDOG
   initial begin
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
-    #(watchdog_us * 1000.0);
+    while ($realtime < watchdog_us * 1000.0)
+      #1000.0;
     fail("watchdog: run did not finish");
     finish_bench();
   end

@@ -265,6 +265,7 @@
   bit          scrub_read_open = 1'b0;
   logic [25:0] scrub_read_address = '0;
   int          scrub_ready_mode = 0;   // 0 always, 1 never, 3 inserts aimed at a write phase
+  int          probe_read_backlog = 0; // probe reads taken and not yet issued, at most; 0 for no limit
   int          insert_phase_target = 0;
   int          insert_phase_taken [3] = '{0, 0, 0};
   int          scrub_reads_taken = 0;
@@ -890,6 +891,8 @@
     address = sch_scrub_cmd[25:0];
     if (op == OP_SCRUB_READ && (write_order.pending(address) ||
         (fe_write_state != 0 && fe_write_current.address == address)))
+      return 1'b0;
+    if (op == OP_PROBE_READ && probe_read_backlog > 0 && issue_queue.size() >= probe_read_backlog)
       return 1'b0;
     case (scrub_ready_mode)
       0: return 1'b1;

@@ -265,7 +265,9 @@
   endtask
 
   // PROBE AND CLASSIFIER
-  task automatic probe_pass(string what);
+  // With a cycle limit the bench first waits until it has issued every probe read of the pass, so that
+  // a long pass is not polled over APB for its whole length
+  task automatic probe_pass(string what, int cycle_limit = 0);
     logic [31:0] status;
     int          polls;
     probe_pass_clear();
@@ -274,6 +276,8 @@
     probe_write_index = 0;
     probe_read_index = 0;
     reg_write(REG_COMMAND, 32'h1);
+    for (int guard = 0; guard < cycle_limit && (probe_read_index < probe_list.size() || issue_queue.size() > 0); guard++)
+      @(posedge core_clk);
     polls = 0;
     do begin
       reg_read(REG_SCRUB_STATUS, status);
@@ -348,6 +352,34 @@
       hard_fault.delete(probe_list[i]);
     check_state(what);
     stuck_expect(what);
+  endtask
+
+  // A clean pass of 8,193 bursts gives each device 16,386 probe groups and 65,544 probe beats, more
+  // than a 16-bit count of either holds, and must leave every device good. The scheduler keeps at
+  // most eight probe reads waiting for issue, as a real command queue would. The strobes are put in
+  // phase and their drift stopped for the pass, only to save simulation time.
+  task automatic long_probe_pass();
+    real    phases [10];
+    longint start;
+    if (fail_count != 0) begin
+      note("long clean probe pass skipped, the run has already failed");
+      return;
+    end
+    watchdog_us += 1500.0;
+    drift_step_ns = 0.0;
+    for (int d = 0; d < 10; d++) begin
+      phases[d] = 3.0;
+      launch_ns[d] = 2.0;
+    end
+    set_phases(phases);
+    set_probe_region(3, 16'h1000, 16'h1000 + 2730, 3);
+    probe_read_backlog = 8;
+    start = cycle;
+    probe_pass("long clean probe pass", 100000);
+    probe_read_backlog = 0;
+    note($sformatf("long clean probe pass: %0d bursts in %0d cycles", probe_list.size(), cycle - start));
+    probe_results("long clean probe pass");
+    final_checks(32'h0, "long clean probe pass");
   endtask
 
   task automatic test_probe();
@@ -439,6 +471,11 @@
     probe_active = 1'b0;
     probe_results("dead device in a probe pass");
     final_checks(32'h0, "probe");
+
+    // last, because it takes most of the run
+    strobe_stop[6] = 1'b0;
+    restart_core(0.3);
+    long_probe_pass();
   endtask
 
   // HISTOGRAM
