@@ -18,7 +18,7 @@ sources:
 # CONTINUOUS INTEGRATION
 # The sources, the project's own checks on bad inputs, then the flow through
 # placement with its early sign-off and the floorplan check.
-ci: sources fourstate check-cases place early floorplan_check floorplan_check_bad
+ci: sources fourstate check-cases mutant-proofs place early floorplan_check floorplan_check_bad
 
 early: $(FLOW_OUT)/place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_OUT)/place.odb --out build/signoff/early

@@ -38,6 +38,12 @@ fourstate:
 scan-shift:
 	SCAN_DESIGN=$(CHECK_DESIGN) SCAN_OUT=$(CHECK_OUT)/scan_shift scripts/scan_shift_sim
 
+# MUTANT EQUIVALENCE PROOFS, each with its planted break that must fail
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	scripts/mutant_proofs
+
 # BAD INPUTS
 # Each must fail its check with the expected words, since a crash is no catch.
 # Arguments are the case name, command, expected words and log.
