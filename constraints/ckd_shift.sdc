@@ -57,3 +57,23 @@ set_input_delay {*}$tester -max 16.0 $functional_in
 set_input_delay {*}$tester -min 0.0 $functional_in
 set_output_delay {*}$tester -max 16.0 $functional_out
 set_output_delay {*}$tester -min 0.0 $functional_out
+
+# GRAY POINTER BUSES
+proc inner_pins {instance pin} {
+    set found [get_pins -quiet $instance/$pin]
+    if {![llength $found]} {
+        set found [get_pins -quiet [string map {/ .} $instance]/$pin]
+    }
+    return $found
+}
+
+for {set lane 0} {$lane < 10} {incr lane} {
+    # A scan cell captures SCD while scan_en is high, so in this mode no first
+    # synchronizer stage captures its D pin. The hold check on those D pins is
+    # cut for the Gray pointer bits, so that shift-mode hold repair pads no bit
+    # of a bus and the functional arrivals keep their spread. The scan shift
+    # simulation, which checks each flop's capture from SCD along every chain,
+    # covers this.
+    set_false_path -hold -to [inner_pins u_lane${lane}/u_wptr_sync/stage1* D]
+    set_false_path -hold -to [inner_pins u_lane${lane}/u_rptr_sync/stage1* D]
+}
