@@ -344,6 +344,13 @@ Power, clock trees and scan
 - Scan: full scan in eight chains balanced within 10%. In shift mode every register runs on ``scan_clk`` through its clock mux, so a chain that passes from one tree to another gets a lockup latch there. No chain ends on the first stage of a synchronizer.
 - The layout stitches the 13,550 scan flops into chains of 1,693 and 1,694 flops, in tree order (APB, core, then lanes 9 to 0) and along a space-filling curve within each tree, with 11 dlxtn lockup latches. ``scan_en`` has its own buffer tree to every scan cell and clock gate.
 
+Ports, wires and antennas
+-------------------------
+
+- Every data port meets a buf_4 at its pin, placed before global placement. A buffer at a south pin belongs to the fence of the lane above it. Each SRAM address and mask pin gets a buf_4 of its own at the macro edge, since those pins are held to the 0.75 ns design limit and the first routed layout missed it by 2 ns there.
+- Electrical repair splits any signal wire longer than 700 um. At ss_100C_1v60 a buf_4 output slews about 4.2 ns/pF, and met1 and met2 carry about 0.17 fF/um with 0.89 ohm/um, so 700 um of wire and a few gate loads (about 0.14 pF) give 0.6 ns at the driver and under 0.1 ns more along the wire, within 90% of the 0.75 ns limit. Weaker drivers are upsized or buffered by the same repair.
+- The kit's antenna rule is a side-area ratio of 400 on each metal. With a wire thickness of about 0.36 um, a 0.25 um2 gate tolerates about 140 um of one metal before a higher layer joins it, so a length limit cannot replace diodes. Antenna repair runs at global route with a 10% margin, then on the detailed routes in up to three rounds, and electrical repair runs again after the diodes, since they load the nets that they protect.
+
 RTL freeze
 ----------
 

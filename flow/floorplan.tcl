@@ -216,7 +216,10 @@ if {$north_span > $die_width / 3.0} {
 }
 place_pin_row $north_pins $pin_layers_north [expr {($die_width - $north_span) / 2.0}] $pin_pitch_north $die_height
 
-# west: scheduler at the top, then APB, then reset and scan
+# west: scheduler at the top, then APB, then reset and scan. With the issue
+# pins at the bottom of the edge, the read return's tag queue followed them
+# into the west channel, its nets crossed the SRAM column, and global routing
+# no longer converged.
 set west_pins [concat sch_issue_valid [bus sch_issue_tag 15] [bus sch_issue_addr 25] \
     sch_scrub_valid sch_scrub_ready [bus sch_scrub_cmd 39] \
     apb_pclk apb_presetn apb_psel apb_penable apb_pwrite [bus apb_paddr 11] [bus apb_pwdata 31] \

@@ -16,6 +16,57 @@ read_constraints
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters $tie_master -left 1 -right 1
 
+# PORT BUFFERS
+# Every data port meets a buffer of its own at its pin. buffer_ports skips
+# inputs under case analysis, so scan_mode gets its buffer by insert_buffer;
+# scan_en and the scan ports get theirs in the scan stage. A buffer at a
+# south pin joins the fence of the lane above it, since the exclusive fence
+# would otherwise push it out of the band.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set old_insts [dict create]
+foreach inst [$block getInsts] {
+    dict set old_insts [$inst getName] 1
+}
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_master
+set pin_box [[lindex [[$block findBTerm scan_mode] getBPins] 0] getBBox]
+insert_buffer -net scan_mode -buffer_cell $port_buffer_master -buffer_name scan_mode_buffer \
+    -location [list [expr {double([$pin_box xMax]) / $dbu}] [expr {double([$pin_box yMin]) / $dbu}]]
+set lane_boxes {}
+foreach region [$block getRegions] {
+    if {[regexp {^lane\d+$} [$region getName]]} {
+        lappend lane_boxes [lindex [$region getBoundaries] 0] [lindex [$region getGroups] 0]
+    }
+}
+set port_buffers 0
+set fenced 0
+foreach inst [$block getInsts] {
+    if {[dict exists $old_insts [$inst getName]]} {
+        continue
+    }
+    incr port_buffers
+    set port_pin ""
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getBTerms]]} {
+            set port_pin [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+        }
+    }
+    if {$port_pin eq ""} {
+        continue
+    }
+    set x [expr {([$port_pin xMin] + [$port_pin xMax]) / 2}]
+    set y [expr {([$port_pin yMin] + [$port_pin yMax]) / 2}]
+    foreach {box group} $lane_boxes {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y <= [$box yMax]} {
+            $group addInst $inst
+            incr fenced
+            break
+        }
+    }
+}
+puts "port buffers: $port_buffers, $fenced of them in a lane fence"
+
 # CHANNEL KEEP-OUT
 # Logic that the placer puts between two stacked SRAMs pulls its nets across
 # the next SRAM, where no signal layer is free. Fixed spacers hold each such
@@ -23,8 +74,6 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 # so repair and clock buffers can still use the channel. A soft blockage does
 # not serve here: the placer counts it inside every lane fence and diverges
 # (GPL-0305).
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set spacer_master [[ord::get_db] findMaster sky130_fd_sc_hd__fill_8]
 set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
 set halo [expr {round($macro_halo * $dbu)}]
@@ -76,7 +125,7 @@ write_db $flow_out/place_global.odb
 # tree; scan_en reaches every clock gate now and every scan flop later.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # DETAILED PLACEMENT
@@ -102,9 +151,15 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 3
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-# The router writes no report when nothing overflows, so an old one is removed first.
+# The router writes no report when nothing overflows, so an old one is removed
+# first. The estimate has stopped with GRT-0228 (an edge usage of 65535 inside
+# the rebuild queue SRAM), while the global-route stage on the same design did
+# not, so the stop is reported and the stage goes on.
 file delete $flow_out/place_congestion.rpt
-global_route -verbose -allow_congestion -congestion_iterations 5 -congestion_report_file $flow_out/place_congestion.rpt
+if {[catch {global_route -verbose -allow_congestion -congestion_iterations 5 \
+        -congestion_report_file $flow_out/place_congestion.rpt} message]} {
+    puts "congestion estimate failed: $message"
+}
 
 # PICTURE
 write_def $flow_out/place.def

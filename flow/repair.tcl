@@ -32,7 +32,7 @@ report_tns
 proc repair_electrical {} {
     set held [expr {$::mode eq "func" ? 0 : 1}]
     unset_case_analysis [get_ports {scan_en scan_mode}]
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_design -max_wire_length $::max_wire_length -slew_margin 10 -cap_margin 10
     set_case_analysis $held [get_ports {scan_en scan_mode}]
 }
 

@@ -432,8 +432,14 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # CONGESTION
 # An estimate only, as after placement, with the same capped rip-up rounds.
+# Once it stopped with GRT-0228 (an edge usage of 65535 beside the rebuild
+# queue SRAM) where the placement estimate had passed. The database is
+# written by then, so the stop is reported and the stage goes on.
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 file delete $flow_out/scan_congestion.rpt
-global_route -verbose -allow_congestion -congestion_iterations 5 -congestion_report_file $flow_out/scan_congestion.rpt
+if {[catch {global_route -verbose -allow_congestion -congestion_iterations 5 \
+        -congestion_report_file $flow_out/scan_congestion.rpt} message]} {
+    puts "congestion estimate failed: $message"
+}

@@ -39,7 +39,7 @@ set macro_halo        10.0
 set row_rule_pitch    6.9        ;# routing gcell
 set row_rule_offset   0.0        ;# macro top edges on a gcell line
 set lane_count        10
-set lane_band_height  190.0      ;# 180 um left the lanes at 61% after scan and repair
+set lane_band_height  220.0      ;# at 190 and 200 um the lanes overflowed global routing (66% and 63% with port buffers)
 set lane_band_density 0.60
 set tap_distance      14
 
@@ -52,6 +52,8 @@ set pin_pitch_north   1.38
 
 # PLACEMENT
 set place_density     0.55
+set port_buffer_master sky130_fd_sc_hd__buf_4
+set max_wire_length   700         ;# um, buf_4 into met1 and met2 at ss_100C_1v60
 set scan_chains       8
 
 # ROUTING

@@ -220,7 +220,7 @@ foreach region $regions {
     if {abs($x0 - ($core_x0 + $d * $lane_width)) > 1.0 || abs($x1 - ($core_x0 + ($d + 1) * $lane_width)) > 1.0} {
         lappend band_misses "lane$d fence is not the tenth of the core above device $d"
     }
-    if {abs([um [$box getDY]] - $lane_band_height) > 3.0 || $lane_band_height < 140.0 || $lane_band_height > 200.0} {
+    if {abs([um [$box getDY]] - $lane_band_height) > 3.0 || $lane_band_height < 140.0 || $lane_band_height > 230.0} {
         lappend band_misses [format "lane%d fence %.1f um tall" $d [um [$box getDY]]]
     }
     set area 0.0
