@@ -2,13 +2,16 @@ source [file dirname [info script]]/settings.tcl
 
 # CORE TREE
 set trunk_master      sky130_fd_sc_hd__clkbuf_16
+set leaf_master       sky130_fd_sc_hd__clkbuf_8
+set clone_size        160
+set gates_per_branch  10
+set group_size        600
+set root_count        2
 set core_mux_master   sky130_fd_sc_hd__mux2_8
 set core_gate_master  sky130_fd_sc_hd__sdlclkp_4
 set west_wing_edge    880.0
 set east_wing_edge    1500.0
 set north_edge        1000.0
-set core_cluster_size 40
-set core_cluster_diameter 100
 set trunk_repeat_length 2200.0
 set pad_stage_delay   0.2       ;# clkbuf_16 into one buffer input, measured at the slow corner
 
@@ -98,12 +101,17 @@ proc flops_below {net} {
     return $flops
 }
 
-proc add_buffer {name x y} {
+# A net that shares its driver's name loses its inner nodes to a SPEF reader,
+# which takes them for the instance's pins, so each output net is named apart.
+proc add_buffer {name x y {master ""}} {
     set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_master] $name]
+    if {$master eq ""} {
+        set master $::trunk_master
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm X] connect $net
     return $inst
@@ -126,6 +134,73 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
 $core_output connect $core_net
+
+# SPLITS BY PLACE
+# Halves a list of pins across the longer side of their box until no part
+# holds more than limit pins.
+proc split_by_place {iterms limit} {
+    if {[llength $iterms] <= $limit} {
+        return [list $iterms]
+    }
+    set points [lmap iterm $iterms {list $iterm {*}[centre_of [$iterm getInst]]}]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat \
+        [split_by_place [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 0}] $limit] \
+        [split_by_place [lmap point [lrange $sorted $half end] {lindex $point 0}] $limit]]
+}
+
+# GATE CLONES
+# The tree builder put four levels of 0.4 to 0.5 ns below a gate over a
+# thousand registers. Each gate with more than clone_size registers is
+# cloned, one clone for each placed cluster of at most clone_size, so that
+# the trees below are two or three levels deep.
+set gates {}
+foreach iterm [$core_net getITerms] {
+    if {[$iterm isInputSignal] && [gate_output [$iterm getInst]] ni {"" NULL}} {
+        lappend gates [$iterm getInst]
+    }
+}
+set clone_count 0
+foreach gate $gates {
+    set gclk [gate_output $gate]
+    set sinks [lmap load [$gclk getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    set nested [lmap load $sinks {expr {[gate_output [$load getInst]] ne "" ? $load : [continue]}}]
+    if {[llength $sinks] <= $clone_size || [llength $nested]} {
+        continue
+    }
+    set clusters [split_by_place $sinks $clone_size]
+    set index 0
+    foreach cluster [lrange $clusters 1 end] {
+        set name [$gate getName]_clone_[incr index]
+        set clone [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach pin {CLK GATE SCE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block ${name}_gclk]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $cluster {
+            lassign [centre_of [$load getInst]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            $load disconnect
+            $load connect $net
+        }
+        $clone setLocation [expr {round($sum_x / [llength $cluster])}] [expr {round($sum_y / [llength $cluster])}]
+        $clone setPlacementStatus PLACED
+        incr clone_count
+    }
+    puts [format "%s: %d sinks in %d clusters" [$gate getName] [llength $sinks] [llength $clusters]]
+}
+global_connect
+puts "gate clones: $clone_count"
 
 # SINK GROUPS
 # Flops, clock gates and SRAM clock pins on the mux net are sorted by where
@@ -169,6 +244,23 @@ foreach iterm [$core_net getITerms] {
     dict lappend groups $group $iterm
 }
 
+# A branch wire to 15 gates reached a slew of 0.8 ns at the slow corner, so
+# no branch takes more than gates_per_branch gates. The tree builder puts
+# four levels below the root of a group as wide as the centre's, so no
+# register group holds more than group_size sinks.
+foreach group [dict keys $groups] {
+    set members [dict get $groups $group]
+    set limit [expr {[string match gates_* $group] ? $gates_per_branch : $group_size}]
+    if {[llength $members] <= $limit} {
+        continue
+    }
+    dict unset groups $group
+    set index 0
+    foreach part [split_by_place $members $limit] {
+        dict set groups ${group}_[incr index] $part
+    }
+}
+
 # SRAM clock pins leave the mux net now and join a register leaf after the
 # tree is built.
 foreach iterm $sram_pins {
@@ -176,7 +268,9 @@ foreach iterm $sram_pins {
 }
 
 # ROOT AND TRUNK
-# The mux drives a bank of branch buffers beside it, and each branch drives
+# The mux drives root_count root buffers, which share a bank of branch buffers
+# beside it. With 25 branches on the mux alone its output took 1.12 ns, and
+# on one root 0.5 ns in the root. Each branch drives
 # one trunk wire: up the centre column to the root of a register tree, along
 # the lane band to a lane tree, or straight to a group of clock gates. No tap
 # buffer stands at the end of a trunk wire, since the tree builder puts its
@@ -190,11 +284,19 @@ set bank_y [$mux_box yMin]
 set taps [dict create]
 set branches [dict create]
 set tap_homes [dict create]
+set roots {}
+for {set index 0} {$index < $root_count} {incr index} {
+    set root [add_buffer core_clk_root_$index $bank_x $bank_y]
+    set bank_x [expr {$bank_x + [[$root getMaster] getWidth]}]
+    drive $mux_inst [list $root]
+    lappend roots $root
+}
+set branch_count 0
 dict for {group iterms} $groups {
     set branch [add_buffer core_clk_branch_${group} $bank_x $bank_y]
     dict set branches $group $branch
     set bank_x [expr {$bank_x + [[$branch getMaster] getWidth]}]
-    drive $mux_inst [list $branch]
+    drive [lindex $roots [expr {[incr branch_count] % $root_count}]] [list $branch]
     set sum_x 0.0
     set sum_y 0.0
     foreach iterm $iterms {
@@ -262,8 +364,8 @@ dict for {group tap} $taps {
 cts::reset_wire_segment_distance_unit
 clock_tree_synthesis -clk_nets [join [lmap net $core_nets {$net getName}]] \
     -root_buf $cts_root_buffer -buf_list $cts_buffers \
-    -sink_clustering_enable -sink_clustering_size $core_cluster_size \
-    -sink_clustering_max_diameter $core_cluster_diameter -repair_clock_nets -dont_use_dummy_load
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets -dont_use_dummy_load
 
 # The tree builder moves the driver of each net that it is given to the
 # centre of its sinks. The branches go back to the bank, so that each one
@@ -305,19 +407,33 @@ while {[llength $pending]} {
     if {![llength $next] || ![llength $early]} {
         continue
     }
-    set sum_x 0.0
-    set sum_y 0.0
+    # One buffer for all the early flops of a net ran 650 um of met1 and met2
+    # on the routed layout and took 0.74 ns, so they are split by the leaf
+    # cluster square, at most a leaf cluster to a buffer.
+    set cells [dict create]
+    set pitch [expr {$cts_cluster_diameter * $dbu}]
     foreach iterm $early {
         lassign [centre_of [$iterm getInst]] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+        dict lappend cells [expr {int($x / $pitch)}],[expr {int($y / $pitch)}] $iterm
     }
-    set leaf [add_buffer core_clk_level_[incr level_count] \
-        [expr {$sum_x / [llength $early]}] [expr {$sum_y / [llength $early]}]]
-    [$leaf findITerm A] connect $net
-    foreach iterm $early {
-        $iterm disconnect
-        $iterm connect [[$leaf findITerm X] getNet]
+    dict for {cell members} $cells {
+        for {set first 0} {$first < [llength $members]} {incr first $cts_cluster_size} {
+            set cluster [lrange $members $first [expr {$first + $cts_cluster_size - 1}]]
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach iterm $cluster {
+                lassign [centre_of [$iterm getInst]] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set leaf [add_buffer core_clk_level_[incr level_count] \
+                [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}] $leaf_master]
+            [$leaf findITerm A] connect $net
+            foreach iterm $cluster {
+                $iterm disconnect
+                $iterm connect [[$leaf findITerm X] getNet]
+            }
+        }
     }
 }
 global_connect
@@ -458,7 +574,7 @@ proc add_scan_delay {mux stages} {
         $delay setLocation $x $y
         $delay setPlacementStatus PLACED
         [$delay findITerm A] connect $net
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         $net setSigType CLOCK
         [$delay findITerm X] connect $net
     }
