@@ -321,12 +321,12 @@ The core outline is set from the first synthesis at 45% utilization (standard ce
    | log, scrub,   |  align, event select, classifier | hist 0 | hist 1 |
    | APB (channel) |                                  |                  |
    |---------------------------------------------------------------|
-   | lane 0 | lane 1 | lane 2 | ... | lane 9     (180 um tall)        |
+   | lane 0 | lane 1 | lane 2 | ... | lane 9     (220 um tall)        |
    +--------------------------------------------------------------+
      south: PHY pins, device 0 (west) to 9 (east), core_clk at the centre
      west: scheduler, APB, reset and scan pins
 
-- The lane band runs the full width, 180 um tall at DEPTH 16, at no more than 60% density before taps. Lane d sits above its own tenth of the south edge, with its strobe pin at the centre of that tenth, its slice pins beside it and its 32 write-data bits next to them.
+- The lane band runs the full width, 220 um tall at DEPTH 16, at no more than 60% density before taps. At 190 and 200 um, with the port buffers in the lane fences, the lanes overflowed global routing. Lane d sits above its own tenth of the south edge, with its strobe pin at the centre of that tenth, its slice pins beside it and its 32 write-data bits next to them.
 - The 2 kbyte SRAMs stack in a column in the west wing with channels of about 65 um, beside a channel along the west edge for the log, scrub and APB logic and the west pins. Their top edges sit on a 6.9 um routing gcell line, since an edge inside a gcell row left the top-edge pins in a row with almost no vertical capacity. The channels between stacked SRAMs are kept free of logic during global placement, because logic there pulls its nets across the next SRAM.
 - The 1 kbyte SRAMs form a 2 x 2 group in the east wing, oriented R0, MY, MX and R180 so that their port 1 edges face one shared channel that holds the four read-modify-write loops.
 - No macro is rotated by 90 degrees, so their met4 supply bars stay vertical and the met5 straps cross them.
@@ -347,7 +347,8 @@ Power, clock trees and scan
 Ports, wires and antennas
 -------------------------
 
-- Every data port meets a buf_4 at its pin, placed before global placement. A buffer at a south pin belongs to the fence of the lane above it. Each SRAM address and mask pin gets a buf_4 of its own at the macro edge, since those pins are held to the 0.75 ns design limit and the first routed layout missed it by 2 ns there.
+- Every data port meets a buf_4 at its pin, placed before global placement. A buffer at a south pin belongs to the fence of the lane above it.
+- The SRAM address and mask pins are held to the 0.75 ns design limit. Their nets are repaired on the global routes and again by the ECO on the routed database, which puts a repeater on a routed net that still misses. Drivers placed at the macro edges crowded the channel mouths beside the histogram SRAMs, and global routing no longer converged.
 - Electrical repair splits any signal wire longer than 700 um. At ss_100C_1v60 a buf_4 output slews about 4.2 ns/pF, and met1 and met2 carry about 0.17 fF/um with 0.89 ohm/um, so 700 um of wire and a few gate loads (about 0.14 pF) give 0.6 ns at the driver and under 0.1 ns more along the wire, within 90% of the 0.75 ns limit. Weaker drivers are upsized or buffered by the same repair.
 - The kit's antenna rule is a side-area ratio of 400 on each metal. With a wire thickness of about 0.36 um, a 0.25 um2 gate tolerates about 140 um of one metal before a higher layer joins it, so a length limit cannot replace diodes. Antenna repair runs at global route with a 10% margin, then on the detailed routes in up to three rounds, and electrical repair runs again after the diodes, since they load the nets that they protect.
 
