@@ -1,7 +1,10 @@
 FLOW_DIR     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 CKD_ROOT     := $(abspath $(FLOW_DIR)/..)
 FLOW_BUILD   ?= build/flow
-FLOW_THREADS ?= 6
+# Each stage runs at a fixed thread count, since results depend on it:
+# four up to global routing, eight for detailed routing and after.
+PLACE_THREADS := 4
+ROUTE_THREADS := 8
 FLOW_RTL     ?= $(sort $(wildcard $(CKD_ROOT)/rtl/*.v)) $(wildcard $(CKD_ROOT)/rtl/*.vh)
 FLOW_SDC     ?= $(CKD_ROOT)/constraints/ckd_func.sdc
 SHIFT_SDC    ?= $(CKD_ROOT)/constraints/ckd_shift.sdc
@@ -10,7 +13,8 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_OUT      := $(abspath $(FLOW_BUILD))
 FLOW_PLATFORM := $(FLOW_OUT)/platform
 FLOW_ORFS     := $(FLOW_OUT)/orfs/results/sky130hd/ckd_top/base
-OPENROAD_RUN   = /usr/bin/time -f '%e s elapsed, %M kB peak' openroad -exit -no_init -threads $(FLOW_THREADS) -log
+OPENROAD_RUN   = /usr/bin/time -f '%e s elapsed, %M kB peak' openroad -exit -no_init -threads $(PLACE_THREADS) -log
+OPENROAD_ROUTE = /usr/bin/time -f '%e s elapsed, %M kB peak' openroad -exit -no_init -threads $(ROUTE_THREADS) -log
 
 export FLOW_OUT FLOW_SDC FLOW_PLATFORM
 

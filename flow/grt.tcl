@@ -2,25 +2,19 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/antenna.tcl
 
 set diode_master  sky130_fd_sc_hd__diode_2
-set ndr_min_span  400.0     ;# um, pin box half perimeter of a clock net that keeps its rule
+set antenna_margin 10
 set start_time    [clock seconds]
 
 read_db $flow_out/repair.odb
 
 # NET NAMES
-# The trunk buffers of the core tree and their output nets share names
-# (core_clk_east and the like). A SPEF reader takes the net's inner nodes
-# (core_clk_east:36) for pins of the instance and drops them, with the
-# trunk's wires, so each such net gets a suffix.
+# A SPEF reader takes a net that shares an instance's name for pins of that
+# instance and drops its wires.
 set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename [$net getName]_net
-        incr renamed
-    }
+set shared [lmap net [$block getNets] {expr {[$block findInst [$net getName]] ne "NULL" ? [$net getName] : [continue]}}]
+if {[llength $shared]} {
+    error "nets named like an instance: [lrange $shared 0 9]"
 }
-puts "nets renamed: $renamed"
 
 read_timing_views
 set ::clock_tree_built 1
@@ -30,23 +24,22 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 
 # CLOCK NET RULES
 # The tree builder gave the root net of every tree double spacing on met3
-# and met4, close to 500 nets. Most are short gated nets in the lane band,
-# and with them the router cleared its overflow only by sending 468 nets on
-# detours of up to 13 times their length (6 mm for a 0.5 mm net). Clock nets
-# shorter than ndr_min_span go back to the default rule.
-set dbu [$block getDbUnitsPerMicron]
+# and met4, about 500 nets. With the rule on the 33 of them over 400 um, the
+# router kept overflowing and took it off one net at a time (GRT-0273), and
+# with all of them it sent 468 nets on detours of up to 13 times their
+# length. The rule stays on the trunk wires from the branch bank, the
+# longest clock nets, and the others go back to the default rule.
 set kept_rules 0
 set dropped_rules 0
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] eq "NULL"} {
         continue
     }
-    set box [$net getTermBBox]
-    if {[$box dx] + [$box dy] < $ndr_min_span * $dbu} {
+    if {[string match core_clk_* [$net getName]]} {
+        incr kept_rules
+    } else {
         $net setNonDefaultRule NULL
         incr dropped_rules
-    } else {
-        incr kept_rules
     }
 }
 puts "clock net rules: $kept_rules kept, $dropped_rules dropped"
@@ -76,7 +69,7 @@ global_route -verbose -congestion_report_file $flow_out/grt_congestion.rpt
 # again incrementally.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_out/grt_congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -89,8 +82,25 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $flow_out/grt_congestion_timing.rpt
 
 # ANTENNAS
-set held [repair_antennas_in_fences $diode_master -iterations 5 -ratio_margin 30]
+# A margin of 30% put in 14,700 diodes, a fifth of the placed cells. The
+# detailed route gets its own rounds, so the margin here is small.
+set held [repair_antennas_in_fences $diode_master -iterations 5 -ratio_margin $antenna_margin]
+check_placement -verbose
+global_connect
+release_cells $held
 
+# REPAIR AFTER THE DIODES
+# The diodes load the nets that they protect, and the slew misses rose from
+# 12 to 2,365 after them in the first routed run. Cells are released before
+# the incremental route starts, so that only the repaired nets are routed
+# again.
+estimate_parasitics -global_routing
+puts "violations with the diodes: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance"
+global_route -start_incremental
+repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_out/grt_congestion_diodes.rpt
+set held [repair_antennas_in_fences $diode_master -iterations 2 -ratio_margin $antenna_margin]
 check_placement -verbose
 global_connect
 release_cells $held
@@ -107,4 +117,28 @@ report_check_types -max_slew -max_capacitance -max_fanout
 puts "violations: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance, [sta::max_fanout_violation_count] fanout"
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
+
+# CORE CLOCK ON THE GLOBAL ROUTES
+source [file join [file dirname [info script]] .. scripts clock_trace.tcl]
+set latest ""
+set latest_arrival 0.0
+set earliest_arrival 1e9
+foreach pin [all_registers -rise_clock core_clk -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_clock_gate]} {
+        continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        continue
+    }
+    set earliest_arrival [expr {min($earliest_arrival, $arrival)}]
+    if {$arrival > $latest_arrival} {
+        set latest_arrival $arrival
+        set latest $pin
+    }
+}
+puts [format "core_clk on global routes: insertion %.3f ns, skew %.3f ns" $latest_arrival [expr {$latest_arrival - $earliest_arrival}]]
+foreach stage [clock_stages $latest] {
+    puts "    $stage"
+}
 puts "grt: [expr {[clock seconds] - $start_time}] s"

@@ -2,38 +2,53 @@ HANDOFF_DIR := $(FLOW_OUT)/handoff
 FUNC_SDC    := $(CKD_ROOT)/constraints/ckd_func.sdc
 SHIFT_SDC   := $(CKD_ROOT)/constraints/ckd_shift.sdc
 
-.PHONY: grt route final handoff final_gds_bad
+.PHONY: grt droute route eco final handoff final_gds_bad
 
 grt: $(FLOW_OUT)/grt.odb
+droute: $(FLOW_OUT)/droute.odb
 route: $(FLOW_OUT)/route.odb
+eco: $(FLOW_OUT)/eco.odb
 final: $(FLOW_OUT)/final.gds
 handoff: $(HANDOFF_DIR)/ckd_shift.sdc
 
 $(eval $(call stage_inputs,grt,$(FLOW_OUT)/repair.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/repair.odb))
-$(eval $(call stage_inputs,route,$(FLOW_OUT)/grt.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/route.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/grt.odb))
-$(eval $(call stage_inputs,final,$(FLOW_OUT)/route.odb $(SETTINGS) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/gds.py,$(FLOW_OUT)/route.odb))
+$(eval $(call stage_inputs,droute,$(FLOW_OUT)/grt.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/route.tcl,$(FLOW_OUT)/grt.odb))
+$(eval $(call stage_inputs,route,$(FLOW_OUT)/droute.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/route_antenna.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/droute.odb))
+$(eval $(call stage_inputs,eco,$(FLOW_OUT)/route.odb $(FLOW_OUT)/floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/route.odb))
+$(eval $(call stage_inputs,final,$(FLOW_OUT)/eco.odb $(SETTINGS) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/gds.py $(FLOW_DIR)/route_picture.py $(FLOW_OUT)/place.def,$(FLOW_OUT)/eco.odb))
 $(eval $(call stage_inputs,handoff,$(FLOW_OUT)/final.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/handoff_sdc.tcl,$(FLOW_OUT)/final.gds))
 
 # GLOBAL AND DETAILED ROUTING
 $(FLOW_OUT)/grt.odb: $(FLOW_OUT)/grt.inputs
 	cd $(CKD_ROOT) && $(OPENROAD_RUN) $(FLOW_OUT)/grt.log $(FLOW_DIR)/grt.tcl
 
+$(FLOW_OUT)/droute.odb: $(FLOW_OUT)/droute.inputs
+	cd $(CKD_ROOT) && $(OPENROAD_ROUTE) $(FLOW_OUT)/droute.log $(FLOW_DIR)/route.tcl
+
+# ANTENNA ROUNDS AFTER THE DETAILED ROUTE
 $(FLOW_OUT)/route.odb: $(FLOW_OUT)/route.inputs
-	cd $(CKD_ROOT) && $(OPENROAD_RUN) $(FLOW_OUT)/route.log $(FLOW_DIR)/route.tcl
+	cd $(CKD_ROOT) && $(OPENROAD_ROUTE) $(FLOW_OUT)/route.log $(FLOW_DIR)/route_antenna.tcl
+
+# ECO ON THE ROUTED DATABASE
+# One session for each mode, functional first
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.inputs
+	cd $(CKD_ROOT) && ECO_MODE=func $(OPENROAD_ROUTE) $(FLOW_OUT)/eco_func.log $(FLOW_DIR)/eco.tcl
+	cd $(CKD_ROOT) && ECO_MODE=shift $(OPENROAD_ROUTE) $(FLOW_OUT)/eco_shift.log $(FLOW_DIR)/eco.tcl
 
 # FILL, DATABASE, NETLISTS AND GDS
 # The GDS is written last, so it stands for the whole stage.
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.inputs
-	cd $(CKD_ROOT) && $(OPENROAD_RUN) $(FLOW_OUT)/final.log $(FLOW_DIR)/final.tcl
+	cd $(CKD_ROOT) && $(OPENROAD_ROUTE) $(FLOW_OUT)/final.log $(FLOW_DIR)/final.tcl
 
 # HAND-OFF VIEWS
 # One session for each corner's views, then one for each mode's SDC. The
 # shift SDC is written last.
 $(HANDOFF_DIR)/ckd_shift.sdc: $(FLOW_OUT)/handoff.inputs
-	cd $(CKD_ROOT) && FLOW_CORNER=slow FLOW_SDC=$(FUNC_SDC) $(OPENROAD_RUN) $(FLOW_OUT)/handoff_slow.log $(FLOW_DIR)/handoff.tcl
-	cd $(CKD_ROOT) && FLOW_CORNER=fast FLOW_SDC=$(FUNC_SDC) $(OPENROAD_RUN) $(FLOW_OUT)/handoff_fast.log $(FLOW_DIR)/handoff.tcl
-	cd $(CKD_ROOT) && FLOW_SDC=$(FUNC_SDC) $(OPENROAD_RUN) $(FLOW_OUT)/handoff_func.log $(FLOW_DIR)/handoff_sdc.tcl
-	cd $(CKD_ROOT) && FLOW_SDC=$(SHIFT_SDC) $(OPENROAD_RUN) $(FLOW_OUT)/handoff_shift.log $(FLOW_DIR)/handoff_sdc.tcl
+	cd $(CKD_ROOT) && FLOW_CORNER=slow FLOW_SDC=$(FUNC_SDC) $(OPENROAD_ROUTE) $(FLOW_OUT)/handoff_slow.log $(FLOW_DIR)/handoff.tcl
+	cd $(CKD_ROOT) && FLOW_CORNER=typical FLOW_SDC=$(FUNC_SDC) $(OPENROAD_ROUTE) $(FLOW_OUT)/handoff_typical.log $(FLOW_DIR)/handoff.tcl
+	cd $(CKD_ROOT) && FLOW_CORNER=fast FLOW_SDC=$(FUNC_SDC) $(OPENROAD_ROUTE) $(FLOW_OUT)/handoff_fast.log $(FLOW_DIR)/handoff.tcl
+	cd $(CKD_ROOT) && FLOW_SDC=$(FUNC_SDC) $(OPENROAD_ROUTE) $(FLOW_OUT)/handoff_func.log $(FLOW_DIR)/handoff_sdc.tcl
+	cd $(CKD_ROOT) && FLOW_SDC=$(SHIFT_SDC) $(OPENROAD_ROUTE) $(FLOW_OUT)/handoff_shift.log $(FLOW_DIR)/handoff_sdc.tcl
 
 # The via check must fail on a GDS streamed without the technology LEF,
 # which holds the router's via definitions.
