@@ -1,6 +1,7 @@
 CHECK_DESIGN    ?= build/flow/final.odb
 CHECK_SPEF_slow ?= build/signoff/ckd_top/parasitics/ss_100C_1v60.spef
 CHECK_SPEF_fast ?= build/signoff/ckd_top/parasitics/ff_n40C_1v95.spef
+CHECK_SPEF_typical ?= build/signoff/ckd_top/parasitics/tt_025C_1v80.spef
 CHECK_THREADS   ?= 2
 CHECK_OUT       ?= build/checks
 
@@ -19,10 +20,10 @@ gray-report:
 	    grep -v '^Warning' $(CHECK_OUT)/gray_$$1.log; \
 	done; exit $$status
 
-# CLOCK TREES, every mode at both corners
+# CLOCK TREES, every mode at every corner
 clock-report:
 	@mkdir -p $(CHECK_OUT)
-	@status=0; for mode in func shift; do for pair in "slow $(CHECK_SPEF_slow)" "fast $(CHECK_SPEF_fast)"; do set -- $$pair; \
+	@status=0; for mode in func shift; do for pair in "slow $(CHECK_SPEF_slow)" "fast $(CHECK_SPEF_fast)" "typical $(CHECK_SPEF_typical)"; do set -- $$pair; \
 	    CKD_DESIGN=$(CHECK_DESIGN) CKD_SPEF=$${2:-} CKD_CORNER=$$1 CKD_MODE=$$mode CKD_SDC=constraints/ckd_$$mode.sdc \
 	        $(call check_timer,$(CHECK_DESIGN)) scripts/clock_report.tcl > $(CHECK_OUT)/clock_$${mode}_$$1.log 2>&1 || status=1; \
 	    grep -v '^Warning' $(CHECK_OUT)/clock_$${mode}_$$1.log; \

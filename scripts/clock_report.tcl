@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] timing_session.tcl]
+source [file join [file dirname [info script]] clock_trace.tcl]
 
 set mode [expr {[info exists env(CKD_MODE)] ? $env(CKD_MODE) : [regsub {^ckd_} [file rootname [file tail $env(CKD_SDC)]] ""]}]
 set core_insertion_limit 3.0                 ;# ns, core_clk at its latest sink
@@ -85,6 +86,7 @@ foreach clock [all_clocks] {
     set early_least ""
     set late_least ""
     set late_most ""
+    set latest_pin ""
     foreach pin $sinks {
         set early [worst $pin arrival min rise]
         set late [worst $pin arrival max rise]
@@ -93,7 +95,13 @@ foreach clock [all_clocks] {
         }
         set early_least [expr {$early_least eq "" ? $early : min($early_least, $early)}]
         set late_least [expr {$late_least eq "" ? $late : min($late_least, $late)}]
+        if {$late_most eq "" || $late > $late_most} {
+            set latest_pin $pin
+        }
         set late_most [expr {$late_most eq "" ? $late : max($late_most, $late)}]
+    }
+    if {$name eq "core_clk" && $latest_pin ne ""} {
+        set core_trace [clock_stages $latest_pin]
     }
 
     set slew_most ""
@@ -137,6 +145,14 @@ foreach clock [all_clocks] {
         $slew_pin [expr {[llength $faults] ? "FAIL: [join $faults {; }]" : "ok"}]]
 }
 puts $line
+
+# STAGES TO THE LATEST CORE SINK
+if {[info exists core_trace]} {
+    puts "core_clk stages to its latest sink (output pin, cell, arrival/ns, slew/ns)"
+    foreach stage $core_trace {
+        puts "    $stage"
+    }
+}
 
 if {[llength $failures]} {
     puts "CLOCK REPORT FAIL in mode $mode at the $corner corner: [join $failures {, }]"

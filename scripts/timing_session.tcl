@@ -3,7 +3,8 @@ set corner [expr {[info exists env(CKD_CORNER)] ? $env(CKD_CORNER) : "slow"}]
 switch -- $corner {
     slow    { set cell_corner ss_100C_1v60 }
     fast    { set cell_corner ff_n40C_1v95 }
-    default { error "CKD_CORNER is slow or fast, not '$corner'" }
+    typical { set cell_corner tt_025C_1v80 }
+    default { error "CKD_CORNER is slow, fast or typical, not '$corner'" }
 }
 read_liberty $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$cell_corner.lib
 
