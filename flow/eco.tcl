@@ -191,8 +191,8 @@ if {$mode eq "func"} {
     # LONG ROUTED WIRES
     # Repair judges a net by its placement estimate, so a net whose route runs
     # far longer than its Steiner tree keeps its miss (0.5 pF behind a buf_16
-    # toward an SRAM address pin). Each such net gets a buffer halfway from
-    # its driver to the middle of its loads.
+    # toward an SRAM address pin). Each such signal net gets a buffer halfway
+    # from its driver to the middle of its loads.
     set slew_nets {}
     set stream [open $flow_out/eco_func_repair_design_slow_slew.rpt]
     foreach line [split [read $stream] \n] {
@@ -210,6 +210,10 @@ if {$mode eq "func"} {
         set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
         set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
         if {[llength $driver] != 1 || [llength $loads] == 0} {
+            continue
+        }
+        # Clock nets belong to the tree and are never given a plain buffer
+        if {[llength [get_property [lindex $loads 0] clocks]]} {
             continue
         }
         set driver_inst [sta::sta_to_db_inst [[lindex $driver 0] instance]]
