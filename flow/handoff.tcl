@@ -4,6 +4,10 @@ set corner      [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : 
 set handoff_dir $flow_out/handoff
 file mkdir $handoff_dir
 
+# The typical corner serves only the hand-off views, so its Liberty is added
+# here and not in the settings that every stage reads.
+dict set corner_libs typical $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
+
 # One corner a session, since a second corner loaded beside it leaks its
 # clock-to-output times into the first one's model.
 set timing_corners [list $corner]
@@ -12,14 +16,17 @@ read_timing_views
 set ::clock_tree_built 1
 
 # ABSTRACT AND NETLISTS
-# The abstract fully blocks each layer that the block uses, met5 included,
-# where the straps are the supply pins. Only the straps are kept on met5, so
-# that the level above can route between them.
+# The bloated abstract blocks only the box that the layout occupies, which
+# ends 19.5 um short of the east edge, where there are no pins, and so leaves
+# met1 to met4 open there. Every blocked layer is widened to the whole die.
+# Met5 keeps only the supply straps, so that the level above can route
+# between them.
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $handoff_dir/$design_name.lef
     set lef_file [open $handoff_dir/$design_name.lef]
     set lines [split [read $lef_file] \n]
     close $lef_file
+    set die_rect "RECT [join [ord::get_die_area] { }] ;"
     set kept {}
     set in_obstruction 0
     set layer ""
@@ -29,10 +36,13 @@ if {$corner eq "slow"} {
         } elseif {[regexp {^\s*END\s*$} $line]} {
             set in_obstruction 0
             set layer ""
-        } elseif {$in_obstruction} {
-            regexp {^\s*LAYER\s+(\S+)} $line -> layer
+        } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+            if {$layer ne "met5"} {
+                lappend kept $line "     $die_rect"
+            }
+            continue
         }
-        if {$in_obstruction && $layer eq "met5"} {
+        if {$in_obstruction && ($layer eq "met5" || [regexp {^\s*RECT\s} $line])} {
             continue
         }
         lappend kept $line
@@ -47,12 +57,20 @@ if {$corner eq "slow"} {
 }
 
 # PARASITICS
-# The platform's extraction rules hold a single process model, so both
-# corners get the same wire parasitics and differ in their cell views.
+# The kit's rules for each corner, as sign-off extracts them. Extraction
+# alone leaves the timer without parasitics, so the SPEF is read back. It
+# also drops the router's patches from the database in memory, so this
+# session must never write the database.
+set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set rcx_rules [dict create \
+    slow    $rcx_dir/rules.openrcx.sky130A.max.calibre \
+    typical $rcx_dir/rules.openrcx.sky130A.nom.calibre \
+    fast    $rcx_dir/rules.openrcx.sky130A.min.calibre]
 define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file [dict get $rcx_rules $corner]
 write_spef $handoff_dir/${design_name}_$corner.spef
 read_spef $handoff_dir/${design_name}_$corner.spef
+report_parasitic_annotation
 
 # TIMING MODEL
 # The model is written without the SDC's input driving cells, whose delay it

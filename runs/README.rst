@@ -107,3 +107,13 @@ Timing at placement is at ss_100C_1v60 with ideal clocks, 5% derates, 10% on the
      - not routed
      - not run
      - as scan-and-tree
+   * - `closure-placement <closure-placement.rst>`_
+     - 376ae74, flow of commit 46c8cb8
+     - placement, tree and global route, in five runs
+     - as first-route before routing
+     - +0.07 on the global routes (variant AB)
+     - 0.00
+     - +0.30 ns on the global routes (variant AB)
+     - 0 for variant AB; three runs did not converge
+     - not run
+     - die 4,925,016 um2

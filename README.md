@@ -13,8 +13,9 @@ Runs and their records are in [runs/](runs/README.rst).
 ## Status
 
 The design is **not signed off**. The first full pass has run: scan, clock trees, repair, routing, GDS and the whole sign-off run in both modes at every corner.
-Sign-off ended in SIGNOFF FAIL with 25 checks passed and four failed (crossings, slack, clocks, electrical), which were then entered in `signoff/pending`. The scan fix for the crossings miss (commit 0fc0c81) has not been through a routed run yet.
-`make signoff` on a clean checkout of commit db56f2f rebuilt every result from synthesis to the hand-off views with the same figures (sign-off's record check passed against `runs/signoff.csv`), and ended in SIGNOFF OPEN with 26 checks passed and the four pending ones open; the target then failed on the Gray-bus and clock reports, as the pending rows say.
+Sign-off ended in SIGNOFF FAIL with 25 checks passed and four failed (crossings, slack, clocks, electrical), which stand in `signoff/pending`.
+Since then the flow has gained port buffers, a wire length limit, a reworked core tree (two roots, cloned clock gates, smaller leaf clusters), antenna repair with a small margin followed by electrical repair, the detailed route saved before its antenna rounds, and an ECO stage on the routed database in both modes at three corners (`make eco`). The run that judged these changes at global route is recorded in [runs/closure-placement.rst](runs/closure-placement.rst): no overflow, 5,476 antenna diodes instead of 14,684, 35 slew misses instead of 2,365, core insertion 3.86 ns on the global routes. A whole sign-off run on that layout has not finished yet, so the table below still gives the `first-route` figures.
+`make signoff` on a clean checkout of commit db56f2f rebuilt every result from synthesis to the hand-off views with the same figures as `first-route`. A clean checkout of commit 46c8cb8 rebuilt the closing layout's databases bit for bit through the antenna rounds of the detailed route (the same md5 for the global-route and routed databases as the working run); that rebuild was stopped there to free the machine.
 DRC, LVS, routing, antennas, the power grid, IR drop, equivalence, gate-level simulation, coverage and mutants pass.
 The RTL is frozen at commit 376ae74 (see the RTL freeze section of the specification).
 Figures below come from the `first-route` run: the flow of commit 324c1ad on RTL commit 376ae74, and sign-off version 1.6d.
@@ -25,7 +26,7 @@ Figures below come from the `first-route` run: the flow of commit 324c1ad on RTL
 | write throughput | 256 bits per cycle | 256 | sign-off bench, `first-route` |
 | read latency, slice pins to front end | at most 12 cycles | 9 | sign-off bench, `first-route` |
 | bench runs, on RTL and on both netlists | all pass | all pass (bench 27 of 27, gatesim 24 of 24) | `first-route` |
-| mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30), 90% (18 of 20); survivors 3, 30, 90 and 98 | `first-route` |
+| mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30), 90% (18 of 20) in `first-route`; since then a long probe pass catches 30, and k-induction proofs (`make mutant-proofs`) show that 3, 90 and 98 change no output | `first-route` |
 | line and branch coverage | 90% | 98.4%, 97.7% | `first-route` |
 | cells after synthesis | about 35,000 (ceiling 105,000) | 41,858 | `first-route` |
 | die outline at 45% starting utilization, aspect | 45%, 1.5:1 | 2,718 x 1,812 um (4,925,016 um2) | `first-route` |
@@ -56,11 +57,12 @@ Only `signoff` judges sign-off. Its verdict SIGNOFF PASS is the only one that co
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's source checks (lock, design, bench, coverage, mutants), the four-state simulation, the project's checks on bad inputs, the flow through placement, early sign-off on the placed database, and the floorplan check |
+| `make ci` | the test command: sign-off's source checks (lock, design, bench, coverage, mutants), the four-state simulation, the project's checks on bad inputs, the mutant proofs, the flow through placement, early sign-off on the placed database, and the floorplan check |
 | `make sources` | sign-off's source checks only |
-| `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make repair`, `make grt`, `make route`, `make final` | flow stages; each saves its database under `build/flow/` and reruns only when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make repair`, `make grt`, `make droute`, `make route`, `make eco`, `make final` | flow stages; each saves its database under `build/flow/` and reruns only when the content of its inputs changes (`droute` is the detailed route, `route` its antenna rounds, `eco` the electrical and hold repair on the routed database in each mode) |
 | `make handoff` | the hand-off views under `build/flow/handoff/`: GDS, abstract LEF, Liberty and SPEF for each corner, netlists, and the SDC of each mode |
 | `make fourstate`, `make scan-shift`, `make check-cases` | the project's own simulations, and its checks on bad inputs |
+| `make mutant-proofs` | k-induction proofs that mutants 3, 90 and 98 change no output, each with a planted break that must fail |
 | `make gray-report`, `make clock-report`, `make floorplan_check` | Gray-bus and clock-tree reports on the final layout with sign-off's parasitics, and the floorplan check on the placed design |
 | `make signoff` | the flow from a clean checkout to the hand-off views, the whole sign-off run, then the project's own checks; it fails if any of them fails |
 
