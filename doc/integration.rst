@@ -5,7 +5,7 @@ Integration notes
 These notes give the owner of the level above what is needed to place, power, clock and scan the block.
 What the ports and registers do is in the interface note (Aquamarine-CKD interface), and how the block works is in the plan (Aquamarine-CKD plan).
 
-The block is not signed off. Its open misses are listed at the end, and figures marked ``first-route`` come from that run and will change with the closing run.
+The block is not signed off. Its open misses are listed at the end. Figures marked ``closure`` come from the closing run and those marked ``first-route`` from the first routed run.
 
 Outline and layers
 ------------------
@@ -126,19 +126,19 @@ The block's share is its own drop from ideal supplies at the strap pins, and the
    :header-rows: 1
 
    * - figure, on the testbench workload at tt_025C_1v80
-     - ``first-route``
+     - ``closure``
    * - static IR drop, VDD
-     - 0.050% (0.91 mV)
-   * - static IR drop, VSS
      - 0.048% (0.86 mV)
+   * - static IR drop, VSS
+     - 0.050% (0.91 mV)
    * - drop left to the level above, to the strap pins
      - 2.95% per rail
    * - power
-     - 152.7 mW
+     - 158.2 mW
    * - of which SRAMs
      - 66.0 mW (6 mW each plus their Liberty power)
    * - of which clock
-     - 21.6 mW
+     - 25.4 mW
 
 These figures are estimates, since the SRAM power is assumed (see Typical-only SRAM view).
 
@@ -172,7 +172,7 @@ Clocks
 The functional clocks are asynchronous to each other, so the level above needs no balancing between them.
 The PHY read slices are timed against their strobe edge at the pin, so the strobe trees need no balancing at the top either.
 The ports on ``core_clk`` (scheduler, front end and PHY write) and on ``apb_pclk`` meet neighbours that share their edge.
-The specification limits the core tree to 3.0 ns of insertion and 0.6 ns of skew at ss, and the ``first-route`` tree misses both.
+The specification limits the core tree to 3.0 ns of insertion and 0.6 ns of skew at ss, and the ``closure`` tree misses both (4.112 and 0.719 ns).
 
 Every port budget counts from the mean arrival of its clock at the block's registers (the SDC picks the register nearest that mean as the reference pin at each corner).
 The Liberty model of each corner folds the tree into its setup, hold and clock-to-output arcs, so the level above times the block against its clock pins.
@@ -180,22 +180,24 @@ To balance a neighbour's tree to the block's registers, use the arrivals below.
 
 Arrival at the registers after the clock pin, as routed and extracted:
 
-============================== ============ ============================= ==========================
-clock                          corner       arrival, ``first-route`` (ns) skew, ``first-route`` (ns)
-============================== ============ ============================= ==========================
-``core_clk``                   ss_100C_1v60 2.948 to 4.218                0.957
-``core_clk``                   tt_025C_1v80 not recorded                  not recorded
-``core_clk``                   ff_n40C_1v95 1.076 to 1.546                0.357
-``phy_rd{d}_clk``, each of ten ss_100C_1v60 2.1 to 2.9                    not recorded
-``phy_rd{d}_clk``, each of ten tt_025C_1v80 not recorded                  not recorded
-``phy_rd{d}_clk``, each of ten ff_n40C_1v95 not recorded                  not recorded
-``apb_pclk``                   ss_100C_1v60 1.45 to 1.63                  not recorded
-``apb_pclk``                   tt_025C_1v80 not recorded                  not recorded
-``apb_pclk``                   ff_n40C_1v95 not recorded                  not recorded
-``scan_clk``, shift            ss_100C_1v60 8.17 to 10.23                 not recorded
-``scan_clk``, shift            tt_025C_1v80 not recorded                  not recorded
-``scan_clk``, shift            ff_n40C_1v95 2.87 to 3.53                  not recorded
-============================== ============ ============================= ==========================
+================================ ============ ============================ ========================
+clock                            corner       arrival, ``closure`` (ns)    skew, ``closure`` (ns)
+================================ ============ ============================ ========================
+``core_clk``                     ss_100C_1v60 3.067 to 4.112               0.719
+``core_clk``                     tt_025C_1v80 1.670 to 2.314               0.467
+``core_clk``                     ff_n40C_1v95 1.082 to 1.506               0.309
+``phy_rd{d}_clk``, ten trees     ss_100C_1v60 2.094 to 2.891               0.335 in the worst lane
+``phy_rd{d}_clk``, ten trees     tt_025C_1v80 1.147 to 1.548               0.156 in the worst lane
+``phy_rd{d}_clk``, ten trees     ff_n40C_1v95 0.764 to 1.010               0.087 in the worst lane
+``apb_pclk``                     ss_100C_1v60 1.323 to 1.481               0.016
+``apb_pclk``                     tt_025C_1v80 0.724 to 0.812               0.010
+``apb_pclk``                     ff_n40C_1v95 0.482 to 0.539               0.006
+``scan_clk``, shift              ss_100C_1v60 7.425 to 9.679               1.469
+``scan_clk``, shift              tt_025C_1v80 4.115 to 5.238               0.689
+``scan_clk``, shift              ff_n40C_1v95 2.725 to 3.342               0.330
+================================ ============ ============================ ========================
+
+These come from the project's clock report on the ``closure`` layout with sign-off's parasitics of each corner; the layout is the routed one before the ECO stage, which did not finish in that run.
 
 In shift mode ``scan_clk`` passes delay buffers ahead of each port mux, which bring the mean arrivals of the twelve trees within 0.35 ns of each other.
 
@@ -262,7 +264,7 @@ The slacks are the worst over each interface in the ``first-route`` sign-off tim
      - 0.106 at ff
 
 The minimum outside delay is 0 ns for every port timed on ``core_clk``, ``apb_pclk`` or ``scan_clk``.
-The registers on port paths lie within 0.48 ns of the mean arrival at ss (``core_clk``, ``first-route``), inside sign-off's 0.5 ns.
+The registers on port paths lie within 0.35 ns of the mean arrival at ss (``core_clk``, mean 3.51 ns, ``closure``), inside sign-off's 0.5 ns.
 
 In functional mode the resets and the scan ports are asynchronous. The resets are bounded to 6.0 ns from the pin to every synchronizer and the scan ports to one core period, with no hold check.
 
@@ -316,7 +318,7 @@ Shift is the only test mode that the constraints time, with ``scan_mode`` and ``
 
 Every one of the 13,550 registers is a scan flop. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and the chains follow the clock trees in the order APB, core, then lanes 9 down to 0.
 Where a chain passes from one tree to the next, a lockup latch (``dlxtn``, named ``scan_lockup_<n>``) on the launching flop's clock net holds the bit for the low phase of that clock, so that skew between the trees cannot cause a hold miss.
-The scan stage ends no tree's segment of a chain on the first stage of a synchronizer, although the ``first-route`` layout still has one (see Open misses).
+The scan stage ends no tree's segment of a chain on the first stage of a synchronizer, and the crossings check passes on the ``closure`` layout.
 
 ===== ===== ===================== ==============
 chain flops trees, in shift order lockup latches
@@ -331,7 +333,7 @@ chain flops trees, in shift order lockup latches
 7     1,693 lanes 2, 1, 0         2
 ===== ===== ===================== ==============
 
-The scan shift simulation passes on the ``first-route`` layout with these lengths.
+The scan shift simulation passes on the ``closure`` layout with these lengths.
 
 Rules the neighbours keep
 -------------------------
@@ -401,7 +403,7 @@ The timing models leave out the SDC's input driving cells, derates and uncertain
 Open misses
 -----------
 
-These stand against the ``first-route`` layout, the last full sign-off run, which ended in SIGNOFF FAIL with 25 checks passed and four failed.
+These stand against the ``closure`` layout, the routed layout before the ECO stage, whose whole sign-off run left slack, clocks and electrical open.
 
 .. list-table::
    :header-rows: 1
@@ -410,29 +412,20 @@ These stand against the ``first-route`` layout, the last full sign-off run, whic
      - figure
      - what it means at the boundary
    * - core tree insertion
-     - 4.218 ns against 3.0 ns at ss
-     - the scheduler and the PHY write path must be balanced to the arrivals in Clocks (mean 3.53 ns at ss), not to 3.0 ns
+     - 4.112 ns against 3.0 ns at ss
+     - the scheduler and the PHY write path must be balanced to the arrivals in Clocks (mean 3.51 ns at ss), not to 3.0 ns
    * - core tree skew
-     - 0.957 ns against 0.6 ns at ss
+     - 0.719 ns against 0.6 ns at ss
      - none beyond the block's own paths
    * - clock-pin slew at tt
-     - 419 ps against 150 ps at 2,343 of 13,561 clock pins
+     - 395 ps against 150 ps at 58 of 13,561 clock pins, below the read return's stage 2 gate
      - none
-   * - hold
-     - in func -0.038 ns at ss on ``phy_rd4_valid`` and down to -0.080 ns at tt inside ``u_hist2``, in shift down to -0.148 ns at tt inside ``u_hist0``, at four endpoints or fewer in each mode and corner
-     - the PHY read budget is missed at one pin
-   * - slew and capacitance
-     - 3,061 pins over 0.75 ns at ss (worst 2.83 ns at an SRAM address pin), one pin over its capacitance limit
-     - none
-   * - port buffers
-     - 461 ports meet logic with no buffer between
-     - at those pins the input load and output drive are internal gates, not a buffer
-   * - scan and crossings
-     - chain 6 passes from the first stage of a read pointer synchronizer into a lockup latch
-     - none, and the scan stage now ends no segment on a first stage
-   * - Gray pointer buses
-     - 6 of 20 buses over the 1.5 ns arrival spread at ss (worst 1.72 ns), all within 6.0 ns and all clean at ff
+   * - setup
+     - -0.121 ns at ss in func, from ``fe_rd_ready`` to the enables of four read-return clock gates
+     - ``fe_rd_ready`` must arrive 0.121 ns earlier than its budget allows until this is closed
+   * - slew
+     - 423 pins over 0.75 ns at ss (worst 1.85 ns), one pin at tt and ff
      - none
 
-Not done in the ``first-route`` run: the ECO stage on the routed database, density fill (the deck does not check density), and any check inside the SRAMs.
-The ``first-route`` views were extracted with one process model for every corner and had no typical corner. The closing run writes them with the kit's per-corner rules.
+Not done in the ``closure`` run: the ECO stage to its end (its repair took the slew misses at ss to 35 clock pins on its own extraction, but its detailed route reroutes the whole block and had not finished), density fill (the deck does not check density), and any check inside the SRAMs.
+The hand-off views of the ``closure`` layout are written by ``make handoff`` with the kit's per-corner extraction rules; the run that writes them follows the ECO stage.

@@ -10,8 +10,8 @@ def_path, png_path, place_def_path, lef_paths = sys.argv[1], sys.argv[2], sys.ar
 # CLOCK NETS
 # The DEF reader keeps no connectivity, so components and nets are read as
 # text. The core tree is traced from the mux output through clock buffers,
-# inverters and gates. Nets driven by the branch, repeater and pad buffers
-# in front of the tree builder's roots form the trunk.
+# inverters and gates. Nets driven by the root, branch, repeater and pad
+# buffers in front of the tree builder's roots form the trunk.
 forward_pins = {
     "sky130_fd_sc_hd__clkbuf_": ("A", "X"),
     "sky130_fd_sc_hd__buf_": ("A", "X"),
@@ -22,7 +22,7 @@ forward_pins = {
     "sky130_fd_sc_hd__sdlclkp_": ("CLK", "GCLK"),
     "sky130_fd_sc_hd__dlclkp_": ("CLK", "GCLK"),
 }
-trunk_cells = ("core_clk_branch_", "core_clk_repeat_", "core_clk_pad_")
+trunk_cells = ("core_clk_root_", "core_clk_branch_", "core_clk_repeat_", "core_clk_pad_")
 
 def unescape(name):
     return re.sub(r"\\(.)", r"\1", name)

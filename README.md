@@ -12,41 +12,44 @@ Runs and their records are in [runs/](runs/README.rst).
 
 ## Status
 
-The design is **not signed off**. The first full pass has run: scan, clock trees, repair, routing, GDS and the whole sign-off run in both modes at every corner.
-Sign-off ended in SIGNOFF FAIL with 25 checks passed and four failed (crossings, slack, clocks, electrical), which stand in `signoff/pending`.
-Since then the flow has gained port buffers, a wire length limit, a reworked core tree (two roots, cloned clock gates, smaller leaf clusters), antenna repair with a small margin followed by electrical repair, the detailed route saved before its antenna rounds, and an ECO stage on the routed database in both modes at three corners (`make eco`). The run that judged these changes at global route is recorded in [runs/closure-placement.rst](runs/closure-placement.rst): no overflow, 5,476 antenna diodes instead of 14,684, 35 slew misses instead of 2,365, core insertion 3.86 ns on the global routes. A whole sign-off run on that layout has not finished yet, so the table below still gives the `first-route` figures.
-`make signoff` on a clean checkout of commit db56f2f rebuilt every result from synthesis to the hand-off views with the same figures as `first-route`. A clean checkout of commit 46c8cb8 rebuilt the closing layout's databases bit for bit through the antenna rounds of the detailed route (the same md5 for the global-route and routed databases as the working run); that rebuild was stopped there to free the machine.
-DRC, LVS, routing, antennas, the power grid, IR drop, equivalence, gate-level simulation, coverage and mutants pass.
+The design is **not signed off**. The closing pass ran from placement to the routed, extracted layout and a whole sign-off run in both modes at every corner (run `closure`, flow of commit 46c8cb8 on RTL commit 376ae74, sign-off version 1.6d).
+That run ended in SIGNOFF FAIL with 25 checks passed, three open under `signoff/pending` (slack, clocks, electrical) and two failed: crossings, because its pending row was no longer needed (the row is removed), and record, because the main figures moved (renewed since with `--record` on the checks that moved). The open misses: setup by 0.121 ns at four clock-gate enables at ss, 423 pins at ss and one at tt and ff over the 0.75 ns slew limit, and 58 clock pins over 150 ps at tt. Every other check passes: crossings, hold in both modes at every corner, port buffers, DRC, LVS, routing, antennas, the power grid, IR drop, equivalence, gate-level simulation, coverage and mutants.
+The project's own checks pass on that layout but for the core clock tree: 4.112 ns of insertion and 0.719 ns of skew at ss against 3.0 and 0.6 ns, the fourth attempt and the first on routed wires (see `signoff/pending` for the stage that limits it). The twenty Gray buses now pass at both corners.
+The ECO stage on the routed database (`make eco`) is part of the flow. On this layout its repair took the slew misses at ss from 422 to 35 clock pins, but its detailed route reroutes the whole block, and its run was still in its antenna round when the session had to land, so the sign-off figures are those of the routed layout before it.
+A clean checkout of commit 46c8cb8 built with `make signoff` and an empty HOME gave the global-route and routed databases byte for byte; that rebuild was stopped in its ECO stage. The last full clean rebuild to the end of `make signoff` is that of commit db56f2f (`first-route`).
 The RTL is frozen at commit 376ae74 (see the RTL freeze section of the specification).
-Figures below come from the `first-route` run: the flow of commit 324c1ad on RTL commit 376ae74, and sign-off version 1.6d.
+Figures below come from the `closure` run unless the row names another.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| read throughput | 256 bits per cycle | 256 | sign-off bench, `first-route` |
-| write throughput | 256 bits per cycle | 256 | sign-off bench, `first-route` |
-| read latency, slice pins to front end | at most 12 cycles | 9 | sign-off bench, `first-route` |
-| bench runs, on RTL and on both netlists | all pass | all pass (bench 27 of 27, gatesim 24 of 24) | `first-route` |
-| mutants caught | 85% of 30, 70% of 20 | 93.3% (28 of 30), 90% (18 of 20) in `first-route`; since then a long probe pass catches 30, and k-induction proofs (`make mutant-proofs`) show that 3, 90 and 98 change no output | `first-route` |
-| line and branch coverage | 90% | 98.4%, 97.7% | `first-route` |
-| cells after synthesis | about 35,000 (ceiling 105,000) | 41,858 | `first-route` |
-| die outline at 45% starting utilization, aspect | 45%, 1.5:1 | 2,718 x 1,812 um (4,925,016 um2) | `first-route` |
-| setup at ss_100C_1v60 and every corner, both modes | no negative slack | +0.536 ns worst | `first-route` |
-| hold at every corner, both modes | no negative slack | -0.148 ns, at most four endpoints per mode and corner (open) | `first-route` |
-| core clock insertion | at most 3.0 ns | 4.218 ns at ss_100C_1v60 (open) | clock report, `first-route` |
-| core clock skew | at most 0.6 ns | 0.957 ns at ss_100C_1v60 (open) | clock report, `first-route` |
-| clock-pin slew | sign-off's 150 ps at tt_025C_1v80 | 419 ps at 2,343 of 13,561 pins (open) | `first-route` |
-| slew, capacitance, port buffers | Liberty and the SDC's 0.75 ns | 3,061 slew misses at ss, 461 ports without a buffer (open) | `first-route` |
-| Gray bus delay and spread, both corners | 6.0 ns, 1.5 ns | delay met; spread 1.72 ns on 6 of 20 buses at ss (open) | Gray-bus report, `first-route` |
-| clock-domain crossings | every crossing listed and built to its scheme | one scan link from a synchronizer's first stage (open) | `first-route` |
-| static IR drop, 6 mW per SRAM | 3% per rail | 0.05% | `first-route` |
-| power on the workload | reported | 152.7 mW at tt_025C_1v80 | `first-route` |
-| DRC, LVS, routing, antennas | clean | clean | `first-route` |
-| scan | eight chains within 10%, lockup latches | 8 chains of 1,693 to 1,694 flops, 11 lockup latches, shift simulation passes | `first-route` |
+| read throughput | 256 bits per cycle | 256 | sign-off bench, `closure` |
+| write throughput | 256 bits per cycle | 256 | sign-off bench, `closure` |
+| read latency, slice pins to front end | at most 12 cycles | 9 | sign-off bench, `closure` |
+| bench runs, on RTL and on both netlists | all pass | all pass (bench 27 of 27, gatesim 24 of 24) | `closure` |
+| mutants caught | 85% of 30, 70% of 20 | 100% of those drawn (3 and 15 set aside by the tool), 90% (18 of 20); 90 and 98 survive and are proved to change no output (`make mutant-proofs`) | `closure` |
+| line and branch coverage | 90% | 98.6%, 98.0% | `closure` |
+| cells after synthesis | about 35,000 (ceiling 105,000) | 41,858 | `closure` |
+| die outline at 45% starting utilization, aspect | 45%, 1.5:1; die_area_um2 at most 4,925,016 | 2,718 x 1,812 um (4,925,016 um2) | `closure` |
+| setup at every corner, both modes | no negative slack | -0.121 ns at ss in func, four clock-gate enables (open) | `closure` |
+| hold at every corner, both modes | no negative slack | +0.028 ns worst (shift, ff) | `closure` |
+| core clock insertion | at most 3.0 ns | 4.112 ns at ss_100C_1v60 (open) | clock report, `closure` |
+| core clock skew | at most 0.6 ns | 0.719 ns at ss_100C_1v60 (open) | clock report, `closure` |
+| clock-pin slew | sign-off's 150 ps at tt_025C_1v80 | 395 ps at 58 of 13,561 pins (open) | `closure` |
+| slew, capacitance, port buffers | Liberty and the SDC's 0.75 ns | 423 slew misses at ss (open); every port buffered | `closure` |
+| Gray bus delay and spread, both corners | 6.0 ns, 1.5 ns | at most 1.35 ns and 1.05 ns at ss | Gray-bus report, `closure` |
+| clock-domain crossings | every crossing listed and built to its scheme | pass | `closure` |
+| static IR drop, 6 mW per SRAM | 3% per rail | 0.05% | `closure` |
+| power on the workload | reported | 158.2 mW at tt_025C_1v80 (66.0 mW in the SRAMs, an estimate on their typical-only view) | `closure` |
+| DRC, LVS, routing, antennas | clean | clean; 5,792 antenna diodes | `closure` |
+| utilization, wire | reported | 52.7% of the core with the macros; 5,254 mm | `closure` |
+| scan | eight chains within 10%, lockup latches | 8 chains of 1,693 to 1,694 flops, 11 lockup latches, shift simulation passes | `closure` |
 
-Closed: specification and review table, reference model, RTL of every unit (frozen), self-checking testbench, constraints for both modes, the flow from synthesis to GDS and the hand-off views, scan chains with lockup latches and the shift simulation, a routed, extracted `ckd_top` with its GDS, one whole sign-off run, the project's own checks (each seen to fail on a bad input under `tests/cases/`).
+![Routed ckd_top: grey shading is the cell density, dark blocks are the seven SRAMs, blue boxes are the ten lane tiles along the south edge; red is the core clock trunk from the clock mux through the root, branch, pad and repeater buffers to the tree roots and clock gates, orange the rest of the core clock tree, and pale blue the other routing](runs/final.png)
 
-Open: hold misses at a few endpoints, slew misses from antenna diodes and the SRAM address nets, port buffers, clock-pin slew at the leaves, core insertion and skew, the spread of six Gray buses, and one scan link out of a synchronizer's first stage. Each stands in `signoff/pending` with its figure and cause, and the `first-route` record gives the next steps.
-Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst) and in the run records.
+Closed: specification and review table, reference model, RTL of every unit (frozen), self-checking testbench with a test for every mutant it can reach and proofs for the ones it cannot, constraints for both modes, the flow from synthesis to GDS and the hand-off views at three corners, scan chains with lockup latches and the shift simulation, port buffers, the Gray buses, the crossings, hold in every mode and corner, and the project's own checks (each seen to fail on a bad input under `tests/cases/`).
+
+Open: setup at four clock-gate enables, slew at the branch wires to the clock gates and on the signal nets that the ECO stage repairs, clock-pin slew below the read return's stage 2 gate, core insertion and skew, and an ECO stage whose every detailed route reroutes the block. Each stands in `signoff/pending` with its figure and cause, and [runs/closure.rst](runs/closure.rst) gives the next steps.
+Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst), in the integration notes and in the run records. Among them: the scrub sequencer counts probe reads taken and not yet returned in ten bits, so the scheduler must not hold more than 511 of them (found by the testbench, written in the integration notes); the block's own scrub reads are not held during a lane rejoin (a software precondition); density fill is not checked by the deck.
 
 ## Tools
 
