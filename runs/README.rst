@@ -117,3 +117,13 @@ Timing at placement is at ss_100C_1v60 with ideal clocks, 5% derates, 10% on the
      - 0 for variant AB; three runs did not converge
      - not run
      - die 4,925,016 um2
+   * - `closure <closure.rst>`_
+     - 376ae74, flow of commit 46c8cb8
+     - routed, filled, GDS, whole sign-off run (before the ECO stage)
+     - 62,690 placed (with 5,792 diodes)
+     - -0.121 (func, ss, four clock-gate enables)
+     - -0.23
+     - +0.028 ns worst, met in both modes at every corner
+     - 0
+     - 0 (router and KLayout deck)
+     - die 4,925,016 um2, 52.7% of the core
