@@ -1,21 +1,50 @@
 source [file dirname [info script]]/settings.tcl
-source [file dirname [info script]]/antenna.tcl
 
-# The mode comes from the make target: func repairs slew, capacitance and
-# hold on the routed database, shift then repairs hold on the scan paths.
-set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
-set input_db  [expr {$mode eq "func" ? "route.odb" : "eco_func.odb"}]
-set output_db [expr {$mode eq "func" ? "eco_func.odb" : "eco.odb"}]
-set diode_master  sky130_fd_sc_hd__diode_2
+# ECO ON THE ROUTED DATABASE: ONE STEP, ONE CORNER
+# Each step is a session with one corner loaded, as sign-off times one mode
+# and corner a session. The port budgets hang on the register nearest the
+# mean clock arrival, and with three corners loaded that is another register
+# than sign-off's (0.18 ns apart on the closure layout, where the ECO read
+# +0.058 ns of setup at ss and sign-off -0.121 ns).
+#
+#   clock_slow     clock nets over the slew limit at ss_100C_1v60
+#   clock_typical  clock pins over sign-off's clock-pin slew at tt_025C_1v80
+#   func_slow      electrical repair, long routed wires, setup, hold
+#   func_typical, func_fast, shift_slow, shift_typical, shift_fast   hold
+#
+# The step, its input and its output come from the make target. A step
+# edits cells and global routes and leaves the detailed route to eco_route.tcl.
+set step      $::env(ECO_STEP)
+set input_db  $::env(ECO_INPUT)
+set output_db $::env(ECO_OUTPUT)
+lassign [split $step _] mode corner
+if {$mode eq "clock"} {
+    set mode func
+    set task clock
+} elseif {$step eq "func_slow"} {
+    set task repair
+} else {
+    set task hold
+}
+if {$mode ni {func shift} || $corner ni {slow fast typical}} {
+    error "unknown ECO step $step"
+}
+
 set delay_master  sky130_fd_sc_hd__dlygate4sd3_1
-set slew_margin   15
-set cap_margin    15
+set repeater_master sky130_fd_sc_hd__buf_8
+set clock_buffer  sky130_fd_sc_hd__clkbuf_16
+set slew_margin   5
+set cap_margin    5
 set hold_margin   0.04
-set setup_margin  0.1
-set route_end_iteration 64
-set antenna_rounds 3
+set setup_margin  0.05
 set start_time    [clock seconds]
 set lap_time      $start_time
+
+# Clock slew targets, below the limits: the SDC's 0.75 ns at ss_100C_1v60
+# on every pin, and sign-off's 150 ps at tt_025C_1v80 on clock pins. A
+# split net is timed again only in the next step, so the margin is wide.
+set clock_slew_target [dict create slow 0.60 typical 0.125]
+set clock_split_most  4
 
 proc lap {step} {
     set now [clock seconds]
@@ -24,93 +53,43 @@ proc lap {step} {
 }
 
 # EXTRACTION
-# The slow corner takes the kit's maximum OpenRCX rules and the fast corner
-# its minimum rules, as sign-off does. extract_parasitics alone does not
-# annotate the timer, so every corner goes through a SPEF.
+# The slow corner takes the kit's maximum OpenRCX rules, the fast corner its
+# minimum rules and the typical corner its nominal rules, as sign-off does.
 set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set rcx_rules [dict create \
     slow $rcx_dir/rules.openrcx.sky130A.max.calibre \
     fast $rcx_dir/rules.openrcx.sky130A.min.calibre \
     typical $rcx_dir/rules.openrcx.sky130A.nom.calibre]
-
-# Sign-off also times hold at the typical corner, where the first routed
-# layout missed by more than at the fast one in shift mode.
 dict set corner_libs typical $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
+set timing_corners [list $corner]
 
-proc write_spefs {spef_prefix} {
-    define_process_corner -ext_model_index 0 X
-    foreach corner $::timing_corners {
-        extract_parasitics -ext_model_file [dict get $::rcx_rules $corner]
-        write_spef ${spef_prefix}_$corner.spef
-    }
-}
-
-proc read_spefs {spef_prefix} {
-    foreach corner $::timing_corners {
-        read_spef -corner $corner ${spef_prefix}_$corner.spef
-    }
-}
+# Extraction drops the router's patches from the database (9,300 of 10,700
+# on the first routed layout), so the input is extracted in a session of its
+# own that writes nothing back. Nets whose wires an earlier step removed are
+# missing from the SPEF and keep their placement estimate.
+set spef_input $flow_out/eco_${step}_input.spef
+file delete $spef_input
+set scratch [join [list \
+    [list read_db $input_db] \
+    [list define_process_corner -ext_model_index 0 X] \
+    [list extract_parasitics -ext_model_file [dict get $rcx_rules $corner]] \
+    [list write_spef $spef_input]] \n]
+exec openroad -no_init -exit -threads [ord::thread_count] << $scratch > $flow_out/eco_${step}_extract.log 2>@1
+lap "scratch extraction"
 
 # TIMING FIGURES
 proc report_figures {label} {
-    foreach corner $::timing_corners {
-        set scene [sta::find_scene $corner]
-        set slew_report $::flow_out/eco_${::mode}_${label}_${corner}_slew.rpt
-        report_check_types -scenes $corner -max_slew -max_capacitance -violators -max_count 100000 > $slew_report
-        set stream [open $slew_report]
-        set misses [regexp -all {VIOLATED} [read $stream]]
-        close $stream
-        puts [format "%s %s %s: setup %.3f ns, hold %.3f ns, %d slew and capacitance misses" $::mode $label $corner \
-            [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::worst_slack_scene $scene min] * 1e9}] $misses]
-    }
+    set slew_report $::flow_out/eco_${::step}_${label}_slew.rpt
+    report_check_types -max_slew -max_capacitance -violators -max_count 100000 > $slew_report
+    set stream [open $slew_report]
+    set misses [regexp -all {VIOLATED} [read $stream]]
+    close $stream
+    puts [format "%s %s: setup %.3f ns, hold %.3f ns, %d slew and capacitance misses" $::step $label \
+        [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] $misses]
 }
-
-# Detailed routing of an ECO can stop on a pin without an access point
-# (DRT-1231) on a net that the ECO never touched, beside a new cell. The nets
-# named in the message lose their wires and the route runs once more.
-proc route_eco {} {
-    if {![catch {detailed_route {*}$::route_args} message]} {
-        return
-    }
-    if {![string match *1231* $message]} {
-        error $message
-    }
-    puts "detailed route stopped: $message"
-    set block [ord::get_db_block]
-    foreach word [regexp -all -inline {[^\s,;:'\"()]+} $message] {
-        set net [$block findNet $word]
-        if {$net eq "NULL"} {
-            set iterm [$block findITerm $word]
-            if {$iterm ne "NULL"} {
-                set net [$iterm getNet]
-            }
-        }
-        if {$net ne "NULL" && $net ne "" && [$net getWire] ne "NULL"} {
-            puts "wires removed: [$net getName]"
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    detailed_route {*}$::route_args
-}
-
-# SCRATCH EXTRACTION
-# Extraction drops the router's patches from the database (9,300 of 10,700
-# on the first routed layout), so the input is extracted in a session of its
-# own that writes nothing back.
-set timing_corners {slow fast typical}
-set spef_input $flow_out/eco_${mode}_input
-file delete {*}[lmap corner $timing_corners {string cat ${spef_input}_$corner.spef}]
-set scratch [join [list \
-    [list set timing_corners $timing_corners] \
-    [list set rcx_rules $rcx_rules] \
-    [list proc write_spefs {spef_prefix} [info body write_spefs]] \
-    [list read_db $flow_out/$input_db] \
-    [list write_spefs $spef_input]] \n]
-exec openroad -no_init -exit -threads [ord::thread_count] << $scratch > $flow_out/eco_${mode}_extract.log 2>@1
-lap "scratch extraction"
 
 # DATABASE AND CONSTRAINTS
-read_db $flow_out/$input_db
+read_db $input_db
 read_timing_views
 set ::clock_tree_built 1
 set flow_sdc [file join [file dirname $flow_sdc] ckd_$mode.sdc]
@@ -137,6 +116,7 @@ if {[dict size $lane_boxes] != $lane_count} {
 
 # STARTING STATE
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 set original {}
 set held_outside {}
 foreach inst [$block getInsts] {
@@ -172,19 +152,261 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -start_incremental
 estimate_parasitics -placement
-read_spefs $spef_input
+read_spef $spef_input
 report_figures before
-report_check_types -max_slew -max_capacitance -max_fanout
 lap "parasitics"
+
+# CLOCK NETS
+# A clock net is the output of a clock buffer, a clock gate or a clock mux.
+# Where a load's slew is over the target, the driver takes the largest cell
+# of its kind. Where it already has it, the fix must keep the sinks' latency,
+# which sets the tree's skew: moving a branch driver of the read return's
+# gates to its loads on the closure layout took 1.4 ns off their latency and
+# left hold misses at 320 endpoints.
+#  - Loads that sit together far from the driver (a trunk): at ss, where the
+#    wire is a branch of the trunk, a clock buffer halfway from the driver to
+#    their middle drives them all, and its own delay stands for the time that
+#    the slow edge cost. At tt, where the net is a leaf of the tree builder,
+#    the driver moves halfway to its loads and the stages stay as they were:
+#    buffers there added a stage under the read return's gates and left hold
+#    misses at some 300 endpoints in each mode.
+#  - Loads spread around the driver (a leaf): the driver is cloned, the clone
+#    takes the same inputs, so each sink keeps its number of stages, and
+#    drives the loads of one part of the net, cut at the median across the
+#    longer side of their box. The driver stays in place.
+# At ss every load counts, as for the SDC's limit; at tt only the registers'
+# and macros' clock pins, as for sign-off's clock-pin slew.
+proc clock_drivers {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {__(clkbuf|clkinv|dlclkp|sdlclkp)_} $master]
+                || [regexp {_clk_mux/u_cell$} [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc largest_of_kind {master} {
+    if {[regexp {^(sky130_fd_sc_hd__(?:clkbuf|clkinv))_\d+$} $master -> family]} {
+        return ${family}_16
+    }
+    if {[regexp {^(sky130_fd_sc_hd__s?dlclkp)_\d+$} $master -> family]} {
+        return ${family}_4
+    }
+    return $master
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc iterm_point {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Loads split into parts by halving across the longer side of their box.
+proc split_loads {loads parts} {
+    if {$parts <= 1 || [llength $loads] < 2} {
+        return [list $loads]
+    }
+    set points [lmap iterm $loads {list $iterm {*}[iterm_point $iterm]}]
+    set xs [lmap p $points {lindex $p 1}]
+    set ys [lmap p $points {lindex $p 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    set first [lmap p [lrange $sorted 0 [expr {$half - 1}]] {lindex $p 0}]
+    set second [lmap p [lrange $sorted $half end] {lindex $p 0}]
+    set parts [expr {$parts / 2}]
+    return [concat [split_loads $first $parts] [split_loads $second $parts]]
+}
+
+proc centroid {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [iterm_point $iterm] px py
+        incr x $px
+        incr y $py
+    }
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+proc clone_driver {driver loads index} {
+    set block [ord::get_db_block]
+    set name [$driver getName]_${::step}_clone_$index
+    set clone [odb::dbInst_create $block [$driver getMaster] $name]
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+    }
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [output_iterm $clone] connect $net
+    lassign [centroid $loads] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    return $clone
+}
+
+# A clock buffer halfway from the driver to the middle of the loads, made in
+# the database: insert_buffer stopped here on the mixed SPEF and estimated
+# parasitics (EST-0104).
+proc add_repeater {driver net loads index} {
+    set block [ord::get_db_block]
+    lassign [iterm_point [output_iterm $driver]] x0 y0
+    lassign [centroid $loads] x1 y1
+    set name eco_${::step}_repeater_$index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_buffer] $name]
+    set new_net [odb::dbNet_create $block ${name}_net]
+    $new_net setSigType CLOCK
+    foreach load $loads {
+        $load disconnect
+        $load connect $new_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+    $buffer setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    $buffer setPlacementStatus PLACED
+}
+
+# Half the diagonal of the loads' box, and the distance from the driver to
+# their middle, in database units.
+proc load_spread {driver loads} {
+    set xs {}
+    set ys {}
+    foreach load $loads {
+        lassign [iterm_point $load] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    lassign [iterm_point [output_iterm $driver]] x0 y0
+    lassign [centroid $loads] x1 y1
+    return [list [expr {hypot($dx, $dy) / 2}] [expr {hypot($x1 - $x0, $y1 - $y0)}]]
+}
+
+proc fix_clock_slews {target sinks_only} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set upsized 0
+    set cloned 0
+    set repeated 0
+    set moved 0
+    foreach driver [clock_drivers] {
+        set out [output_iterm $driver]
+        if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+            continue
+        }
+        set net [$out getNet]
+        set out_pin [get_pins -quiet [$driver getName]/[[$out getMTerm] getName]]
+        if {$out_pin eq "" || ![llength [get_property $out_pin clocks]]} {
+            continue
+        }
+        set loads {}
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $out || ![$iterm isInputSignal]} {
+                continue
+            }
+            lappend loads $iterm
+            if {$sinks_only && [regexp {__(clkbuf|clkinv|dlclkp|sdlclkp|diode)_} [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {$pin ne ""} {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]   ;# ns
+            }
+        }
+        if {$worst <= $target || [llength $loads] == 0} {
+            continue
+        }
+        set master [[$driver getMaster] getName]
+        set larger [largest_of_kind $master]
+        puts [format "clock net %s: %d loads, slew %.3f ns, driver %s" [$net getName] [llength $loads] $worst $master]
+        if {$larger ne $master} {
+            $driver swapMaster [[ord::get_db] findMaster $larger]
+            incr upsized
+        } else {
+            lassign [load_spread $driver $loads] radius distance
+            if {$distance > 2 * $radius && $sinks_only} {
+                lassign [iterm_point $out] x0 y0
+                lassign [centroid $loads] x1 y1
+                lassign [$driver getLocation] x y
+                $driver setLocation [expr {$x + ($x1 - $x0) / 2}] [expr {$y + ($y1 - $y0) / 2}]
+                incr moved
+                puts [format "  driver moved halfway: loads within %.0f um, %.0f um away" \
+                    [expr {$radius / $dbu}] [expr {$distance / $dbu}]]
+            } elseif {$distance > 2 * $radius} {
+                incr repeated
+                add_repeater $driver $net $loads $repeated
+                puts [format "  clock buffer halfway: loads within %.0f um, %.0f um away" \
+                    [expr {$radius / $dbu}] [expr {$distance / $dbu}]]
+            } elseif {[regexp {_clk_mux/u_cell$} [$driver getName]]} {
+                puts "  left: a clock mux is not cloned"
+            } else {
+                set parts [expr {$worst > 2 * $target ? $::clock_split_most : 2}]
+                set groups [split_loads $loads $parts]
+                # The driver keeps the part nearest to it
+                lassign [iterm_point $out] x0 y0
+                set nearest 0
+                set best -1
+                foreach group $groups index [lsearch -all $groups *] {
+                    lassign [centroid $group] x y
+                    set d [expr {hypot($x - $x0, $y - $y0)}]
+                    if {$best < 0 || $d < $best} {
+                        set best $d
+                        set nearest $index
+                    }
+                }
+                set index 0
+                foreach group [lreplace $groups $nearest $nearest] {
+                    incr index
+                    clone_driver $driver $group $index
+                    incr cloned
+                }
+                puts "  cloned into [llength $groups] parts"
+            }
+        }
+    }
+    puts "clock drivers upsized: $upsized, clones: $cloned, repeaters: $repeated, moved: $moved"
+}
+
+if {$task eq "clock"} {
+    fix_clock_slews [dict get $clock_slew_target $corner] [expr {$corner eq "typical"}]
+    lap "clock slew"
+}
 
 # ELECTRICAL REPAIR
 # Repair leaves nets under case analysis alone, so scan_en and scan_mode are
 # freed for it: their trees reach every scan cell and clock gate.
 set case_value [expr {$mode eq "func" ? 0 : 1}]
-if {$mode eq "func"} {
+# Delay cells from hold repair are held: repair takes a delay cell for a
+# buffer and swapped 80 of them for fast buffers (hold -0.49 ns at ss on the
+# closure layout), where a buffer after the delay cell mends the slew.
+set delay_cells [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__dly*"]
+if {$task eq "repair"} {
+    puts "delay cells held in electrical repair: [llength $delay_cells]"
+    set_dont_touch $delay_cells
     unset_case_analysis [get_ports {scan_en scan_mode}]
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     set_case_analysis $case_value [get_ports {scan_en scan_mode}]
+    unset_dont_touch $delay_cells
     report_figures repair_design
     lap "repair_design"
 
@@ -194,21 +416,42 @@ if {$mode eq "func"} {
     # toward an SRAM address pin). Each such signal net gets a buffer halfway
     # from its driver to the middle of its loads.
     set slew_nets {}
-    set stream [open $flow_out/eco_func_repair_design_slow_slew.rpt]
+    set stream [open $flow_out/eco_${step}_repair_design_slew.rpt]
     foreach line [split [read $stream] \n] {
         if {[regexp {^(\S+)\s.*VIOLATED} $line -> pin_name]} {
             set pin [get_pins -quiet $pin_name]
             if {$pin ne ""} {
                 set net [get_nets -of_objects $pin]
                 dict set slew_nets [get_full_name $net] $net
+            } elseif {[set bterm [$block findBTerm $pin_name]] ne "NULL"} {
+                set net [get_nets [[$bterm getNet] getName]]
+                dict set slew_nets [get_full_name $net] $net
             }
         }
     }
     close $stream
     set repeaters 0
+    set port_buffers 0
     dict for {net_name net} $slew_nets {
         set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
         set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+        set port [get_ports -quiet -of_objects $net -filter "direction==input"]
+        # An input port's net: the wire from the pin to the first cell is the
+        # load of the SDC's driving cell (phy_rd5_data[18], 240 um to a hold
+        # delay cell). A buffer goes in beside the pin.
+        if {[llength $driver] == 0 && [llength $port] == 1 && [llength $loads] > 0} {
+            set bterm [$block findBTerm [get_full_name $port]]
+            set box [[lindex [$bterm getBPins] 0] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            set core [$block getCoreArea]
+            set x [expr {min(max($x, [$core xMin] / double($dbu) + 5), [$core xMax] / double($dbu) - 5)}]
+            set y [expr {min(max($y, [$core yMin] / double($dbu) + 5), [$core yMax] / double($dbu) - 5)}]
+            incr port_buffers
+            insert_buffer -buffer_cell $port_buffer_master -net $net -location [list $x $y] \
+                -buffer_name eco_${step}_port_buffer_$port_buffers -net_name eco_${step}_port_buffer_net_$port_buffers
+            continue
+        }
         if {[llength $driver] != 1 || [llength $loads] == 0} {
             continue
         }
@@ -227,43 +470,99 @@ if {$mode eq "func"} {
             set load_x [expr {$load_x + $x}]
             set load_y [expr {$load_y + $y}]
         }
-        set dbu [$block getDbUnitsPerMicron]
         lassign [$driver_inst getLocation] x y
         set middle_x [expr {($x + $load_x / [llength $loads]) / 2.0 / $dbu}]
         set middle_y [expr {($y + $load_y / [llength $loads]) / 2.0 / $dbu}]
         incr repeaters
-        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $net -location [list $middle_x $middle_y] \
-            -buffer_name eco_func_repeater_$repeaters -net_name eco_func_repeater_net_$repeaters
+        insert_buffer -buffer_cell $repeater_master -net $net -location [list $middle_x $middle_y] \
+            -buffer_name eco_${step}_repeater_$repeaters -net_name eco_${step}_repeater_net_$repeaters
     }
-    puts "repeaters on long routed wires: $repeaters"
+    puts "repeaters on long routed wires: $repeaters, buffers beside input pins: $port_buffers"
+
+    # SETUP
+    # Repair may take out a hold delay on a path that misses setup: hold
+    # repair follows at once, in this session and the later ones. The hold
+    # delay on fe_rd_ready (1.37 ns at ss) sat on the shared net toward the
+    # read return's clock-gate enables, whose gates take the clock 2.4 ns
+    # before the registers.
+    repair_timing -setup -setup_margin $setup_margin -verbose
+    report_figures repair_timing
+    lap "repair_timing"
 }
 
 # HOLD REPAIR
 # A delay on some bits of a Gray pointer spreads the bus at its synchronizer,
 # so the nets into the first stages are kept out of hold repair.
-set sync_pins [get_pins {u_lane*/u_wptr_sync/stage1*/D u_lane*/u_rptr_sync/stage1*/D}]
-set sync_nets [get_nets -of_objects $sync_pins]
-puts "synchronizer nets kept out of hold repair: [llength $sync_nets]"
-set_dont_touch $sync_nets
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
-
-# Hold repair can stop with a few endpoints left (RSZ-0064). Each gets a
-# delay cell in front of its pin.
-set mended 0
-foreach path_end [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
-    set pin [$path_end pin]
-    if {[$pin is_top_level_port]} {
-        puts "hold miss at port [get_full_name $pin] left to the report"
-        continue
+#
+# Steps at other corners cannot see setup at ss, so the nets of paths within
+# setup_guard of missing setup at ss are listed by func_slow and kept out of
+# their hold repair too.
+set setup_guard 0.3
+set guard_file $flow_out/eco_setup_guard.txt
+if {$task in {repair hold}} {
+    set sync_pins [get_pins {u_lane*/u_wptr_sync/stage1*/D u_lane*/u_rptr_sync/stage1*/D}]
+    set sync_nets [get_nets -of_objects $sync_pins]
+    puts "synchronizer nets kept out of hold repair: [llength $sync_nets]"
+    set_dont_touch $sync_nets
+    set guard_nets {}
+    if {$task eq "hold"} {
+        if {![file exists $guard_file]} {
+            error "$guard_file is missing: func_slow writes it"
+        }
+        set stream [open $guard_file]
+        foreach name [split [string trim [read $stream]] \n] {
+            set net [get_nets -quiet $name]
+            if {$net ne ""} {
+                lappend guard_nets $net
+            }
+        }
+        close $stream
+        puts "nets near a setup miss at ss kept out of hold repair: [llength $guard_nets]"
+        if {[llength $guard_nets]} {
+            set_dont_touch $guard_nets
+        }
     }
-    incr mended
-    insert_buffer -buffer_cell $delay_master -load_pins [list $pin] \
-        -buffer_name eco_${mode}_hold_$mended -net_name eco_${mode}_hold_net_$mended
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+
+    # Hold repair can stop with a few endpoints left (RSZ-0064). Each gets a
+    # delay cell in front of its pin.
+    set mended 0
+    foreach path_end [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+        set pin [$path_end pin]
+        if {[$pin is_top_level_port]} {
+            puts "hold miss at port [get_full_name $pin] left to the report"
+            continue
+        }
+        incr mended
+        insert_buffer -buffer_cell $delay_master -load_pins [list $pin] \
+            -buffer_name eco_${step}_hold_$mended -net_name eco_${step}_hold_net_$mended
+    }
+    puts "hold endpoints mended by hand: $mended"
+    unset_dont_touch $sync_nets
+    if {[llength $guard_nets]} {
+        unset_dont_touch $guard_nets
+    }
+    if {$task eq "repair"} {
+        set names {}
+        foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 10000 \
+                -endpoint_path_count 10 -slack_max $setup_guard] {
+            foreach pin [[$path_end path] pins] {
+                if {![$pin is_top_level_port]} {
+                    set net [get_nets -quiet -of_objects $pin]
+                    if {$net ne ""} {
+                        dict set names [get_full_name $net] 1
+                    }
+                }
+            }
+        }
+        set stream [open $guard_file w]
+        puts $stream [join [dict keys $names] \n]
+        close $stream
+        puts "nets on paths within $setup_guard ns of a setup miss at ss: [dict size $names]"
+    }
+    report_figures repair_timing
+    lap "repair_timing"
 }
-puts "hold endpoints mended by hand: $mended"
-unset_dont_touch $sync_nets
-report_figures repair_timing
-lap "repair_timing"
 
 # LANE CELLS OUTSIDE THEIR TILE
 # Earlier repair left some lane cells outside their tile (1,424 on the first
@@ -314,7 +613,7 @@ set free_lane_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set before [expr {[dict exists $original $name] ? [dict get $original $name] : {}}]
-    if {[lindex $before 0] eq [[$inst getMaster] getName]} {
+    if {[lindex $before 0] eq [[$inst getMaster] getName] && [lrange $before 1 2] eq [$inst getLocation]} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
@@ -414,53 +713,11 @@ puts "nets with changed pins: [dict size $dirty], wires removed: $rewired"
 # The locked cells are released only after the incremental route, since the
 # router takes every released cell for a moved one and routes the whole
 # design again.
-global_route -end_incremental -congestion_report_file $flow_out/eco_${mode}_congestion.rpt
-release_cells $locked
+global_route -end_incremental -congestion_report_file $flow_out/eco_${step}_congestion.rpt
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 lap "global route"
 
-# Every detailed route of the ECO routed the whole design again (56,000
-# violations in its first pass), so the functional session leaves its nets
-# to the detailed route of the shift session.
-if {$mode eq "func"} {
-    write_db $flow_out/$output_db
-    puts "eco $mode: [expr {[clock seconds] - $start_time}] s"
-    exit
-}
-
-# DETAILED ROUTE
-set route_args [list -droute_end_iter $route_end_iteration -verbose 1 \
-    -output_drc $flow_out/eco_${mode}_drc.rpt]
-route_eco
-puts "detailed route: [drt::detailed_route_num_drvs] violations"
-lap "detailed route"
-
-# ANTENNAS
-set antenna_nets [check_antennas -report_file $flow_out/eco_${mode}_antennas.rpt]
-set round 0
-while {$antenna_nets > 0 && $round < $antenna_rounds} {
-    incr round
-    set held [repair_antennas_in_fences $diode_master -ratio_margin 30]
-    check_placement -verbose
-    global_connect
-    release_cells $held
-    route_eco
-    puts "antenna round $round: [drt::detailed_route_num_drvs] routing violations"
-    set antenna_nets [check_antennas -report_file $flow_out/eco_${mode}_antennas.rpt]
-}
-puts "antenna violations after routing: $antenna_nets nets"
-lap "antennas"
-
-write_db $flow_out/$output_db
-
-# TIMING AFTER THE ECO
-# The database is written, so extraction may run in this session.
-write_spefs $flow_out/eco_$mode
-read_spefs $flow_out/eco_$mode
-report_figures after
-report_check_types -max_slew -max_capacitance -max_fanout
-foreach corner $timing_corners {
-    report_checks -scenes $corner -path_delay max -group_path_count 3 -format end
-    report_checks -scenes $corner -path_delay min -group_path_count 3 -format end
-}
-lap "extraction"
-puts "eco $mode: [expr {[clock seconds] - $start_time}] s"
+write_db $output_db
+puts "eco $step: [expr {[clock seconds] - $start_time}] s"

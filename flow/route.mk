@@ -2,11 +2,13 @@ HANDOFF_DIR := $(FLOW_OUT)/handoff
 FUNC_SDC    := $(CKD_ROOT)/constraints/ckd_func.sdc
 SHIFT_SDC   := $(CKD_ROOT)/constraints/ckd_shift.sdc
 
-.PHONY: grt droute route eco final handoff final_gds_bad
+.PHONY: grt droute route eco_edit eco_droute eco final handoff final_gds_bad
 
 grt: $(FLOW_OUT)/grt.odb
 droute: $(FLOW_OUT)/droute.odb
 route: $(FLOW_OUT)/route.odb
+eco_edit: $(FLOW_OUT)/eco_edit.odb
+eco_droute: $(FLOW_OUT)/eco_droute.odb
 eco: $(FLOW_OUT)/eco.odb
 final: $(FLOW_OUT)/final.gds
 handoff: $(HANDOFF_DIR)/ckd_shift.sdc
@@ -14,7 +16,9 @@ handoff: $(HANDOFF_DIR)/ckd_shift.sdc
 $(eval $(call stage_inputs,grt,$(FLOW_OUT)/repair.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/repair.odb))
 $(eval $(call stage_inputs,droute,$(FLOW_OUT)/grt.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/route.tcl,$(FLOW_OUT)/grt.odb))
 $(eval $(call stage_inputs,route,$(FLOW_OUT)/droute.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/route_antenna.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/droute.odb))
-$(eval $(call stage_inputs,eco,$(FLOW_OUT)/route.odb $(FLOW_OUT)/floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/route.odb))
+$(eval $(call stage_inputs,eco_edit,$(FLOW_OUT)/route.odb $(FLOW_OUT)/floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/eco.tcl,$(FLOW_OUT)/route.odb))
+$(eval $(call stage_inputs,eco_droute,$(FLOW_OUT)/eco_edit.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/eco_edit.odb))
+$(eval $(call stage_inputs,eco,$(FLOW_OUT)/eco_droute.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/eco_droute.odb))
 $(eval $(call stage_inputs,final,$(FLOW_OUT)/eco.odb $(SETTINGS) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/gds.py $(FLOW_DIR)/route_picture.py $(FLOW_OUT)/place.def,$(FLOW_OUT)/eco.odb))
 $(eval $(call stage_inputs,handoff,$(FLOW_OUT)/final.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/handoff_sdc.tcl,$(FLOW_OUT)/final.gds))
 
@@ -30,10 +34,25 @@ $(FLOW_OUT)/route.odb: $(FLOW_OUT)/route.inputs
 	cd $(CKD_ROOT) && $(OPENROAD_ROUTE) $(FLOW_OUT)/route.log $(FLOW_DIR)/route_antenna.tcl
 
 # ECO ON THE ROUTED DATABASE
-# One session for each mode, functional first
+# Edits in steps of one mode and one corner each, every step with its
+# database (eco_STEP.odb); the last is eco_edit.odb. Then the detailed route
+# of the changed nets, and the antenna rounds.
+ECO_STEPS := clock_slow clock_typical func_slow func_typical func_fast shift_slow shift_typical shift_fast
+
+$(FLOW_OUT)/eco_edit.odb: $(FLOW_OUT)/eco_edit.inputs
+	@input=$(FLOW_OUT)/route.odb; \
+	for step in $(ECO_STEPS); do \
+	    (cd $(CKD_ROOT) && ECO_STEP=$$step ECO_INPUT=$$input ECO_OUTPUT=$(FLOW_OUT)/eco_$$step.odb \
+	        $(OPENROAD_ROUTE) $(FLOW_OUT)/eco_$$step.log $(FLOW_DIR)/eco.tcl) || exit 1; \
+	    input=$(FLOW_OUT)/eco_$$step.odb; \
+	done; \
+	cp $$input $@
+
+$(FLOW_OUT)/eco_droute.odb: $(FLOW_OUT)/eco_droute.inputs
+	cd $(CKD_ROOT) && ECO_ROUTE_STEP=droute $(OPENROAD_ROUTE) $(FLOW_OUT)/eco_droute.log $(FLOW_DIR)/eco_route.tcl
+
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.inputs
-	cd $(CKD_ROOT) && ECO_MODE=func $(OPENROAD_ROUTE) $(FLOW_OUT)/eco_func.log $(FLOW_DIR)/eco.tcl
-	cd $(CKD_ROOT) && ECO_MODE=shift $(OPENROAD_ROUTE) $(FLOW_OUT)/eco_shift.log $(FLOW_DIR)/eco.tcl
+	cd $(CKD_ROOT) && ECO_ROUTE_STEP=antenna $(OPENROAD_ROUTE) $(FLOW_OUT)/eco_antenna.log $(FLOW_DIR)/eco_route.tcl
 
 # FILL, DATABASE, NETLISTS AND GDS
 # The GDS is written last, so it stands for the whole stage.
