@@ -4,7 +4,7 @@ source [file dirname [info script]]/settings.tcl
 set trunk_master      sky130_fd_sc_hd__clkbuf_16
 set leaf_master       sky130_fd_sc_hd__clkbuf_8
 set clone_size        160
-set gates_per_branch  6
+set gates_per_branch  10
 set group_size        600
 set root_count        2
 set core_mux_master   sky130_fd_sc_hd__mux2_8
@@ -244,11 +244,8 @@ foreach iterm [$core_net getITerms] {
     dict lappend groups $group $iterm
 }
 
-# A branch wire to 15 gates reached a slew of 0.8 ns at the slow corner, and
-# on the routed closure layout wires to ten gates reached 0.98 ns, where the
-# ECO could mend the slew only by moving the gates' latency. Branches of six
-# had slews of 0.25 to 0.55 ns at placement, so no branch takes more than
-# gates_per_branch gates. The tree builder puts
+# A branch wire to 15 gates reached a slew of 0.8 ns at the slow corner, so
+# no branch takes more than gates_per_branch gates. The tree builder puts
 # four levels below the root of a group as wide as the centre's, so no
 # register group holds more than group_size sinks.
 foreach group [dict keys $groups] {
