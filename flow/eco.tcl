@@ -7,8 +7,9 @@ source [file dirname [info script]]/settings.tcl
 # than sign-off's (0.18 ns apart on the closure layout, where the ECO read
 # +0.058 ns of setup at ss and sign-off -0.121 ns).
 #
-#   clock_slow     clock nets over the slew limit at ss_100C_1v60
 #   clock_typical  clock pins over sign-off's clock-pin slew at tt_025C_1v80
+#   clock_slow     clock nets over the slew limit at ss_100C_1v60 (not in
+#                  the make target's list: see flow/route.mk)
 #   func_slow      electrical repair, long routed wires, setup, hold
 #   func_typical, func_fast, shift_slow, shift_typical, shift_fast   hold
 #
@@ -88,13 +89,9 @@ proc report_figures {label} {
         [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] $misses]
 }
 
-# DATABASE AND CONSTRAINTS
+# DATABASE
 read_db $input_db
 read_timing_views
-set ::clock_tree_built 1
-set flow_sdc [file join [file dirname $flow_sdc] ckd_$mode.sdc]
-read_constraints
-set_propagated_clock [all_clocks]
 set_placement_padding -masters $tie_master -left 1 -right 1
 
 # LANE TILES
@@ -146,13 +143,24 @@ lap "read"
 # replaces the estimate on every routed net. Estimates from the incremental
 # global routes stopped repair_design (RSZ-0074), since those routes miss
 # pins on nets that the router had not touched.
+#
+# The SDC hangs each port budget on the register nearest the mean clock
+# arrival, which it measures when it is read, so it is read after the
+# parasitics, as sign-off reads it. Read before them, it took a register
+# 0.24 ns early and read +0.113 ns of setup where sign-off read -0.121 ns.
 remove_fillers
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
 estimate_parasitics -placement
 read_spef $spef_input
+set ::clock_tree_built 1
+set flow_sdc [file join [file dirname $flow_sdc] ckd_$mode.sdc]
+read_constraints
+set_propagated_clock [all_clocks]
 report_figures before
 lap "parasitics"
 
@@ -497,7 +505,10 @@ if {$task eq "repair"} {
 # Steps at other corners cannot see setup at ss, so the nets of paths within
 # setup_guard of missing setup at ss are listed by func_slow and kept out of
 # their hold repair too.
-set setup_guard 0.3
+# Nets of more than guard_fanout loads (resets, enables) are left free, since
+# hold repair mends their far loads with buffers of their own.
+set setup_guard 0.2
+set guard_fanout 8
 set guard_file $flow_out/eco_setup_guard.txt
 if {$task in {repair hold}} {
     set sync_pins [get_pins {u_lane*/u_wptr_sync/stage1*/D u_lane*/u_rptr_sync/stage1*/D}]
@@ -533,6 +544,11 @@ if {$task in {repair hold}} {
             puts "hold miss at port [get_full_name $pin] left to the report"
             continue
         }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && [sta::sta_to_db_net $net] ne "NULL" && [[sta::sta_to_db_net $net] isDoNotTouch]} {
+            puts "hold miss at [get_full_name $pin] left to the report: its net is held"
+            continue
+        }
         incr mended
         insert_buffer -buffer_cell $delay_master -load_pins [list $pin] \
             -buffer_name eco_${step}_hold_$mended -net_name eco_${step}_hold_net_$mended
@@ -549,7 +565,7 @@ if {$task in {repair hold}} {
             foreach pin [[$path_end path] pins] {
                 if {![$pin is_top_level_port]} {
                     set net [get_nets -quiet -of_objects $pin]
-                    if {$net ne ""} {
+                    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] <= $guard_fanout} {
                         dict set names [get_full_name $net] 1
                     }
                 }

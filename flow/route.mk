@@ -37,7 +37,11 @@ $(FLOW_OUT)/route.odb: $(FLOW_OUT)/route.inputs
 # Edits in steps of one mode and one corner each, every step with its
 # database (eco_STEP.odb); the last is eco_edit.odb. Then the detailed route
 # of the changed nets, and the antenna rounds.
-ECO_STEPS := clock_slow clock_typical func_slow func_typical func_fast shift_slow shift_typical shift_fast
+# No step mends clock-net slew at ss: on the closure layout the clones and
+# buffers that it put on the branch wires to the clock gates took the mean
+# core arrival from 3.51 to 3.07 ns and a port register to 0.62 ns from it
+# (sign-off allows 0.5), and left hold misses at some 400 endpoints a mode.
+ECO_STEPS := clock_typical func_slow func_typical func_fast shift_slow shift_typical shift_fast
 
 $(FLOW_OUT)/eco_edit.odb: $(FLOW_OUT)/eco_edit.inputs
 	@input=$(FLOW_OUT)/route.odb; \
