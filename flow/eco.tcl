@@ -18,6 +18,10 @@ source [file dirname [info script]]/settings.tcl
 set step      $::env(ECO_STEP)
 set input_db  $::env(ECO_INPUT)
 set output_db $::env(ECO_OUTPUT)
+# The second round runs the same steps on the routed result of the first.
+# Its files and new cells carry the round in their names (func_slow_r2).
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set tag       [expr {$eco_round == 1 ? $step : "${step}_r$eco_round"}]
 lassign [split $step _] mode corner
 if {$mode eq "clock"} {
     set mode func
@@ -37,7 +41,11 @@ set clock_buffer  sky130_fd_sc_hd__clkbuf_16
 set slew_margin   5
 set cap_margin    5
 set hold_margin   0.04
-set setup_margin  0.05
+# The first round's setup repair at ss reached +0.080 ns at the read return's
+# gate enables, and sign-off read -0.053 ns there once the ECO was routed
+# (0.13 ns lost to the new routes and antenna diodes), so later rounds repair
+# setup to a wider margin.
+set setup_margin  [expr {$eco_round == 1 ? 0.05 : 0.15}]
 set start_time    [clock seconds]
 set lap_time      $start_time
 
@@ -68,24 +76,24 @@ set timing_corners [list $corner]
 # on the first routed layout), so the input is extracted in a session of its
 # own that writes nothing back. Nets whose wires an earlier step removed are
 # missing from the SPEF and keep their placement estimate.
-set spef_input $flow_out/eco_${step}_input.spef
+set spef_input $flow_out/eco_${tag}_input.spef
 file delete $spef_input
 set scratch [join [list \
     [list read_db $input_db] \
     [list define_process_corner -ext_model_index 0 X] \
     [list extract_parasitics -ext_model_file [dict get $rcx_rules $corner]] \
     [list write_spef $spef_input]] \n]
-exec openroad -no_init -exit -threads [ord::thread_count] << $scratch > $flow_out/eco_${step}_extract.log 2>@1
+exec openroad -no_init -exit -threads [ord::thread_count] << $scratch > $flow_out/eco_${tag}_extract.log 2>@1
 lap "scratch extraction"
 
 # TIMING FIGURES
 proc report_figures {label} {
-    set slew_report $::flow_out/eco_${::step}_${label}_slew.rpt
+    set slew_report $::flow_out/eco_${::tag}_${label}_slew.rpt
     report_check_types -max_slew -max_capacitance -violators -max_count 100000 > $slew_report
     set stream [open $slew_report]
     set misses [regexp -all {VIOLATED} [read $stream]]
     close $stream
-    puts [format "%s %s: setup %.3f ns, hold %.3f ns, %d slew and capacitance misses" $::step $label \
+    puts [format "%s %s: setup %.3f ns, hold %.3f ns, %d slew and capacitance misses" $::tag $label \
         [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] $misses]
 }
 
@@ -251,7 +259,7 @@ proc centroid {iterms} {
 
 proc clone_driver {driver loads index} {
     set block [ord::get_db_block]
-    set name [$driver getName]_${::step}_clone_$index
+    set name [$driver getName]_${::tag}_clone_$index
     set clone [odb::dbInst_create $block [$driver getMaster] $name]
     foreach iterm [$driver getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -278,7 +286,7 @@ proc add_repeater {driver net loads index} {
     set block [ord::get_db_block]
     lassign [iterm_point [output_iterm $driver]] x0 y0
     lassign [centroid $loads] x1 y1
-    set name eco_${::step}_repeater_$index
+    set name eco_${::tag}_repeater_$index
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_buffer] $name]
     set new_net [odb::dbNet_create $block ${name}_net]
     $new_net setSigType CLOCK
@@ -424,7 +432,7 @@ if {$task eq "repair"} {
     # toward an SRAM address pin). Each such signal net gets a buffer halfway
     # from its driver to the middle of its loads.
     set slew_nets {}
-    set stream [open $flow_out/eco_${step}_repair_design_slew.rpt]
+    set stream [open $flow_out/eco_${tag}_repair_design_slew.rpt]
     foreach line [split [read $stream] \n] {
         if {[regexp {^(\S+)\s.*VIOLATED} $line -> pin_name]} {
             set pin [get_pins -quiet $pin_name]
@@ -457,7 +465,7 @@ if {$task eq "repair"} {
             set y [expr {min(max($y, [$core yMin] / double($dbu) + 5), [$core yMax] / double($dbu) - 5)}]
             incr port_buffers
             insert_buffer -buffer_cell $port_buffer_master -net $net -location [list $x $y] \
-                -buffer_name eco_${step}_port_buffer_$port_buffers -net_name eco_${step}_port_buffer_net_$port_buffers
+                -buffer_name eco_${tag}_port_buffer_$port_buffers -net_name eco_${tag}_port_buffer_net_$port_buffers
             continue
         }
         if {[llength $driver] != 1 || [llength $loads] == 0} {
@@ -483,7 +491,7 @@ if {$task eq "repair"} {
         set middle_y [expr {($y + $load_y / [llength $loads]) / 2.0 / $dbu}]
         incr repeaters
         insert_buffer -buffer_cell $repeater_master -net $net -location [list $middle_x $middle_y] \
-            -buffer_name eco_${step}_repeater_$repeaters -net_name eco_${step}_repeater_net_$repeaters
+            -buffer_name eco_${tag}_repeater_$repeaters -net_name eco_${tag}_repeater_net_$repeaters
     }
     puts "repeaters on long routed wires: $repeaters, buffers beside input pins: $port_buffers"
 
@@ -509,7 +517,7 @@ if {$task eq "repair"} {
 # hold repair mends their far loads with buffers of their own.
 set setup_guard 0.2
 set guard_fanout 8
-set guard_file $flow_out/eco_setup_guard.txt
+set guard_file $flow_out/eco_setup_guard[expr {$eco_round == 1 ? {} : "_r$eco_round"}].txt
 if {$task in {repair hold}} {
     set sync_pins [get_pins {u_lane*/u_wptr_sync/stage1*/D u_lane*/u_rptr_sync/stage1*/D}]
     set sync_nets [get_nets -of_objects $sync_pins]
@@ -551,7 +559,7 @@ if {$task in {repair hold}} {
         }
         incr mended
         insert_buffer -buffer_cell $delay_master -load_pins [list $pin] \
-            -buffer_name eco_${step}_hold_$mended -net_name eco_${step}_hold_net_$mended
+            -buffer_name eco_${tag}_hold_$mended -net_name eco_${tag}_hold_net_$mended
     }
     puts "hold endpoints mended by hand: $mended"
     unset_dont_touch $sync_nets
@@ -729,11 +737,11 @@ puts "nets with changed pins: [dict size $dirty], wires removed: $rewired"
 # The locked cells are released only after the incremental route, since the
 # router takes every released cell for a moved one and routes the whole
 # design again.
-global_route -end_incremental -congestion_report_file $flow_out/eco_${step}_congestion.rpt
+global_route -end_incremental -congestion_report_file $flow_out/eco_${tag}_congestion.rpt
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 lap "global route"
 
 write_db $output_db
-puts "eco $step: [expr {[clock seconds] - $start_time}] s"
+puts "eco $tag: [expr {[clock seconds] - $start_time}] s"

@@ -5,20 +5,23 @@ source [file dirname [info script]]/antenna.tcl
 # Two stages, each with its database: 'droute' routes the nets that the ECO
 # steps left without wires (eco_edit.odb to eco_droute.odb), 'antenna' checks
 # the routes and mends antennas in rounds (eco_droute.odb to eco.odb).
+# The second round's databases are eco2_edit.odb, eco2_droute.odb, eco2.odb.
 set step [expr {[info exists ::env(ECO_ROUTE_STEP)] ? $::env(ECO_ROUTE_STEP) : "droute"}]
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set prefix [expr {$eco_round == 1 ? "eco" : "eco$eco_round"}]
 set diode_master  sky130_fd_sc_hd__diode_2
 set route_end_iteration 64
 set antenna_rounds 3
 set antenna_margin 10
 set start_time    [clock seconds]
 
-read_db $flow_out/[expr {$step eq "droute" ? "eco_edit.odb" : "eco_droute.odb"}]
+read_db $flow_out/${prefix}_[expr {$step eq "droute" ? "edit" : "droute"}].odb
 read_timing_views
 set ::clock_tree_built 1
 read_constraints
 set_placement_padding -masters $tie_master -left 1 -right 1
 set route_args [list -droute_end_iter $route_end_iteration -verbose 1 \
-    -output_drc $flow_out/eco_${step}_drc.rpt -output_maze $flow_out/eco_${step}_maze.log]
+    -output_drc $flow_out/${prefix}_${step}_drc.rpt -output_maze $flow_out/${prefix}_${step}_maze.log]
 
 # Detailed routing of an ECO can stop on a pin without an access point
 # (DRT-1231) on a net that the ECO never touched, beside a new cell. The nets
@@ -51,14 +54,14 @@ proc route_eco {} {
 if {$step eq "droute"} {
     route_eco
     puts "detailed route: [drt::detailed_route_num_drvs] violations, [expr {[clock seconds] - $start_time}] s"
-    write_db $flow_out/eco_droute.odb
+    write_db $flow_out/${prefix}_droute.odb
     exit
 }
 
 # ANTENNAS
 # As after the first detailed route: a round of diodes and routing for any
 # violation, up to antenna_rounds of them.
-set antenna_nets [check_antennas -report_file $flow_out/eco_antennas.rpt]
+set antenna_nets [check_antennas -report_file $flow_out/${prefix}_antennas.rpt]
 set round 0
 while {$antenna_nets > 0 && $round < $antenna_rounds} {
     incr round
@@ -68,8 +71,8 @@ while {$antenna_nets > 0 && $round < $antenna_rounds} {
     release_cells $held
     route_eco
     puts "antenna round $round: [drt::detailed_route_num_drvs] routing violations"
-    set antenna_nets [check_antennas -report_file $flow_out/eco_antennas.rpt]
+    set antenna_nets [check_antennas -report_file $flow_out/${prefix}_antennas.rpt]
 }
 puts "antenna violations after routing: $antenna_nets nets"
-write_db $flow_out/eco.odb
-puts "eco antenna: [expr {[clock seconds] - $start_time}] s"
+write_db $flow_out/${prefix}.odb
+puts "$prefix antenna: [expr {[clock seconds] - $start_time}] s"

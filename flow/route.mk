@@ -2,7 +2,7 @@ HANDOFF_DIR := $(FLOW_OUT)/handoff
 FUNC_SDC    := $(CKD_ROOT)/constraints/ckd_func.sdc
 SHIFT_SDC   := $(CKD_ROOT)/constraints/ckd_shift.sdc
 
-.PHONY: grt droute route eco_edit eco_droute eco final handoff final_gds_bad
+.PHONY: grt droute route eco_edit eco_droute eco eco2_edit eco2_droute eco2 final handoff final_gds_bad
 
 grt: $(FLOW_OUT)/grt.odb
 droute: $(FLOW_OUT)/droute.odb
@@ -10,6 +10,9 @@ route: $(FLOW_OUT)/route.odb
 eco_edit: $(FLOW_OUT)/eco_edit.odb
 eco_droute: $(FLOW_OUT)/eco_droute.odb
 eco: $(FLOW_OUT)/eco.odb
+eco2_edit: $(FLOW_OUT)/eco2_edit.odb
+eco2_droute: $(FLOW_OUT)/eco2_droute.odb
+eco2: $(FLOW_OUT)/eco2.odb
 final: $(FLOW_OUT)/final.gds
 handoff: $(HANDOFF_DIR)/ckd_shift.sdc
 
@@ -19,7 +22,10 @@ $(eval $(call stage_inputs,route,$(FLOW_OUT)/droute.odb $(FLOW_SDC) $(SETTINGS) 
 $(eval $(call stage_inputs,eco_edit,$(FLOW_OUT)/route.odb $(FLOW_OUT)/floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/eco.tcl,$(FLOW_OUT)/route.odb))
 $(eval $(call stage_inputs,eco_droute,$(FLOW_OUT)/eco_edit.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/eco_edit.odb))
 $(eval $(call stage_inputs,eco,$(FLOW_OUT)/eco_droute.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/eco_droute.odb))
-$(eval $(call stage_inputs,final,$(FLOW_OUT)/eco.odb $(SETTINGS) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/gds.py $(FLOW_DIR)/route_picture.py $(FLOW_OUT)/place.def,$(FLOW_OUT)/eco.odb))
+$(eval $(call stage_inputs,eco2_edit,$(FLOW_OUT)/eco.odb $(FLOW_OUT)/floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/eco.tcl,$(FLOW_OUT)/eco.odb))
+$(eval $(call stage_inputs,eco2_droute,$(FLOW_OUT)/eco2_edit.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/eco2_edit.odb))
+$(eval $(call stage_inputs,eco2,$(FLOW_OUT)/eco2_droute.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/eco2_droute.odb))
+$(eval $(call stage_inputs,final,$(FLOW_OUT)/eco2.odb $(SETTINGS) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/gds.py $(FLOW_DIR)/route_picture.py $(FLOW_OUT)/place.def,$(FLOW_OUT)/eco2.odb))
 $(eval $(call stage_inputs,handoff,$(FLOW_OUT)/final.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/handoff_sdc.tcl,$(FLOW_OUT)/final.gds))
 
 # GLOBAL AND DETAILED ROUTING
@@ -57,6 +63,26 @@ $(FLOW_OUT)/eco_droute.odb: $(FLOW_OUT)/eco_droute.inputs
 
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.inputs
 	cd $(CKD_ROOT) && ECO_ROUTE_STEP=antenna $(OPENROAD_ROUTE) $(FLOW_OUT)/eco_antenna.log $(FLOW_DIR)/eco_route.tcl
+
+# SECOND ECO ROUND
+# The same steps on the first round's routed database, whose own detailed
+# route and antenna diodes left signal nets over the slew limit at ss (101
+# pins, most in the lane tiles, against 35 clock pins after the first round's
+# repair) and 0.053 ns of setup at the read return's gate enables.
+$(FLOW_OUT)/eco2_edit.odb: $(FLOW_OUT)/eco2_edit.inputs
+	@input=$(FLOW_OUT)/eco.odb; \
+	for step in $(ECO_STEPS); do \
+	    (cd $(CKD_ROOT) && ECO_ROUND=2 ECO_STEP=$$step ECO_INPUT=$$input ECO_OUTPUT=$(FLOW_OUT)/eco2_$$step.odb \
+	        $(OPENROAD_ROUTE) $(FLOW_OUT)/eco2_$$step.log $(FLOW_DIR)/eco.tcl) || exit 1; \
+	    input=$(FLOW_OUT)/eco2_$$step.odb; \
+	done; \
+	cp $$input $@
+
+$(FLOW_OUT)/eco2_droute.odb: $(FLOW_OUT)/eco2_droute.inputs
+	cd $(CKD_ROOT) && ECO_ROUND=2 ECO_ROUTE_STEP=droute $(OPENROAD_ROUTE) $(FLOW_OUT)/eco2_droute.log $(FLOW_DIR)/eco_route.tcl
+
+$(FLOW_OUT)/eco2.odb: $(FLOW_OUT)/eco2.inputs
+	cd $(CKD_ROOT) && ECO_ROUND=2 ECO_ROUTE_STEP=antenna $(OPENROAD_ROUTE) $(FLOW_OUT)/eco2_antenna.log $(FLOW_DIR)/eco_route.tcl
 
 # FILL, DATABASE, NETLISTS AND GDS
 # The GDS is written last, so it stands for the whole stage.
