@@ -127,3 +127,33 @@ Timing at placement is at ss_100C_1v60 with ideal clocks, 5% derates, 10% on the
      - 0
      - 0 (router and KLayout deck)
      - die 4,925,016 um2, 52.7% of the core
+   * - `closure-eco <closure-eco.rst>`_, six gates a branch
+     - 376ae74, flow of commit 43acead
+     - core clock tree and global route (trial, reverted)
+     - as closure
+     - not used
+     - not used
+     - not timed
+     - not counted
+     - not run
+     - as closure
+   * - `closure-eco <closure-eco.rst>`_, first ECO round
+     - 376ae74, flow of commit 46a5ea7
+     - ECO, routed, filled, GDS, whole sign-off run
+     - 63,012 placed (with 5,827 diodes)
+     - -0.053 (func, ss, two clock-gate enables)
+     - -0.066
+     - +0.018 ns worst, met in both modes at every corner
+     - 0
+     - 0 (router and KLayout deck)
+     - die 4,925,016 um2, 52.8% of the core
+   * - `closure-eco <closure-eco.rst>`_, second ECO round (release 1.0)
+     - 376ae74, flow of commit 99799f2
+     - ECO twice, routed, filled, GDS, hand-off views, whole sign-off run
+     - 63,050 placed (with 5,836 diodes)
+     - +0.242 (setup met)
+     - 0.00
+     - +0.039 ns worst, met in both modes at every corner
+     - 0
+     - 0 (router and KLayout deck)
+     - die 4,925,016 um2, 52.8% of the core
