@@ -247,3 +247,23 @@ Slack at each mode and corner on the release layout (ns, worst setup and hold):
      - +18.203, +0.039
 
 The project's own checks on the release layout, with sign-off's parasitics: the Gray-bus report passes at both corners, the scan shift simulation passes (chains of 1,694 and 1,693 flops), the four-state simulation and the floorplan check pass, and the clock report fails at ss in func only (core_clk 3.074 to 4.119 ns, skew 0.717 ns; every other clock, mode and corner passes; see the clock record).
+
+Recording and release runs
+--------------------------
+
+On commit 22d5ef4 (the pending rows renewed; no input of the flow changed), on the release layout, two whole sign-off runs side by side, each in its own output folder:
+
+::
+
+    signoff run signoff/ckd_top.toml -j 8 --record
+    OPEN  electrical   17 of 19 items passed
+            fail slew/func/ss_100C_1v60: 46 pins over; worst u_read_return/u_output_gate/u_cell_clone_1/CLK 0.9843 ns (at most 0.75)
+    SIGNOFF OPEN ckd_top (not signed off): 27 passed; open: electrical
+
+    signoff run signoff/ckd_top.toml -j 6 --release
+    FAIL  electrical   17 of 19 items passed
+    FAIL  record       18 of 19 items passed
+            fail setup_slack_ns: 0.24165, recorded as -0.12078 (within 0.267)
+    SIGNOFF FAIL ckd_top (not signed off): 27 passed; failed: electrical, record
+
+The recording run renewed ``runs/signoff.csv``. The release run read that file before the recording run had written it, so its record item compared against the ``closure`` figures; its electrical item fails since a release allows no pending row.
