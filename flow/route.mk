@@ -2,7 +2,7 @@ HANDOFF_DIR := $(FLOW_OUT)/handoff
 FUNC_SDC    := $(CKD_ROOT)/constraints/ckd_func.sdc
 SHIFT_SDC   := $(CKD_ROOT)/constraints/ckd_shift.sdc
 
-.PHONY: grt droute route eco_edit eco_droute eco eco2_edit eco2_droute eco2 final handoff final_gds_bad
+.PHONY: grt droute route eco_edit eco_droute eco eco2_edit eco2_droute eco2 eco3_edit eco3_droute eco3 final handoff final_gds_bad
 
 grt: $(FLOW_OUT)/grt.odb
 droute: $(FLOW_OUT)/droute.odb
@@ -13,6 +13,9 @@ eco: $(FLOW_OUT)/eco.odb
 eco2_edit: $(FLOW_OUT)/eco2_edit.odb
 eco2_droute: $(FLOW_OUT)/eco2_droute.odb
 eco2: $(FLOW_OUT)/eco2.odb
+eco3_edit: $(FLOW_OUT)/eco3_edit.odb
+eco3_droute: $(FLOW_OUT)/eco3_droute.odb
+eco3: $(FLOW_OUT)/eco3.odb
 final: $(FLOW_OUT)/final.gds
 handoff: $(HANDOFF_DIR)/ckd_shift.sdc
 
@@ -25,7 +28,10 @@ $(eval $(call stage_inputs,eco,$(FLOW_OUT)/eco_droute.odb $(FLOW_SDC) $(SETTINGS
 $(eval $(call stage_inputs,eco2_edit,$(FLOW_OUT)/eco.odb $(FLOW_OUT)/floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/eco.tcl,$(FLOW_OUT)/eco.odb))
 $(eval $(call stage_inputs,eco2_droute,$(FLOW_OUT)/eco2_edit.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/eco2_edit.odb))
 $(eval $(call stage_inputs,eco2,$(FLOW_OUT)/eco2_droute.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/eco2_droute.odb))
-$(eval $(call stage_inputs,final,$(FLOW_OUT)/eco2.odb $(SETTINGS) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/gds.py $(FLOW_DIR)/route_picture.py $(FLOW_OUT)/place.def,$(FLOW_OUT)/eco2.odb))
+$(eval $(call stage_inputs,eco3_edit,$(FLOW_OUT)/eco2.odb $(FLOW_OUT)/floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/eco_electrical.tcl $(FLOW_DIR)/eco.tcl,$(FLOW_OUT)/eco2.odb))
+$(eval $(call stage_inputs,eco3_droute,$(FLOW_OUT)/eco3_edit.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/eco3_edit.odb))
+$(eval $(call stage_inputs,eco3,$(FLOW_OUT)/eco3_droute.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/eco3_droute.odb))
+$(eval $(call stage_inputs,final,$(FLOW_OUT)/eco3.odb $(SETTINGS) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/gds.py $(FLOW_DIR)/route_picture.py $(FLOW_OUT)/place.def,$(FLOW_OUT)/eco3.odb))
 $(eval $(call stage_inputs,handoff,$(FLOW_OUT)/final.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/handoff_sdc.tcl,$(FLOW_OUT)/final.gds))
 
 # GLOBAL AND DETAILED ROUTING
@@ -83,6 +89,31 @@ $(FLOW_OUT)/eco2_droute.odb: $(FLOW_OUT)/eco2_droute.inputs
 
 $(FLOW_OUT)/eco2.odb: $(FLOW_OUT)/eco2.inputs
 	cd $(CKD_ROOT) && ECO_ROUND=2 ECO_ROUTE_STEP=antenna $(OPENROAD_ROUTE) $(FLOW_OUT)/eco2_antenna.log $(FLOW_DIR)/eco_route.tcl
+
+# THIRD ECO ROUND
+# Sign-off on the second round's layout left 46 pins over the slew limit at
+# ss: clock nets of the trunk and branches whose clkbuf_16 drives a wire of a
+# millimetre or more, and nets of lane cells outside their tiles, whose
+# upsizing the steps undo. eco_electrical.tcl buffers those long wires first;
+# the steps of eco.tcl then repair and mend hold around the new buffers.
+ECO3_STEPS := clock_typical func_slow func_typical func_fast shift_slow shift_typical shift_fast
+
+$(FLOW_OUT)/eco3_edit.odb: $(FLOW_OUT)/eco3_edit.inputs
+	cd $(CKD_ROOT) && ECO_ROUND=3 ECO_INPUT=$(FLOW_OUT)/eco2.odb ECO_OUTPUT=$(FLOW_OUT)/eco3_electrical.odb \
+	    $(OPENROAD_ROUTE) $(FLOW_OUT)/eco3_electrical.log $(FLOW_DIR)/eco_electrical.tcl
+	@input=$(FLOW_OUT)/eco3_electrical.odb; \
+	for step in $(ECO3_STEPS); do \
+	    (cd $(CKD_ROOT) && ECO_ROUND=3 ECO_STEP=$$step ECO_INPUT=$$input ECO_OUTPUT=$(FLOW_OUT)/eco3_$$step.odb \
+	        $(OPENROAD_ROUTE) $(FLOW_OUT)/eco3_$$step.log $(FLOW_DIR)/eco.tcl) || exit 1; \
+	    input=$(FLOW_OUT)/eco3_$$step.odb; \
+	done; \
+	cp $$input $@
+
+$(FLOW_OUT)/eco3_droute.odb: $(FLOW_OUT)/eco3_droute.inputs
+	cd $(CKD_ROOT) && ECO_ROUND=3 ECO_ROUTE_STEP=droute $(OPENROAD_ROUTE) $(FLOW_OUT)/eco3_droute.log $(FLOW_DIR)/eco_route.tcl
+
+$(FLOW_OUT)/eco3.odb: $(FLOW_OUT)/eco3.inputs
+	cd $(CKD_ROOT) && ECO_ROUND=3 ECO_ROUTE_STEP=antenna $(OPENROAD_ROUTE) $(FLOW_OUT)/eco3_antenna.log $(FLOW_DIR)/eco_route.tcl
 
 # FILL, DATABASE, NETLISTS AND GDS
 # The GDS is written last, so it stands for the whole stage.
