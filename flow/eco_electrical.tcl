@@ -6,11 +6,20 @@ source [file dirname [info script]]/settings.tcl
 # leave as they are:
 #  - Clock nets of the trunk and branches whose driver is already a clkbuf_16
 #    and whose routed wire runs a millimetre or more (0.43 to 0.53 pF and 0.9
-#    to 1.6 kohm at ss): the driver's own output slew is 0.67 to 0.85 ns. A
-#    clone beside the driver would still drive the same long wire, so the
-#    loads are cut into compact parts, and each part that lies far from the
-#    driver gets a clock buffer halfway to it. The driver then drives short
-#    wires to those buffers.
+#    to 1.6 kohm at ss): the driver's own output slew is 0.67 to 0.85 ns. The
+#    loads are grouped into parts within part_radius. A part near the driver
+#    stays on it. A far part within clone_reach gets a clone of the driver,
+#    beside it and on the same input, so that its sinks keep their number of
+#    stages and the driver's load is shared. A part further away gets a clock
+#    buffer halfway to it: one clkbuf_16 driving 1.4 mm alone still gave 0.81
+#    ns at the far end. Where all the loads are far and the driver is the
+#    only load of its input net, the driver itself moves halfway to them.
+#    A first try that gave every far part a buffer halfway added a stage
+#    under the read return's stage gates and took the core tree's insertion
+#    from 4.119 to 4.411 ns and its skew from 0.717 to 1.065 ns at ss. In a
+#    second, a clone beside the driver drove four gates 1,007 um away within
+#    the limit, but the route of another to one gate 1,157 um away took 3.5
+#    kohm and 0.52 pF and gave 1.90 ns at ss; hence clone_reach.
 #  - Signal nets of lane cells that stand outside their lane tile, which
 #    electrical repair upsizes and eco.tcl then gives back their old master
 #    (a resized cell may move, and must not move further from its tile). A
@@ -31,6 +40,7 @@ set slew_limit      0.75       ;# ns, the SDC's limit on every pin at ss
 set slew_target     0.70       ;# ns, nets under it are left as routed
 set part_radius     250.0      ;# um, half the diagonal of a part's box at most
 set near_distance   300.0      ;# um, a part nearer than this to the driver stays on it
+set clone_reach     1100.0     ;# um, a far part nearer than this gets a clone of the driver
 set start_time      [clock seconds]
 
 # EXTRACTION, in a session of its own that writes nothing back (see eco.tcl)
@@ -113,22 +123,26 @@ proc radius {iterms} {
         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 2}]
 }
 
-# Loads cut at the median across the longer side of their box, until each
-# part's box is within the radius
+# Loads grouped in the order of the net's pins: each joins the first part
+# whose first load lies within the limit, or starts a part of its own
 proc compact_parts {loads limit} {
-    if {[llength $loads] < 2 || [radius $loads] <= $limit} {
-        return [list $loads]
+    set parts {}
+    foreach load $loads {
+        lassign [iterm_point $load] x y
+        set placed 0
+        for {set i 0} {$i < [llength $parts]} {incr i} {
+            lassign [iterm_point [lindex $parts $i 0]] sx sy
+            if {hypot($x - $sx, $y - $sy) <= $limit} {
+                lset parts $i [concat [lindex $parts $i] [list $load]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend parts [list $load]
+        }
     }
-    set points [lmap iterm $loads {list $iterm {*}[iterm_point $iterm]}]
-    set xs [lmap p $points {lindex $p 1}]
-    set ys [lmap p $points {lindex $p 2}]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $points]
-    set half [expr {[llength $sorted] / 2}]
-    set first [lmap p [lrange $sorted 0 [expr {$half - 1}]] {lindex $p 0}]
-    set second [lmap p [lrange $sorted $half end] {lindex $p 0}]
-    return [concat [compact_parts $first $limit] [compact_parts $second $limit]]
+    return $parts
 }
 
 proc net_loads {net out} {
@@ -175,8 +189,33 @@ proc add_buffer {master net loads x y signal_type} {
     return $buffer
 }
 
+# A clone of a clock driver on the same inputs, beside it, driving the loads
+set clones 0
+proc add_clone {driver loads} {
+    incr ::clones
+    set block [ord::get_db_block]
+    set name eco_${::tag}_clone_$::clones
+    set clone [odb::dbInst_create $block [$driver getMaster] $name]
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+    }
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    foreach load $loads {
+        $load disconnect
+        $load connect $net
+    }
+    [output_iterm $clone] connect $net
+    $clone setLocation {*}[$driver getLocation]
+    $clone setPlacementStatus PLACED
+    return $clone
+}
+
 # CLOCK NETS
 set clock_nets 0
+set moved {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {__(clkbuf|clkinv|dlclkp|sdlclkp)_} $master]} {
@@ -204,6 +243,8 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [iterm_point $out] x0 y0
+    set near {}
+    set far {}
     foreach part [compact_parts $loads [expr {$part_radius * $dbu}]] {
         lassign [centroid $part] x1 y1
         set distance [expr {hypot($x1 - $x0, $y1 - $y0)}]
@@ -211,11 +252,46 @@ foreach inst [$block getInsts] {
         if {$distance <= max(2 * $spread, $near_distance * $dbu)} {
             puts [format "  %d loads within %.0f um, %.0f um away: left on the driver" \
                 [llength $part] [expr {$spread / $dbu}] [expr {$distance / $dbu}]]
-            continue
+            lappend near $part
+        } else {
+            lappend far [list $part $distance $spread $x1 $y1]
         }
-        set buffer [add_buffer $clock_buffer $net $part [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] CLOCK]
-        puts [format "  %d loads within %.0f um, %.0f um away: %s halfway" \
-            [llength $part] [expr {$spread / $dbu}] [expr {$distance / $dbu}] [$buffer getName]]
+    }
+    set input_net NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set input_net [$iterm getNet]
+        }
+    }
+    if {![llength $near] && [llength $far] == 1 && $input_net ne "NULL"
+            && [llength [net_loads $input_net NULL]] == 1} {
+        lassign [lindex $far 0] part distance spread x1 y1
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + ($x1 - $x0) / 2}] [expr {$y + ($y1 - $y0) / 2}]
+        lappend moved $inst
+        puts [format "  %d loads within %.0f um, %.0f um away: driver moved halfway to them" \
+            [llength $part] [expr {$spread / $dbu}] [expr {$distance / $dbu}]]
+        continue
+    }
+    # With no part near it, the driver keeps the nearest part
+    if {![llength $near]} {
+        set far [lsort -real -index 1 $far]
+        lassign [lindex $far 0] part distance spread
+        puts [format "  %d loads within %.0f um, %.0f um away: the nearest part, left on the driver" \
+            [llength $part] [expr {$spread / $dbu}] [expr {$distance / $dbu}]]
+        set far [lrange $far 1 end]
+    }
+    foreach item $far {
+        lassign $item part distance spread x1 y1
+        if {$distance <= $clone_reach * $dbu} {
+            set clone [add_clone $inst $part]
+            puts [format "  %d loads within %.0f um, %.0f um away: %s beside the driver" \
+                [llength $part] [expr {$spread / $dbu}] [expr {$distance / $dbu}] [$clone getName]]
+        } else {
+            set buffer [add_buffer $clock_buffer $net $part [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] CLOCK]
+            puts [format "  %d loads within %.0f um, %.0f um away: %s halfway" \
+                [llength $part] [expr {$spread / $dbu}] [expr {$distance / $dbu}] [$buffer getName]]
+        }
     }
 }
 puts "clock nets over $slew_target ns at ss: $clock_nets"
@@ -286,7 +362,7 @@ puts "signal nets buffered: $signal_nets"
 # LEGALIZATION, with every unchanged cell locked (as in eco.tcl)
 set locked {}
 foreach inst [$block getInsts] {
-    if {[dict exists $original [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $original [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -305,12 +381,18 @@ foreach net [$block getNets] {
     set pins [lsort [concat \
         [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
         [lmap bterm [$net getBTerms] {$bterm getName}]]]
-    if {$pins ne [dict get $net_pins $name] && [$net getWire] ne "NULL"} {
+    set touched [expr {$pins ne [dict get $net_pins $name]}]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] in $moved} {
+            set touched 1
+        }
+    }
+    if {$touched && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr dirty
     }
 }
-puts "buffers added: $buffers, nets whose wires were removed: $dirty"
+puts "buffers added: $buffers, clones: $clones, drivers moved: [llength $moved], nets whose wires were removed: $dirty"
 global_route -end_incremental -congestion_report_file $flow_out/eco_${tag}_congestion.rpt
 foreach inst $locked {
     $inst setPlacementStatus PLACED
