@@ -2,7 +2,7 @@ HANDOFF_DIR := $(FLOW_OUT)/handoff
 FUNC_SDC    := $(CKD_ROOT)/constraints/ckd_func.sdc
 SHIFT_SDC   := $(CKD_ROOT)/constraints/ckd_shift.sdc
 
-.PHONY: grt droute route eco_edit eco_droute eco eco2_edit eco2_droute eco2 eco3_edit eco3_droute eco3 final handoff final_gds_bad
+.PHONY: grt droute route eco_edit eco_droute eco eco2_edit eco2_droute eco2 eco3_edit eco3_droute eco3 eco4_edit eco4_droute eco4 final handoff final_gds_bad
 
 grt: $(FLOW_OUT)/grt.odb
 droute: $(FLOW_OUT)/droute.odb
@@ -16,6 +16,9 @@ eco2: $(FLOW_OUT)/eco2.odb
 eco3_edit: $(FLOW_OUT)/eco3_edit.odb
 eco3_droute: $(FLOW_OUT)/eco3_droute.odb
 eco3: $(FLOW_OUT)/eco3.odb
+eco4_edit: $(FLOW_OUT)/eco4_edit.odb
+eco4_droute: $(FLOW_OUT)/eco4_droute.odb
+eco4: $(FLOW_OUT)/eco4.odb
 final: $(FLOW_OUT)/final.gds
 handoff: $(HANDOFF_DIR)/ckd_shift.sdc
 
@@ -31,7 +34,10 @@ $(eval $(call stage_inputs,eco2,$(FLOW_OUT)/eco2_droute.odb $(FLOW_SDC) $(SETTIN
 $(eval $(call stage_inputs,eco3_edit,$(FLOW_OUT)/eco2.odb $(FLOW_OUT)/floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/eco_electrical.tcl $(FLOW_DIR)/eco.tcl,$(FLOW_OUT)/eco2.odb))
 $(eval $(call stage_inputs,eco3_droute,$(FLOW_OUT)/eco3_edit.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/eco3_edit.odb))
 $(eval $(call stage_inputs,eco3,$(FLOW_OUT)/eco3_droute.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/eco3_droute.odb))
-$(eval $(call stage_inputs,final,$(FLOW_OUT)/eco3.odb $(SETTINGS) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/gds.py $(FLOW_DIR)/route_picture.py $(FLOW_OUT)/place.def,$(FLOW_OUT)/eco3.odb))
+$(eval $(call stage_inputs,eco4_edit,$(FLOW_OUT)/eco3.odb $(FLOW_OUT)/floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/eco_electrical.tcl $(FLOW_DIR)/eco.tcl,$(FLOW_OUT)/eco3.odb))
+$(eval $(call stage_inputs,eco4_droute,$(FLOW_OUT)/eco4_edit.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/eco4_edit.odb))
+$(eval $(call stage_inputs,eco4,$(FLOW_OUT)/eco4_droute.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/eco4_droute.odb))
+$(eval $(call stage_inputs,final,$(FLOW_OUT)/eco4.odb $(SETTINGS) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/gds.py $(FLOW_DIR)/route_picture.py $(FLOW_OUT)/place.def,$(FLOW_OUT)/eco4.odb))
 $(eval $(call stage_inputs,handoff,$(FLOW_OUT)/final.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/handoff_sdc.tcl,$(FLOW_OUT)/final.gds))
 
 # GLOBAL AND DETAILED ROUTING
@@ -114,6 +120,29 @@ $(FLOW_OUT)/eco3_droute.odb: $(FLOW_OUT)/eco3_droute.inputs
 
 $(FLOW_OUT)/eco3.odb: $(FLOW_OUT)/eco3.inputs
 	cd $(CKD_ROOT) && ECO_ROUND=3 ECO_ROUTE_STEP=antenna $(OPENROAD_ROUTE) $(FLOW_OUT)/eco3_antenna.log $(FLOW_DIR)/eco_route.tcl
+
+# FOURTH ECO ROUND
+# The same step and steps on the third round's routed result. Sign-off on the
+# third round's layout left 15 pins over the slew limit at ss, most on one
+# branch driver that kept a part of its loads 935 um away beside three new
+# buffers, and hold misses in shift at tt and ff that the third round's hold
+# steps read as met while the new clock nets had only placement estimates.
+$(FLOW_OUT)/eco4_edit.odb: $(FLOW_OUT)/eco4_edit.inputs
+	cd $(CKD_ROOT) && ECO_ROUND=4 ECO_INPUT=$(FLOW_OUT)/eco3.odb ECO_OUTPUT=$(FLOW_OUT)/eco4_electrical.odb \
+	    $(OPENROAD_ROUTE) $(FLOW_OUT)/eco4_electrical.log $(FLOW_DIR)/eco_electrical.tcl
+	@input=$(FLOW_OUT)/eco4_electrical.odb; \
+	for step in $(ECO3_STEPS); do \
+	    (cd $(CKD_ROOT) && ECO_ROUND=4 ECO_STEP=$$step ECO_INPUT=$$input ECO_OUTPUT=$(FLOW_OUT)/eco4_$$step.odb \
+	        $(OPENROAD_ROUTE) $(FLOW_OUT)/eco4_$$step.log $(FLOW_DIR)/eco.tcl) || exit 1; \
+	    input=$(FLOW_OUT)/eco4_$$step.odb; \
+	done; \
+	cp $$input $@
+
+$(FLOW_OUT)/eco4_droute.odb: $(FLOW_OUT)/eco4_droute.inputs
+	cd $(CKD_ROOT) && ECO_ROUND=4 ECO_ROUTE_STEP=droute $(OPENROAD_ROUTE) $(FLOW_OUT)/eco4_droute.log $(FLOW_DIR)/eco_route.tcl
+
+$(FLOW_OUT)/eco4.odb: $(FLOW_OUT)/eco4.inputs
+	cd $(CKD_ROOT) && ECO_ROUND=4 ECO_ROUTE_STEP=antenna $(OPENROAD_ROUTE) $(FLOW_OUT)/eco4_antenna.log $(FLOW_DIR)/eco_route.tcl
 
 # FILL, DATABASE, NETLISTS AND GDS
 # The GDS is written last, so it stands for the whole stage.
