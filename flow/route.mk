@@ -2,7 +2,7 @@ HANDOFF_DIR := $(FLOW_OUT)/handoff
 FUNC_SDC    := $(CKD_ROOT)/constraints/ckd_func.sdc
 SHIFT_SDC   := $(CKD_ROOT)/constraints/ckd_shift.sdc
 
-.PHONY: grt droute route eco_edit eco_droute eco eco2_edit eco2_droute eco2 eco3_edit eco3_droute eco3 eco4_edit eco4_droute eco4 final handoff final_gds_bad
+.PHONY: grt droute route eco_edit eco_droute eco eco2_edit eco2_droute eco2 eco3_edit eco3_droute eco3 eco4_edit eco4_droute eco4 eco5_edit eco5_droute eco5 final handoff final_gds_bad
 
 grt: $(FLOW_OUT)/grt.odb
 droute: $(FLOW_OUT)/droute.odb
@@ -19,6 +19,9 @@ eco3: $(FLOW_OUT)/eco3.odb
 eco4_edit: $(FLOW_OUT)/eco4_edit.odb
 eco4_droute: $(FLOW_OUT)/eco4_droute.odb
 eco4: $(FLOW_OUT)/eco4.odb
+eco5_edit: $(FLOW_OUT)/eco5_edit.odb
+eco5_droute: $(FLOW_OUT)/eco5_droute.odb
+eco5: $(FLOW_OUT)/eco5.odb
 final: $(FLOW_OUT)/final.gds
 handoff: $(HANDOFF_DIR)/ckd_shift.sdc
 
@@ -37,7 +40,10 @@ $(eval $(call stage_inputs,eco3,$(FLOW_OUT)/eco3_droute.odb $(FLOW_SDC) $(SETTIN
 $(eval $(call stage_inputs,eco4_edit,$(FLOW_OUT)/eco3.odb $(FLOW_OUT)/floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/eco_electrical.tcl $(FLOW_DIR)/eco.tcl,$(FLOW_OUT)/eco3.odb))
 $(eval $(call stage_inputs,eco4_droute,$(FLOW_OUT)/eco4_edit.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/eco4_edit.odb))
 $(eval $(call stage_inputs,eco4,$(FLOW_OUT)/eco4_droute.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/eco4_droute.odb))
-$(eval $(call stage_inputs,final,$(FLOW_OUT)/eco4.odb $(SETTINGS) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/gds.py $(FLOW_DIR)/route_picture.py $(FLOW_OUT)/place.def,$(FLOW_OUT)/eco4.odb))
+$(eval $(call stage_inputs,eco5_edit,$(FLOW_OUT)/eco4.odb $(FLOW_OUT)/floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/eco_electrical.tcl $(FLOW_DIR)/eco.tcl,$(FLOW_OUT)/eco4.odb))
+$(eval $(call stage_inputs,eco5_droute,$(FLOW_OUT)/eco5_edit.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/eco5_edit.odb))
+$(eval $(call stage_inputs,eco5,$(FLOW_OUT)/eco5_droute.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/eco5_droute.odb))
+$(eval $(call stage_inputs,final,$(FLOW_OUT)/eco5.odb $(SETTINGS) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/gds.py $(FLOW_DIR)/route_picture.py $(FLOW_OUT)/place.def,$(FLOW_OUT)/eco5.odb))
 $(eval $(call stage_inputs,handoff,$(FLOW_OUT)/final.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/handoff_sdc.tcl,$(FLOW_OUT)/final.gds))
 
 # GLOBAL AND DETAILED ROUTING
@@ -143,6 +149,27 @@ $(FLOW_OUT)/eco4_droute.odb: $(FLOW_OUT)/eco4_droute.inputs
 
 $(FLOW_OUT)/eco4.odb: $(FLOW_OUT)/eco4.inputs
 	cd $(CKD_ROOT) && ECO_ROUND=4 ECO_ROUTE_STEP=antenna $(OPENROAD_ROUTE) $(FLOW_OUT)/eco4_antenna.log $(FLOW_DIR)/eco_route.tcl
+
+# FIFTH ECO ROUND
+# The same again on the fourth round's routed result, whose sign-off left
+# one hold miss (-0.020 ns in shift at ff, on a scan path) and nothing else
+# in slack or electrical.
+$(FLOW_OUT)/eco5_edit.odb: $(FLOW_OUT)/eco5_edit.inputs
+	cd $(CKD_ROOT) && ECO_ROUND=5 ECO_INPUT=$(FLOW_OUT)/eco4.odb ECO_OUTPUT=$(FLOW_OUT)/eco5_electrical.odb \
+	    $(OPENROAD_ROUTE) $(FLOW_OUT)/eco5_electrical.log $(FLOW_DIR)/eco_electrical.tcl
+	@input=$(FLOW_OUT)/eco5_electrical.odb; \
+	for step in $(ECO3_STEPS); do \
+	    (cd $(CKD_ROOT) && ECO_ROUND=5 ECO_STEP=$$step ECO_INPUT=$$input ECO_OUTPUT=$(FLOW_OUT)/eco5_$$step.odb \
+	        $(OPENROAD_ROUTE) $(FLOW_OUT)/eco5_$$step.log $(FLOW_DIR)/eco.tcl) || exit 1; \
+	    input=$(FLOW_OUT)/eco5_$$step.odb; \
+	done; \
+	cp $$input $@
+
+$(FLOW_OUT)/eco5_droute.odb: $(FLOW_OUT)/eco5_droute.inputs
+	cd $(CKD_ROOT) && ECO_ROUND=5 ECO_ROUTE_STEP=droute $(OPENROAD_ROUTE) $(FLOW_OUT)/eco5_droute.log $(FLOW_DIR)/eco_route.tcl
+
+$(FLOW_OUT)/eco5.odb: $(FLOW_OUT)/eco5.inputs
+	cd $(CKD_ROOT) && ECO_ROUND=5 ECO_ROUTE_STEP=antenna $(OPENROAD_ROUTE) $(FLOW_OUT)/eco5_antenna.log $(FLOW_DIR)/eco_route.tcl
 
 # FILL, DATABASE, NETLISTS AND GDS
 # The GDS is written last, so it stands for the whole stage.
