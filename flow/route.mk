@@ -132,7 +132,7 @@ $(FLOW_OUT)/eco3.odb: $(FLOW_OUT)/eco3.inputs
 # third round's layout left 15 pins over the slew limit at ss, most on one
 # branch driver that kept a part of its loads 935 um away beside three new
 # buffers, and hold misses in shift at tt and ff that the third round's hold
-# steps read as met while the new clock nets had only placement estimates.
+# steps read as met.
 $(FLOW_OUT)/eco4_edit.odb: $(FLOW_OUT)/eco4_edit.inputs
 	cd $(CKD_ROOT) && ECO_ROUND=4 ECO_INPUT=$(FLOW_OUT)/eco3.odb ECO_OUTPUT=$(FLOW_OUT)/eco4_electrical.odb \
 	    $(OPENROAD_ROUTE) $(FLOW_OUT)/eco4_electrical.log $(FLOW_DIR)/eco_electrical.tcl

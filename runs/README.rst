@@ -157,3 +157,43 @@ Timing at placement is at ss_100C_1v60 with ideal clocks, 5% derates, 10% on the
      - 0
      - 0 (router and KLayout deck)
      - die 4,925,016 um2, 52.8% of the core
+   * - `electrical-eco <electrical-eco.rst>`_, first try
+     - 376ae74, flow of commit 9f4e97c
+     - third ECO round, routed, filled, GDS, hand-off views, whole sign-off run
+     - not counted
+     - -0.939 (func, ss, reset crossing)
+     - -0.939
+     - -0.051 ns (shift, tt)
+     - 0
+     - 0 (router and KLayout deck)
+     - die 4,925,016 um2
+   * - `electrical-eco <electrical-eco.rst>`_, trial with clones
+     - 376ae74, flow of commit 41016db with a working-tree ECO step
+     - third ECO round, routed, filled, partial sign-off run
+     - not counted
+     - met
+     - 0.00
+     - -0.456 ns (shift, ss)
+     - 0
+     - router clean; deck not run
+     - die 4,925,016 um2
+   * - `electrical-eco <electrical-eco.rst>`_, third try
+     - 376ae74, flow of commit b244440
+     - third ECO round, routed, filled, GDS, hand-off views, whole sign-off run
+     - 64,304 placed
+     - +0.210 (setup met)
+     - 0.00
+     - -0.078 ns (shift, tt)
+     - 0
+     - 0 (router and KLayout deck)
+     - die 4,925,016 um2, 53.0% of the core
+   * - `electrical-eco <electrical-eco.rst>`_, fourth round
+     - 376ae74, flow of commit d648e3a
+     - fourth ECO round, routed, filled, GDS, hand-off views, whole sign-off run
+     - 64,343 placed
+     - +0.210 (setup met)
+     - 0.00
+     - -0.020 ns at one endpoint (shift, ff)
+     - 0
+     - 0 (router and KLayout deck)
+     - die 4,925,016 um2, 53.1% of the core

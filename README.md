@@ -3,7 +3,7 @@
 Aquamarine-CKD is the chipkill data path of a space-grade DDR2 controller, built as one flat block, `ckd_top`, in sky130hd.
 It captures ten x8 devices on their own strobe clocks, aligns them into the 75 MHz core clock, and corrects four RS(10,8) codewords (256 data bits) per core cycle, with one bad symbol or up to two erased devices per codeword.
 Writes pass through four encoders. Beside the codec sit four histogram banks, a probe checker and device classifier, an error log, a rebuild queue with a scrub sequencer, and APB3 registers.
-The design has about 42,000 cells after synthesis (63,050 placed, with buffers, clock tree and diodes) and seven SRAMs.
+The design has about 42,000 cells after synthesis (64,343 placed in run `electrical-eco`, with buffers, clock tree and diodes) and seven SRAMs.
 
 ![Placed ckd_top: three 2 kbyte SRAMs in the west column, four 1 kbyte SRAMs in the east wing, the lane band along the south edge](runs/place.png)
 
@@ -12,11 +12,12 @@ Runs and their records are in [runs/](runs/README.rst).
 
 ## Status
 
-The design is **not signed off**: one sign-off check, electrical, stays open, and the project's clock report fails on the core tree.
-The figures below come from run `closure-eco` (runs/closure-eco.rst): `make signoff` on a clean checkout of commit 99799f2 with an empty HOME, from synthesis through two ECO rounds on the routed database to the hand-off views, a whole sign-off run (sign-off version 1.6d) and the project's own checks. The RTL is frozen at commit 376ae74 (see the RTL freeze section of the specification).
-That run ended in SIGNOFF FAIL with 25 checks passed, electrical open, and three failed with no miss of the design: slack and clocks because their pending rows were no longer needed (removed at commit 22d5ef4), and record because setup moved from -0.121 to +0.242 ns. A whole sign-off run with `--record` on commit 22d5ef4, on the same layout, then ended in SIGNOFF OPEN with only electrical open, and renewed the record.
-Every other check passes: setup and hold in both modes at every corner, clock-pin slew, crossings, port buffers, DRC, LVS, routing, antennas, the power grid, IR drop, equivalence, gate-level simulation, coverage and mutants.
-The open items: 46 pins over the 0.75 ns slew limit at ss (35 on the branch wires to the clock gates and one tree-builder level, 11 on five lane buffer nets whose cells sit outside their lane tiles), and the core clock tree at 4.119 ns of insertion and 0.717 ns of skew at ss against 3.0 and 0.6 ns. Each stands in `signoff/pending` with its attempts and what limits it.
+The design is **not signed off**: one hold endpoint misses by 0.020 ns in shift mode at ff, and the project's clock report fails on the core tree.
+The figures below come from run `electrical-eco` (runs/electrical-eco.rst), fourth ECO round: `make signoff` in a clean checkout of commit d648e3a with an empty HOME, which reused by content the stages up to the second ECO round from run `closure-eco` (release 1.0, commit 99799f2; both ECO rounds ran again with the changed ECO script and gave their databases byte for byte), then ran the third and fourth ECO rounds, the final stage, the hand-off views, a whole sign-off run (sign-off version 1.6d) and the project's own checks. The RTL is frozen at commit 376ae74 (see the RTL freeze section of the specification).
+That run ended in SIGNOFF FAIL with 27 checks passed: slack for the one hold miss, and electrical only because its pending row was no longer needed (removed at commit dfd548e; a pending row for the hold miss was added at commit 43da96f). The record check passed.
+Every other check passes: setup in both modes at every corner (+0.210 ns worst), slew, capacitance and fanout at every corner, clock-pin slew, every port register within 0.5 ns of the mean clock arrival, crossings, port buffers, DRC, LVS, routing, antennas, the power grid, IR drop, equivalence, gate-level simulation, coverage and mutants.
+The open items: the hold miss at `u_lane7/probe_mismatch[3]` (its scan input, on the core reset synchronizer's output net, which hold repair leaves alone for the crossing that shares it), and the core clock tree at 4.176 ns of insertion and 1.050 ns of skew at ss against 3.0 and 0.6 ns (4.119 and 0.717 ns in release 1.0). Each stands in `signoff/pending` with its attempts and what limits it.
+The current commit adds a fifth ECO round, the same steps once more; its partial sign-off run (slack and electrical, in a folder of its own) read the same one hold miss and nothing else, and its whole run had not ended when these figures were written.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -28,30 +29,30 @@ The open items: 46 pins over the 0.75 ns slew limit at ss (35 on the branch wire
 | line and branch coverage | 90% | 98.6%, 98.0% | `closure-eco` |
 | cells after synthesis | about 35,000 (ceiling 105,000) | 41,858 | `closure-eco` |
 | die outline at 45% starting utilization, aspect | 45%, 1.5:1; die_area_um2 at most 4,925,016 | 2,718 x 1,812 um (4,925,016 um2) | `closure-eco` |
-| setup at every corner, both modes | no negative slack | +0.242 ns worst (func, ss) | `closure-eco` |
-| hold at every corner, both modes | no negative slack | +0.039 ns worst (shift, ff) | `closure-eco` |
-| core clock insertion | at most 3.0 ns | 4.119 ns at ss_100C_1v60 (open) | clock report, `closure-eco` |
-| core clock skew | at most 0.6 ns | 0.717 ns at ss_100C_1v60 (open) | clock report, `closure-eco` |
-| clock-pin slew | sign-off's 150 ps at tt_025C_1v80 | 122.6 ps worst | `closure-eco` |
-| slew, capacitance, port buffers | Liberty and the SDC's 0.75 ns | 46 slew misses at ss (open), none at tt or ff; no capacitance miss; every port buffered | `closure-eco` |
+| setup at every corner, both modes | no negative slack | +0.210 ns worst (func, ss) | `electrical-eco`, fourth round |
+| hold at every corner, both modes | no negative slack | -0.020 ns at one endpoint in shift at ff (open); met elsewhere | `electrical-eco`, fourth round |
+| core clock insertion | at most 3.0 ns | 4.176 ns at ss_100C_1v60 (open; 4.119 ns in `closure-eco`) | clock report, `electrical-eco`, fourth round |
+| core clock skew | at most 0.6 ns | 1.050 ns at ss_100C_1v60 (open; 0.717 ns in `closure-eco`), 0.598 ns at tt | clock report, `electrical-eco`, fourth round |
+| clock-pin slew | sign-off's 150 ps at tt_025C_1v80 | 123.2 ps worst | `electrical-eco`, fourth round |
+| slew, capacitance, port buffers | Liberty and the SDC's 0.75 ns | no miss at any corner (46 slew misses at ss in `closure-eco`); every port buffered | `electrical-eco`, fourth round |
 | Gray bus delay and spread, both corners | 6.0 ns, 1.5 ns | at most 1.33 ns and 1.00 ns at ss | Gray-bus report, `closure-eco` |
 | clock-domain crossings | every crossing listed and built to its scheme | pass | `closure-eco` |
 | static IR drop, 6 mW per SRAM | 3% per rail | 0.05% | `closure-eco` |
-| power on the workload | reported | 158.6 mW at tt_025C_1v80 (66.0 mW in the SRAMs, an estimate on their typical-only view) | `closure-eco` |
-| DRC, LVS, routing, antennas | clean | clean; 5,836 antenna diodes | `closure-eco` |
-| utilization, wire | reported | 52.8% of the core with the macros; 5,261 mm | `closure-eco` |
+| power on the workload | reported | 160.1 mW at tt_025C_1v80 (66.0 mW in the SRAMs, an estimate on their typical-only view) | `electrical-eco`, fourth round |
+| DRC, LVS, routing, antennas | clean | clean | `electrical-eco`, fourth round |
+| utilization, wire | reported | 53.1% of the core with the macros | `electrical-eco`, fourth round |
 | scan | eight chains within 10%, lockup latches | 8 chains of 1,693 to 1,694 flops, 11 lockup latches, shift simulation passes | `closure-eco` |
 
-![Routed ckd_top: grey shading is the cell density, dark blocks are the seven SRAMs, blue boxes are the ten lane tiles along the south edge; red is the core clock trunk from the clock mux through the root, branch, pad and repeater buffers to the tree roots and clock gates, orange the rest of the core clock tree, and pale blue the other routing](runs/final.png)
+![Routed ckd_top, release 1.0 layout of run `closure-eco`: grey shading is the cell density, dark blocks are the seven SRAMs, blue boxes are the ten lane tiles along the south edge; red is the core clock trunk from the clock mux through the root, branch, pad and repeater buffers to the tree roots and clock gates, orange the rest of the core clock tree, and pale blue the other routing](runs/final.png)
 
-Closed: specification and review table, reference model, RTL of every unit (frozen), self-checking testbench with a test for every mutant it can reach and proofs for the ones it cannot, constraints for both modes, the flow from synthesis to GDS with two ECO rounds on the routed database, the hand-off views at three corners, scan chains with lockup latches and the shift simulation, port buffers, the Gray buses, the crossings, setup and hold in every mode and corner, clock-pin slew, and the project's own checks (each seen to fail on a bad input under `tests/cases/`).
+Closed: specification and review table, reference model, RTL of every unit (frozen), self-checking testbench with a test for every mutant it can reach and proofs for the ones it cannot, constraints for both modes, the flow from synthesis to GDS with five ECO rounds on the routed database, slew, capacitance and fanout at every corner, the hand-off views at three corners, scan chains with lockup latches and the shift simulation, port buffers, the Gray buses, the crossings, setup in every mode and corner, clock-pin slew, and the project's own checks (each seen to fail on a bad input under `tests/cases/`).
 
-Open: slew at ss on the branch wires to the clock gates and on five lane buffer nets, and the core tree's insertion and skew. Each stands in `signoff/pending` with its figure and cause, and [runs/closure-eco.rst](runs/closure-eco.rst) gives the next step for the lane nets.
-Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst), in the integration notes and in the run records. Among them: the scrub sequencer counts probe reads taken and not yet returned in ten bits, so the scheduler must not hold more than 511 of them (found by the testbench, written in the integration notes); the block's own scrub reads are not held during a lane rejoin (a software precondition); density fill is not checked by the deck; the ECO steps' own timing reads hold up to 0.06 ns worse than sign-off at tt and ff, so they add some delay cells that sign-off would not need.
+Open: one hold endpoint in shift at ff, and the core tree's insertion and skew. Each stands in `signoff/pending` with its figure and cause; [runs/electrical-eco.rst](runs/electrical-eco.rst) gives the ECO rounds that cleared the slew misses of release 1.0 and what they cost the core tree.
+Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst), in the integration notes and in the run records. Among them: the scrub sequencer counts probe reads taken and not yet returned in ten bits, so the scheduler must not hold more than 511 of them (found by the testbench, written in the integration notes); the block's own scrub reads are not held during a lane rejoin (a software precondition); density fill is not checked by the deck; the ECO steps' own extraction reads hold differently from sign-off's: up to 0.06 ns worse at tt and ff on the release 1.0 layout (delay cells that sign-off would not need), and up to 0.09 ns better in shift on the third round's layout (misses that the steps read as met).
 
 ## Release 1.0
 
-Release 1.0 is the layout that `make signoff` builds from commit 99799f2 (flow, constraints and RTL; the commits after it change only the pending rows, the records and the documents, none of them an input of the flow).
+Release 1.0 is the layout that `make signoff` builds from commit 99799f2 (flow, constraints and RTL; the commits up to 293bbbb change only the pending rows, the records and the documents). The commits after 293bbbb add the third to fifth ECO rounds of the Status section; no release has been declared from them.
 A whole sign-off run with `--record` on commit 22d5ef4, on that layout, ended in **SIGNOFF OPEN** (27 checks passed, electrical open) and renewed `runs/signoff.csv`.
 `signoff run signoff/ckd_top.toml --release` on the same layout and commit, started beside the recording run, ended in **SIGNOFF FAIL**: electrical, which the release bars allow no pending row for, and record, which it read before the recording run had renewed the file. Release 1.0 is therefore declared with its misses standing, not as signed off.
 Views delivered, built by `make handoff` under `build/flow/handoff/` and not committed: the GDS, the abstract LEF, Liberty for ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (one session a corner), SPEF for each corner, the netlist with and without supplies, and a stand-alone SDC for `func` and for `shift`. How to use them is in [doc/integration.rst](doc/integration.rst), and the clock record of every clock at every corner is in [runs/clock-record.rst](runs/clock-record.rst).
@@ -68,7 +69,7 @@ Only `signoff` judges sign-off. Its verdict SIGNOFF PASS is the only one that co
 |---|---|
 | `make ci` | the test command: sign-off's source checks (lock, design, bench, coverage, mutants), the four-state simulation, the project's checks on bad inputs, the mutant proofs, the flow through placement, early sign-off on the placed database, and the floorplan check |
 | `make sources` | sign-off's source checks only |
-| `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make repair`, `make grt`, `make droute`, `make route`, `make eco`, `make eco2`, `make final` | flow stages; each saves its database under `build/flow/` and reruns only when the content of its inputs changes (`droute` is the detailed route, `route` its antenna rounds; `eco` is the first ECO round on the routed database, its steps of one mode and one corner each (`eco_edit`), their detailed route (`eco_droute`) and antenna rounds, and `eco2` the second round on the first one's result) |
+| `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make repair`, `make grt`, `make droute`, `make route`, `make eco`, `make eco2`, `make eco3`, `make eco4`, `make eco5`, `make final` | flow stages; each saves its database under `build/flow/` and reruns only when the content of its inputs changes (`droute` is the detailed route, `route` its antenna rounds; `eco` is the first ECO round on the routed database, its steps of one mode and one corner each (`eco_edit`), their detailed route (`eco_droute`) and antenna rounds, `eco2` the second round on the first one's result, and `eco3`, `eco4` and `eco5` three more rounds, each a step for long clock and lane wires at ss (`flow/eco_electrical.tcl`) and then the ECO steps again; `final` reads the fifth) |
 | `make handoff` | the hand-off views under `build/flow/handoff/`: GDS, abstract LEF, Liberty and SPEF for each corner, netlists, and the SDC of each mode |
 | `make fourstate`, `make scan-shift`, `make check-cases` | the project's own simulations, and its checks on bad inputs |
 | `make mutant-proofs` | k-induction proofs that mutants 3, 90 and 98 change no output, each with a planted break that must fail |
