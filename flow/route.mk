@@ -2,7 +2,7 @@ HANDOFF_DIR := $(FLOW_OUT)/handoff
 FUNC_SDC    := $(CKD_ROOT)/constraints/ckd_func.sdc
 SHIFT_SDC   := $(CKD_ROOT)/constraints/ckd_shift.sdc
 
-.PHONY: grt droute route eco_edit eco_droute eco eco2_edit eco2_droute eco2 eco3_edit eco3_droute eco3 eco4_edit eco4_droute eco4 eco5_edit eco5_droute eco5 final handoff final_gds_bad
+.PHONY: grt droute route eco_edit eco_droute eco eco2_edit eco2_droute eco2 eco3_edit eco3_droute eco3 eco4_edit eco4_droute eco4 eco5_edit eco5_droute eco5 eco6_edit eco6_droute eco6 final handoff final_gds_bad
 
 grt: $(FLOW_OUT)/grt.odb
 droute: $(FLOW_OUT)/droute.odb
@@ -22,6 +22,9 @@ eco4: $(FLOW_OUT)/eco4.odb
 eco5_edit: $(FLOW_OUT)/eco5_edit.odb
 eco5_droute: $(FLOW_OUT)/eco5_droute.odb
 eco5: $(FLOW_OUT)/eco5.odb
+eco6_edit: $(FLOW_OUT)/eco6_edit.odb
+eco6_droute: $(FLOW_OUT)/eco6_droute.odb
+eco6: $(FLOW_OUT)/eco6.odb
 final: $(FLOW_OUT)/final.gds
 handoff: $(HANDOFF_DIR)/ckd_shift.sdc
 
@@ -43,7 +46,10 @@ $(eval $(call stage_inputs,eco4,$(FLOW_OUT)/eco4_droute.odb $(FLOW_SDC) $(SETTIN
 $(eval $(call stage_inputs,eco5_edit,$(FLOW_OUT)/eco4.odb $(FLOW_OUT)/floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/eco_electrical.tcl $(FLOW_DIR)/eco.tcl,$(FLOW_OUT)/eco4.odb))
 $(eval $(call stage_inputs,eco5_droute,$(FLOW_OUT)/eco5_edit.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/eco5_edit.odb))
 $(eval $(call stage_inputs,eco5,$(FLOW_OUT)/eco5_droute.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/eco5_droute.odb))
-$(eval $(call stage_inputs,final,$(FLOW_OUT)/eco5.odb $(SETTINGS) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/gds.py $(FLOW_DIR)/route_picture.py $(FLOW_OUT)/place.def,$(FLOW_OUT)/eco5.odb))
+$(eval $(call stage_inputs,eco6_edit,$(FLOW_OUT)/eco5.odb $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/eco_scan_hold.tcl,$(FLOW_OUT)/eco5.odb))
+$(eval $(call stage_inputs,eco6_droute,$(FLOW_OUT)/eco6_edit.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/eco6_edit.odb))
+$(eval $(call stage_inputs,eco6,$(FLOW_OUT)/eco6_droute.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/eco6_droute.odb))
+$(eval $(call stage_inputs,final,$(FLOW_OUT)/eco6.odb $(SETTINGS) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/gds.py $(FLOW_DIR)/route_picture.py $(FLOW_OUT)/place.def,$(FLOW_OUT)/eco6.odb))
 $(eval $(call stage_inputs,handoff,$(FLOW_OUT)/final.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/handoff_sdc.tcl,$(FLOW_OUT)/final.gds))
 
 # GLOBAL AND DETAILED ROUTING
@@ -170,6 +176,25 @@ $(FLOW_OUT)/eco5_droute.odb: $(FLOW_OUT)/eco5_droute.inputs
 
 $(FLOW_OUT)/eco5.odb: $(FLOW_OUT)/eco5.inputs
 	cd $(CKD_ROOT) && ECO_ROUND=5 ECO_ROUTE_STEP=antenna $(OPENROAD_ROUTE) $(FLOW_OUT)/eco5_antenna.log $(FLOW_DIR)/eco_route.tcl
+
+# SIXTH ECO ROUND: HOLD AT SCAN INPUTS
+# Every round from the third left one scan input's hold miss to the report,
+# since its net is kept out of hold repair (flow/eco_scan_hold.tcl). One step
+# a corner in shift mode, then the detailed route and antenna rounds.
+$(FLOW_OUT)/eco6_edit.odb: $(FLOW_OUT)/eco6_edit.inputs
+	@input=$(FLOW_OUT)/eco5.odb; \
+	for corner in slow typical fast; do \
+	    (cd $(CKD_ROOT) && ECO_ROUND=6 ECO_CORNER=$$corner ECO_INPUT=$$input ECO_OUTPUT=$(FLOW_OUT)/eco6_scan_hold_$$corner.odb \
+	        $(OPENROAD_ROUTE) $(FLOW_OUT)/eco6_scan_hold_$$corner.log $(FLOW_DIR)/eco_scan_hold.tcl) || exit 1; \
+	    input=$(FLOW_OUT)/eco6_scan_hold_$$corner.odb; \
+	done; \
+	cp $$input $@
+
+$(FLOW_OUT)/eco6_droute.odb: $(FLOW_OUT)/eco6_droute.inputs
+	cd $(CKD_ROOT) && ECO_ROUND=6 ECO_ROUTE_STEP=droute $(OPENROAD_ROUTE) $(FLOW_OUT)/eco6_droute.log $(FLOW_DIR)/eco_route.tcl
+
+$(FLOW_OUT)/eco6.odb: $(FLOW_OUT)/eco6.inputs
+	cd $(CKD_ROOT) && ECO_ROUND=6 ECO_ROUTE_STEP=antenna $(OPENROAD_ROUTE) $(FLOW_OUT)/eco6_antenna.log $(FLOW_DIR)/eco_route.tcl
 
 # FILL, DATABASE, NETLISTS AND GDS
 # The GDS is written last, so it stands for the whole stage.
