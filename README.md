@@ -17,7 +17,7 @@ The figures below come from run `electrical-eco` (runs/electrical-eco.rst), four
 That run ended in SIGNOFF FAIL with 27 checks passed: slack for the one hold miss, and electrical only because its pending row was no longer needed (removed at commit dfd548e; a pending row for the hold miss was added at commit 43da96f). The record check passed.
 Every other check passes: setup in both modes at every corner (+0.210 ns worst), slew, capacitance and fanout at every corner, clock-pin slew, every port register within 0.5 ns of the mean clock arrival, crossings, port buffers, DRC, LVS, routing, antennas, the power grid, IR drop, equivalence, gate-level simulation, coverage and mutants.
 The open items: the hold miss at `u_lane7/probe_mismatch[3]` (its scan input, on the core reset synchronizer's output net, which hold repair leaves alone for the crossing that shares it), and the core clock tree at 4.176 ns of insertion and 1.050 ns of skew at ss against 3.0 and 0.6 ns (4.119 and 0.717 ns in release 1.0). Each stands in `signoff/pending` with its attempts and what limits it.
-The current commit adds a fifth ECO round, the same steps once more; its partial sign-off run (slack and electrical, in a folder of its own) read the same one hold miss and nothing else, and its whole run had not ended when these figures were written.
+The current commit adds a fifth ECO round, the same steps once more (its partial sign-off run, in a folder of its own, read the same one hold miss and nothing else), and a sixth that puts a delay cell in front of each scan input that misses hold (`flow/eco_scan_hold.tcl`; one cell here). A whole sign-off run of the sixth round's layout, in a folder of its own, passed slack (setup and hold in both modes at every corner) and electrical; the rest of that run had not ended when this was written, so the figures above stay those of the fourth round.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -45,7 +45,7 @@ The current commit adds a fifth ECO round, the same steps once more; its partial
 
 ![Routed ckd_top, release 1.0 layout of run `closure-eco`: grey shading is the cell density, dark blocks are the seven SRAMs, blue boxes are the ten lane tiles along the south edge; red is the core clock trunk from the clock mux through the root, branch, pad and repeater buffers to the tree roots and clock gates, orange the rest of the core clock tree, and pale blue the other routing](runs/final.png)
 
-Closed: specification and review table, reference model, RTL of every unit (frozen), self-checking testbench with a test for every mutant it can reach and proofs for the ones it cannot, constraints for both modes, the flow from synthesis to GDS with five ECO rounds on the routed database, slew, capacitance and fanout at every corner, the hand-off views at three corners, scan chains with lockup latches and the shift simulation, port buffers, the Gray buses, the crossings, setup in every mode and corner, clock-pin slew, and the project's own checks (each seen to fail on a bad input under `tests/cases/`).
+Closed: specification and review table, reference model, RTL of every unit (frozen), self-checking testbench with a test for every mutant it can reach and proofs for the ones it cannot, constraints for both modes, the flow from synthesis to GDS with six ECO rounds on the routed database, slew, capacitance and fanout at every corner, the hand-off views at three corners, scan chains with lockup latches and the shift simulation, port buffers, the Gray buses, the crossings, setup in every mode and corner, clock-pin slew, and the project's own checks (each seen to fail on a bad input under `tests/cases/`).
 
 Open: one hold endpoint in shift at ff, and the core tree's insertion and skew. Each stands in `signoff/pending` with its figure and cause; [runs/electrical-eco.rst](runs/electrical-eco.rst) gives the ECO rounds that cleared the slew misses of release 1.0 and what they cost the core tree.
 Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst), in the integration notes and in the run records. Among them: the scrub sequencer counts probe reads taken and not yet returned in ten bits, so the scheduler must not hold more than 511 of them (found by the testbench, written in the integration notes); the block's own scrub reads are not held during a lane rejoin (a software precondition); density fill is not checked by the deck; the ECO steps' own extraction reads hold differently from sign-off's: up to 0.06 ns worse at tt and ff on the release 1.0 layout (delay cells that sign-off would not need), and up to 0.09 ns better in shift on the third round's layout (misses that the steps read as met).
@@ -69,7 +69,7 @@ Only `signoff` judges sign-off. Its verdict SIGNOFF PASS is the only one that co
 |---|---|
 | `make ci` | the test command: sign-off's source checks (lock, design, bench, coverage, mutants), the four-state simulation, the project's checks on bad inputs, the mutant proofs, the flow through placement, early sign-off on the placed database, and the floorplan check |
 | `make sources` | sign-off's source checks only |
-| `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make repair`, `make grt`, `make droute`, `make route`, `make eco`, `make eco2`, `make eco3`, `make eco4`, `make eco5`, `make final` | flow stages; each saves its database under `build/flow/` and reruns only when the content of its inputs changes (`droute` is the detailed route, `route` its antenna rounds; `eco` is the first ECO round on the routed database, its steps of one mode and one corner each (`eco_edit`), their detailed route (`eco_droute`) and antenna rounds, `eco2` the second round on the first one's result, and `eco3`, `eco4` and `eco5` three more rounds, each a step for long clock and lane wires at ss (`flow/eco_electrical.tcl`) and then the ECO steps again; `final` reads the fifth) |
+| `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make repair`, `make grt`, `make droute`, `make route`, `make eco`, `make eco2`, `make eco3`, `make eco4`, `make eco5`, `make eco6`, `make final` | flow stages; each saves its database under `build/flow/` and reruns only when the content of its inputs changes (`droute` is the detailed route, `route` its antenna rounds; `eco` is the first ECO round on the routed database, its steps of one mode and one corner each (`eco_edit`), their detailed route (`eco_droute`) and antenna rounds, `eco2` the second round on the first one's result, `eco3`, `eco4` and `eco5` three more rounds, each a step for long clock and lane wires at ss (`flow/eco_electrical.tcl`) and then the ECO steps again, and `eco6` a delay cell at each scan input that misses hold (`flow/eco_scan_hold.tcl`); `final` reads the sixth) |
 | `make handoff` | the hand-off views under `build/flow/handoff/`: GDS, abstract LEF, Liberty and SPEF for each corner, netlists, and the SDC of each mode |
 | `make fourstate`, `make scan-shift`, `make check-cases` | the project's own simulations, and its checks on bad inputs |
 | `make mutant-proofs` | k-induction proofs that mutants 3, 90 and 98 change no output, each with a planted break that must fail |
