@@ -197,3 +197,13 @@ Timing at placement is at ss_100C_1v60 with ideal clocks, 5% derates, 10% on the
      - 0
      - 0 (router and KLayout deck)
      - die 4,925,016 um2, 53.1% of the core
+   * - `electrical-eco <electrical-eco.rst>`_, sixth round
+     - 376ae74, flow of commit e4e5ab7
+     - sixth ECO round, routed, filled, GDS, whole sign-off run: SIGNOFF PASS
+     - 64,363 placed
+     - +0.218 (setup met)
+     - 0.00
+     - +0.077 ns worst, met in both modes at every corner
+     - 0
+     - 0 (router and KLayout deck)
+     - die 4,925,016 um2, 53.1% of the core

@@ -153,7 +153,15 @@ Run first in a folder of its own from the stored fourth round, then final, and s
 
 - The step found no clock or signal net over its targets. The steps added 19 delay cells in shift at ff and nothing elsewhere.
 - Electrical, antennas, routing and placement pass; slack keeps the one hold miss, -0.020 ns in shift at ff at ``u_lane7/probe_mismatch[3]``'s scan input. Every round from the third logged it as left to the report: the endpoint hangs on the core reset synchronizer's output net, which the hold steps keep out of repair because the crossing to the APB domain shares it (the first try's 0.94 ns setup miss came from a delay cell there). The next step is a delay cell at that scan input alone, on a net of its own.
-- The whole ``make signoff`` of this commit in the clean checkout had not ended when this record was written.
+- The whole ``make signoff`` of this commit ran in the clean checkout; its figures are not used here, since the sixth round below followed at once.
+
+Sixth round: hold at scan inputs (commit e4e5ab7)
+-------------------------------------------------
+
+``flow/eco_scan_hold.tcl``, one session at each of ss, tt and ff in shift mode, gives each scan input (``SCD``) that misses hold or comes within 0.08 ns of it a delay cell in front of that pin alone, on a net of its own; a scan input is read only in shift mode, so no functional path and no other load of the net changes.
+Run in a folder of its own from the fifth round's routed result (``eco5.odb``, md5 7c232c5e), then detailed route (0 violations) and antenna check (clean), the final stage and a whole sign-off run.
+
+- The step read hold in shift at +0.190 ns at ss and +0.010 ns at tt with no scan input within the margin, and -0.019 ns at ff at ``u_lane7/probe_mismatch[3]``'s scan input, which got one ``dlygate4sd3_1`` (+0.080 ns on its estimate).
 
 Findings
 --------
@@ -161,4 +169,28 @@ Findings
 - A clock net at ss whose clkbuf_16 drives half a picofarad misses slew at the driver itself; only more drivers mend it. A clone beside the driver keeps the sinks' stages, but a clone's route of over a millimetre can run at 2 to 3.5 ohm a micron, so far parts need a buffer between.
 - Any change on the branch wires moves the clock gates' arrivals by 0.2 to 0.5 ns and called for 500 to 1,000 hold delay cells; those cells bring their own slew misses unless each long one gets a driver, and a delay cell on a net shared with a crossing can break that crossing at ss.
 - The ECO steps' own extraction and timing read hold in shift up to 0.09 ns better than sign-off on the routed third-round layout; the cause was not found.
-- Five rounds cleared every slew, capacitance and clock-pin miss and kept setup and the port registers within their bars, at the cost of core skew (0.717 to 1.050 ns at ss) and about 1,300 more cells.
+- Rounds three to five cleared every slew, capacitance and clock-pin miss and kept setup and the port registers within their bars, at the cost of core skew (0.717 to 1.050 ns at ss) and about 1,300 more cells; the sixth cleared the one hold miss that the hold steps could not reach.
+- Sign-off, whole run: **SIGNOFF PASS**, 29 checks passed (lock, frozen, rebuilt, levels and faults not applicable). Setup +0.218 ns (func, ss), hold +0.077 ns (shift, ff), no slew, capacitance or fanout miss, clock-pin slew 123.2 ps at tt, every port register near the mean, DRC, LVS, routing, antennas and the record pass. 64,363 placed cells, 160.07 mW, IR 0.05%, 53.1% of the core, 5,298 mm of wire. The final database's md5 is 5a32ab44.
+- Clock report: core_clk 2.824 to 4.176 ns at ss, skew 1.051 ns; 0.598 ns of skew at tt; the other corners and shift mode pass. Gray-bus report passes at both corners.
+
+.. list-table:: Sign-off of the later rounds (ss_100C_1v60 unless named)
+   :header-rows: 1
+
+   * - figure
+     - fourth round (d648e3a)
+     - sixth round (e4e5ab7)
+   * - slew pins over 0.75 ns
+     - 0
+     - 0
+   * - setup (ns)
+     - +0.210
+     - +0.218
+   * - hold (ns)
+     - -0.020 (shift, ff, one endpoint)
+     - +0.077 (shift, ff)
+   * - core insertion, skew (ns)
+     - 4.176, 1.050
+     - 4.176, 1.051
+   * - verdict
+     - SIGNOFF FAIL (slack; electrical for its unneeded pending row)
+     - SIGNOFF PASS

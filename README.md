@@ -3,7 +3,7 @@
 Aquamarine-CKD is the chipkill data path of a space-grade DDR2 controller, built as one flat block, `ckd_top`, in sky130hd.
 It captures ten x8 devices on their own strobe clocks, aligns them into the 75 MHz core clock, and corrects four RS(10,8) codewords (256 data bits) per core cycle, with one bad symbol or up to two erased devices per codeword.
 Writes pass through four encoders. Beside the codec sit four histogram banks, a probe checker and device classifier, an error log, a rebuild queue with a scrub sequencer, and APB3 registers.
-The design has about 42,000 cells after synthesis (64,343 placed in run `electrical-eco`, with buffers, clock tree and diodes) and seven SRAMs.
+The design has about 42,000 cells after synthesis (64,363 placed in run `electrical-eco`, sixth round, with buffers, clock tree and diodes) and seven SRAMs.
 
 ![Placed ckd_top: three 2 kbyte SRAMs in the west column, four 1 kbyte SRAMs in the east wing, the lane band along the south edge](runs/place.png)
 
@@ -12,12 +12,10 @@ Runs and their records are in [runs/](runs/README.rst).
 
 ## Status
 
-The design is **not signed off**: one hold endpoint misses by 0.020 ns in shift mode at ff, and the project's clock report fails on the core tree.
-The figures below come from run `electrical-eco` (runs/electrical-eco.rst), fourth ECO round: `make signoff` in a clean checkout of commit d648e3a with an empty HOME, which reused by content the stages up to the second ECO round from run `closure-eco` (release 1.0, commit 99799f2; both ECO rounds ran again with the changed ECO script and gave their databases byte for byte), then ran the third and fourth ECO rounds, the final stage, the hand-off views, a whole sign-off run (sign-off version 1.6d) and the project's own checks. The RTL is frozen at commit 376ae74 (see the RTL freeze section of the specification).
-That run ended in SIGNOFF FAIL with 27 checks passed: slack for the one hold miss, and electrical only because its pending row was no longer needed (removed at commit dfd548e; a pending row for the hold miss was added at commit 43da96f). The record check passed.
-Every other check passes: setup in both modes at every corner (+0.210 ns worst), slew, capacitance and fanout at every corner, clock-pin slew, every port register within 0.5 ns of the mean clock arrival, crossings, port buffers, DRC, LVS, routing, antennas, the power grid, IR drop, equivalence, gate-level simulation, coverage and mutants.
-The open items: the hold miss at `u_lane7/probe_mismatch[3]` (its scan input, on the core reset synchronizer's output net, which hold repair leaves alone for the crossing that shares it), and the core clock tree at 4.176 ns of insertion and 1.050 ns of skew at ss against 3.0 and 0.6 ns (4.119 and 0.717 ns in release 1.0). Each stands in `signoff/pending` with its attempts and what limits it.
-The current commit adds a fifth ECO round, the same steps once more (its partial sign-off run, in a folder of its own, read the same one hold miss and nothing else), and a sixth that puts a delay cell in front of each scan input that misses hold (`flow/eco_scan_hold.tcl`; one cell here). A whole sign-off run of the sixth round's layout, in a folder of its own, passed slack (setup and hold in both modes at every corner) and electrical; the rest of that run had not ended when this was written, so the figures above stay those of the fourth round.
+The layout of commit e4e5ab7 **passes sign-off**: a whole sign-off run (sign-off version 1.6d) ended in SIGNOFF PASS with 29 checks passed and the rest not applicable (lock, frozen, rebuilt, levels, faults). The project's own clock report still fails on the core tree, whose insertion and skew at ss miss the specification's 3.0 and 0.6 ns.
+The figures below come from run `electrical-eco` (runs/electrical-eco.rst), sixth ECO round: the sixth round's step, detailed route, antenna check, final stage and that sign-off run, in a folder of its own with the scripts of commit e4e5ab7, on the fifth round's routed database as the clean checkout's `make signoff` of commit baee0eb had built it (the two copies are byte for byte the same, md5 7c232c5e). That chain reused by content the stages up to the second ECO round from run `closure-eco` (release 1.0, commit 99799f2): both rounds ran again with the changed ECO script and gave their databases byte for byte. The RTL is frozen at commit 376ae74 (see the RTL freeze section of the specification).
+Every sign-off check passes: setup and hold in both modes at every corner (+0.218 and +0.077 ns worst), slew, capacitance and fanout at every corner, clock-pin slew, every port register near the mean clock arrival, crossings, port buffers, DRC, LVS, routing, antennas, the power grid, IR drop, equivalence, gate-level simulation, coverage, mutants and the record.
+The open items, in `signoff/pending` with their attempts and what limits them: the core clock tree at 4.176 ns of insertion and 1.051 ns of skew at ss against 3.0 and 0.6 ns (4.119 and 0.717 ns in release 1.0, before the ECO rounds that cleared its 46 slew misses moved the clock gates' arrivals apart).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -29,25 +27,25 @@ The current commit adds a fifth ECO round, the same steps once more (its partial
 | line and branch coverage | 90% | 98.6%, 98.0% | `closure-eco` |
 | cells after synthesis | about 35,000 (ceiling 105,000) | 41,858 | `closure-eco` |
 | die outline at 45% starting utilization, aspect | 45%, 1.5:1; die_area_um2 at most 4,925,016 | 2,718 x 1,812 um (4,925,016 um2) | `closure-eco` |
-| setup at every corner, both modes | no negative slack | +0.210 ns worst (func, ss) | `electrical-eco`, fourth round |
-| hold at every corner, both modes | no negative slack | -0.020 ns at one endpoint in shift at ff (open); met elsewhere | `electrical-eco`, fourth round |
-| core clock insertion | at most 3.0 ns | 4.176 ns at ss_100C_1v60 (open; 4.119 ns in `closure-eco`) | clock report, `electrical-eco`, fourth round |
-| core clock skew | at most 0.6 ns | 1.050 ns at ss_100C_1v60 (open; 0.717 ns in `closure-eco`), 0.598 ns at tt | clock report, `electrical-eco`, fourth round |
-| clock-pin slew | sign-off's 150 ps at tt_025C_1v80 | 123.2 ps worst | `electrical-eco`, fourth round |
-| slew, capacitance, port buffers | Liberty and the SDC's 0.75 ns | no miss at any corner (46 slew misses at ss in `closure-eco`); every port buffered | `electrical-eco`, fourth round |
+| setup at every corner, both modes | no negative slack | +0.218 ns worst (func, ss) | `electrical-eco`, sixth round |
+| hold at every corner, both modes | no negative slack | +0.077 ns worst (shift, ff) | `electrical-eco`, sixth round |
+| core clock insertion | at most 3.0 ns | 4.176 ns at ss_100C_1v60 (open; 4.119 ns in `closure-eco`) | clock report, `electrical-eco`, sixth round |
+| core clock skew | at most 0.6 ns | 1.051 ns at ss_100C_1v60 (open; 0.717 ns in `closure-eco`), 0.598 ns at tt | clock report, `electrical-eco`, sixth round |
+| clock-pin slew | sign-off's 150 ps at tt_025C_1v80 | 123.2 ps worst | `electrical-eco`, sixth round |
+| slew, capacitance, port buffers | Liberty and the SDC's 0.75 ns | no miss at any corner (46 slew misses at ss in `closure-eco`); every port buffered | `electrical-eco`, sixth round |
 | Gray bus delay and spread, both corners | 6.0 ns, 1.5 ns | at most 1.33 ns and 1.00 ns at ss | Gray-bus report, `closure-eco` |
 | clock-domain crossings | every crossing listed and built to its scheme | pass | `closure-eco` |
 | static IR drop, 6 mW per SRAM | 3% per rail | 0.05% | `closure-eco` |
-| power on the workload | reported | 160.1 mW at tt_025C_1v80 (66.0 mW in the SRAMs, an estimate on their typical-only view) | `electrical-eco`, fourth round |
-| DRC, LVS, routing, antennas | clean | clean | `electrical-eco`, fourth round |
-| utilization, wire | reported | 53.1% of the core with the macros | `electrical-eco`, fourth round |
+| power on the workload | reported | 160.1 mW at tt_025C_1v80 (66.0 mW in the SRAMs, an estimate on their typical-only view) | `electrical-eco`, sixth round |
+| DRC, LVS, routing, antennas | clean | clean | `electrical-eco`, sixth round |
+| utilization, wire | reported | 53.1% of the core with the macros; 5,298 mm | `electrical-eco`, sixth round |
 | scan | eight chains within 10%, lockup latches | 8 chains of 1,693 to 1,694 flops, 11 lockup latches, shift simulation passes | `closure-eco` |
 
 ![Routed ckd_top, release 1.0 layout of run `closure-eco`: grey shading is the cell density, dark blocks are the seven SRAMs, blue boxes are the ten lane tiles along the south edge; red is the core clock trunk from the clock mux through the root, branch, pad and repeater buffers to the tree roots and clock gates, orange the rest of the core clock tree, and pale blue the other routing](runs/final.png)
 
-Closed: specification and review table, reference model, RTL of every unit (frozen), self-checking testbench with a test for every mutant it can reach and proofs for the ones it cannot, constraints for both modes, the flow from synthesis to GDS with six ECO rounds on the routed database, slew, capacitance and fanout at every corner, the hand-off views at three corners, scan chains with lockup latches and the shift simulation, port buffers, the Gray buses, the crossings, setup in every mode and corner, clock-pin slew, and the project's own checks (each seen to fail on a bad input under `tests/cases/`).
+Closed: specification and review table, reference model, RTL of every unit (frozen), self-checking testbench with a test for every mutant it can reach and proofs for the ones it cannot, constraints for both modes, the flow from synthesis to GDS with six ECO rounds on the routed database, slew, capacitance and fanout at every corner, the hand-off views at three corners, scan chains with lockup latches and the shift simulation, port buffers, the Gray buses, the crossings, setup and hold in every mode and corner, clock-pin slew, and the project's own checks (each seen to fail on a bad input under `tests/cases/`).
 
-Open: one hold endpoint in shift at ff, and the core tree's insertion and skew. Each stands in `signoff/pending` with its figure and cause; [runs/electrical-eco.rst](runs/electrical-eco.rst) gives the ECO rounds that cleared the slew misses of release 1.0 and what they cost the core tree.
+Open: the core tree's insertion and skew, in `signoff/pending` with their figures and cause; [runs/electrical-eco.rst](runs/electrical-eco.rst) gives the ECO rounds that cleared the slew misses of release 1.0 and the last hold miss, and what they cost the core tree.
 Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst), in the integration notes and in the run records. Among them: the scrub sequencer counts probe reads taken and not yet returned in ten bits, so the scheduler must not hold more than 511 of them (found by the testbench, written in the integration notes); the block's own scrub reads are not held during a lane rejoin (a software precondition); density fill is not checked by the deck; the ECO steps' own extraction reads hold differently from sign-off's: up to 0.06 ns worse at tt and ff on the release 1.0 layout (delay cells that sign-off would not need), and up to 0.09 ns better in shift on the third round's layout (misses that the steps read as met).
 
 ## Release 1.0
