@@ -39,7 +39,7 @@ The open items, in `signoff/pending` with their attempts and what limits them: t
 | power on the workload | reported | 160.1 mW at tt_025C_1v80 (66.0 mW in the SRAMs, an estimate on their typical-only view) | `electrical-eco`, sixth round |
 | DRC, LVS, routing, antennas | clean | clean | `electrical-eco`, sixth round |
 | utilization, wire | reported | 53.1% of the core with the macros; 5,298 mm | `electrical-eco`, sixth round |
-| scan | eight chains within 10%, lockup latches | 8 chains of 1,693 to 1,694 flops, 11 lockup latches, shift simulation passes | `closure-eco` |
+| scan | eight chains within 10%, lockup latches | 8 chains of 1,693 to 1,694 flops, 11 lockup latches, shift simulation passes | `electrical-eco`, sixth round |
 
 ![Routed ckd_top, release 1.0 layout of run `closure-eco`: grey shading is the cell density, dark blocks are the seven SRAMs, blue boxes are the ten lane tiles along the south edge; red is the core clock trunk from the clock mux through the root, branch, pad and repeater buffers to the tree roots and clock gates, orange the rest of the core clock tree, and pale blue the other routing](runs/final.png)
 
