@@ -427,5 +427,5 @@ These stand against the ``closure-eco`` layout, whose whole sign-off run left el
      - none
 
 Not done in the ``closure-eco`` run: density fill (the deck does not check density), and any check inside the SRAMs.
-After this release, three more ECO rounds cleared the slew misses (runs, Electrical ECO), leaving one hold miss of 0.020 ns in shift at ff and a core tree of 4.176 ns and 1.050 ns of skew at ss; ``make handoff`` at the current commit writes the views of that later layout, and these notes have not yet been renewed from it.
+After this release, four more ECO rounds cleared the slew misses and then the last hold miss (runs, Electrical ECO): the sixth round's layout passes sign-off, with a core tree of 4.176 ns and 1.051 ns of skew at ss. ``make handoff`` at the current commit writes the views of that later layout, and these notes have not yet been renewed from it.
 The hand-off views of the ``closure-eco`` layout are written by ``make handoff`` with the kit's per-corner extraction rules, one corner a session.
