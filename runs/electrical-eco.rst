@@ -171,6 +171,7 @@ Findings
 - The ECO steps' own extraction and timing read hold in shift up to 0.09 ns better than sign-off on the routed third-round layout; the cause was not found.
 - Rounds three to five cleared every slew, capacitance and clock-pin miss and kept setup and the port registers within their bars, at the cost of core skew (0.717 to 1.050 ns at ss) and about 1,300 more cells; the sixth cleared the one hold miss that the hold steps could not reach.
 - Sign-off, whole run: **SIGNOFF PASS**, 29 checks passed (lock, frozen, rebuilt, levels and faults not applicable). Setup +0.218 ns (func, ss), hold +0.077 ns (shift, ff), no slew, capacitance or fanout miss, clock-pin slew 123.2 ps at tt, every port register near the mean, DRC, LVS, routing, antennas and the record pass. 64,363 placed cells, 160.07 mW, IR 0.05%, 53.1% of the core, 5,298 mm of wire. The final database's md5 is 5a32ab44.
+- ``signoff run signoff/ckd_top.toml --release`` on the same layout: SIGNOFF PASS, 29 passed, nothing open.
 - Clock report: core_clk 2.824 to 4.176 ns at ss, skew 1.051 ns; 0.598 ns of skew at tt; the other corners and shift mode pass. Gray-bus report, scan shift simulation (chains of 1,693 to 1,694 flops) and four-state simulation pass on this layout.
 
 .. list-table:: Sign-off of the later rounds (ss_100C_1v60 unless named)
