@@ -48,6 +48,13 @@ Closed: specification and review table, reference model, RTL of every unit (froz
 Open: the core tree's insertion and skew, in `signoff/pending` with their figures and cause; [runs/electrical-eco.rst](runs/electrical-eco.rst) gives the ECO rounds that cleared the slew misses of release 1.0 and the last hold miss, and what they cost the core tree.
 Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst), in the integration notes and in the run records. Among them: the scrub sequencer counts probe reads taken and not yet returned in ten bits, so the scheduler must not hold more than 511 of them (found by the testbench, written in the integration notes); the block's own scrub reads are not held during a lane rejoin (a software precondition); density fill is not checked by the deck; the ECO steps' own extraction reads hold differently from sign-off's: up to 0.06 ns worse at tt and ff on the release 1.0 layout (delay cells that sign-off would not need), and up to 0.09 ns better in shift on the third round's layout (misses that the steps read as met).
 
+## Release 1.1
+
+Release 1.1 is the layout that `make signoff` builds from commit a4dd322 (flow of commit e4e5ab7, the sixth ECO round; constraints and RTL as in release 1.0).
+`make signoff` in a clean checkout of that commit with an empty HOME rebuilt the sixth round from the stored fifth round and gave the same final database as the sign-off runs of the Status section, byte for byte (md5 5a32ab44), and built the hand-off views under `build/flow/handoff/`: the GDS, the abstract LEF, Liberty for ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (one session a corner), SPEF for each corner, the netlist with and without supplies, and a stand-alone SDC for `func` and for `shift`.
+On that database, `signoff run signoff/ckd_top.toml --release` ended in **SIGNOFF PASS** (29 passed, nothing open), and so did the whole sign-off run (runs/electrical-eco.rst, sixth round).
+The miss that stands in this release is the project's own: the core clock tree at 4.176 ns of insertion and 1.051 ns of skew at ss, against 3.0 and 0.6 ns. The integration notes and the clock record still give the release 1.0 layout's figures and say so.
+
 ## Release 1.0
 
 Release 1.0 is the layout that `make signoff` builds from commit 99799f2 (flow, constraints and RTL; the commits up to 293bbbb change only the pending rows, the records and the documents). The commits after 293bbbb add the third to sixth ECO rounds of the Status section. `signoff run signoff/ckd_top.toml --release` on the sixth round's layout (the folder of its own of the Status section, scripts of commit e4e5ab7) ended in **SIGNOFF PASS** (29 passed, none open). No release has been declared from it yet: its hand-off views and a clean-checkout rebuild had not been finished when this was written.
