@@ -57,7 +57,7 @@ The miss that stands in this release is the project's own: the core clock tree a
 
 ## Release 1.0
 
-Release 1.0 is the layout that `make signoff` builds from commit 99799f2 (flow, constraints and RTL; the commits up to 293bbbb change only the pending rows, the records and the documents). The commits after 293bbbb add the third to sixth ECO rounds of the Status section. `signoff run signoff/ckd_top.toml --release` on the sixth round's layout (the folder of its own of the Status section, scripts of commit e4e5ab7) ended in **SIGNOFF PASS** (29 passed, none open). No release has been declared from it yet: its hand-off views and a clean-checkout rebuild had not been finished when this was written.
+Release 1.0 is the layout that `make signoff` builds from commit 99799f2 (flow, constraints and RTL; the commits up to 293bbbb change only the pending rows, the records and the documents). The commits after 293bbbb add the third to sixth ECO rounds of the Status section, from which release 1.1 above is declared.
 A whole sign-off run with `--record` on commit 22d5ef4, on that layout, ended in **SIGNOFF OPEN** (27 checks passed, electrical open) and renewed `runs/signoff.csv`.
 `signoff run signoff/ckd_top.toml --release` on the same layout and commit, started beside the recording run, ended in **SIGNOFF FAIL**: electrical, which the release bars allow no pending row for, and record, which it read before the recording run had renewed the file. Release 1.0 is therefore declared with its misses standing, not as signed off.
 Views delivered, built by `make handoff` under `build/flow/handoff/` and not committed: the GDS, the abstract LEF, Liberty for ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (one session a corner), SPEF for each corner, the netlist with and without supplies, and a stand-alone SDC for `func` and for `shift`. How to use them is in [doc/integration.rst](doc/integration.rst), and the clock record of every clock at every corner is in [runs/clock-record.rst](runs/clock-record.rst).
