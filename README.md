@@ -41,7 +41,7 @@ The open items, in `signoff/pending` with their attempts and what limits them: t
 | utilization, wire | reported | 53.1% of the core with the macros; 5,298 mm | `electrical-eco`, sixth round |
 | scan | eight chains within 10%, lockup latches | 8 chains of 1,693 to 1,694 flops, 11 lockup latches, shift simulation passes | `electrical-eco`, sixth round |
 
-![Routed ckd_top, release 1.0 layout of run `closure-eco`: grey shading is the cell density, dark blocks are the seven SRAMs, blue boxes are the ten lane tiles along the south edge; red is the core clock trunk from the clock mux through the root, branch, pad and repeater buffers to the tree roots and clock gates, orange the rest of the core clock tree, and pale blue the other routing](runs/final.png)
+![Routed ckd_top, release 1.1 layout of run `electrical-eco`, sixth round: grey shading is the cell density, dark blocks are the seven SRAMs, blue boxes are the ten lane tiles along the south edge; red is the core clock trunk from the clock mux through the root, branch, pad and repeater buffers to the tree roots and clock gates, orange the rest of the core clock tree, and pale blue the other routing](runs/final.png)
 
 Closed: specification and review table, reference model, RTL of every unit (frozen), self-checking testbench with a test for every mutant it can reach and proofs for the ones it cannot, constraints for both modes, the flow from synthesis to GDS with six ECO rounds on the routed database, slew, capacitance and fanout at every corner, the hand-off views at three corners, scan chains with lockup latches and the shift simulation, port buffers, the Gray buses, the crossings, setup and hold in every mode and corner, clock-pin slew, and the project's own checks (each seen to fail on a bad input under `tests/cases/`).
 
