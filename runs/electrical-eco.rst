@@ -172,6 +172,7 @@ Findings
 - Rounds three to five cleared every slew, capacitance and clock-pin miss and kept setup and the port registers within their bars, at the cost of core skew (0.717 to 1.050 ns at ss) and about 1,300 more cells; the sixth cleared the one hold miss that the hold steps could not reach.
 - Sign-off, whole run: **SIGNOFF PASS**, 29 checks passed (lock, frozen, rebuilt, levels and faults not applicable). Setup +0.218 ns (func, ss), hold +0.077 ns (shift, ff), no slew, capacitance or fanout miss, clock-pin slew 123.2 ps at tt, every port register near the mean, DRC, LVS, routing, antennas and the record pass. 64,363 placed cells, 160.07 mW, IR 0.05%, 53.1% of the core, 5,298 mm of wire. The final database's md5 is 5a32ab44.
 - ``signoff run signoff/ckd_top.toml --release`` on the same layout: SIGNOFF PASS, 29 passed, nothing open.
+- ``make signoff`` in a clean checkout of commit a4dd322 with an empty HOME rebuilt the sixth round from its stored fifth round: ``eco6.odb`` and ``final.odb`` came out byte for byte as above (md5 22845792 and 5a32ab44), the hand-off views were written, and its sign-off run ended in SIGNOFF PASS (29 passed).
 - Clock report: core_clk 2.824 to 4.176 ns at ss, skew 1.051 ns; 0.598 ns of skew at tt; the other corners and shift mode pass. Gray-bus report, scan shift simulation (chains of 1,693 to 1,694 flops) and four-state simulation pass on this layout.
 
 .. list-table:: Sign-off of the later rounds (ss_100C_1v60 unless named)

@@ -52,7 +52,7 @@ Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst), i
 
 Release 1.1 is the layout that `make signoff` builds from commit a4dd322 (flow of commit e4e5ab7, the sixth ECO round; constraints and RTL as in release 1.0).
 `make signoff` in a clean checkout of that commit with an empty HOME rebuilt the sixth round from the stored fifth round and gave the same final database as the sign-off runs of the Status section, byte for byte (md5 5a32ab44), and built the hand-off views under `build/flow/handoff/`: the GDS, the abstract LEF, Liberty for ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (one session a corner), SPEF for each corner, the netlist with and without supplies, and a stand-alone SDC for `func` and for `shift`.
-On that database, `signoff run signoff/ckd_top.toml --release` ended in **SIGNOFF PASS** (29 passed, nothing open), and so did the whole sign-off run (runs/electrical-eco.rst, sixth round).
+On that database, `signoff run signoff/ckd_top.toml --release` ended in **SIGNOFF PASS** (29 passed, nothing open), and so did the whole sign-off run (runs/electrical-eco.rst, sixth round) and the clean checkout's own sign-off step of `make signoff` (29 passed; its project checks after it had not ended when this was written).
 The miss that stands in this release is the project's own: the core clock tree at 4.176 ns of insertion and 1.051 ns of skew at ss, against 3.0 and 0.6 ns. The integration notes still give the release 1.0 layout's figures and say so; the clock record (runs/clock-record.rst) is from release 1.1.
 
 ## Release 1.0
