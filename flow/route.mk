@@ -2,7 +2,7 @@ HANDOFF_DIR := $(FLOW_OUT)/handoff
 FUNC_SDC    := $(CKD_ROOT)/constraints/ckd_func.sdc
 SHIFT_SDC   := $(CKD_ROOT)/constraints/ckd_shift.sdc
 
-.PHONY: grt droute route eco_edit eco_droute eco eco2_edit eco2_droute eco2 eco3_edit eco3_droute eco3 eco4_edit eco4_droute eco4 eco5_edit eco5_droute eco5 eco6_edit eco6_droute eco6 final handoff final_gds_bad
+.PHONY: grt droute route eco_edit eco_droute eco eco2_edit eco2_droute eco2 eco3_edit eco3_droute eco3 eco4_edit eco4_droute eco4 eco5_edit eco5_droute eco5 eco6_edit eco6_droute eco6 eco7_edit eco7_droute eco7 final handoff final_gds_bad
 
 grt: $(FLOW_OUT)/grt.odb
 droute: $(FLOW_OUT)/droute.odb
@@ -25,6 +25,9 @@ eco5: $(FLOW_OUT)/eco5.odb
 eco6_edit: $(FLOW_OUT)/eco6_edit.odb
 eco6_droute: $(FLOW_OUT)/eco6_droute.odb
 eco6: $(FLOW_OUT)/eco6.odb
+eco7_edit: $(FLOW_OUT)/eco7_edit.odb
+eco7_droute: $(FLOW_OUT)/eco7_droute.odb
+eco7: $(FLOW_OUT)/eco7.odb
 final: $(FLOW_OUT)/final.gds
 handoff: $(HANDOFF_DIR)/ckd_shift.sdc
 
@@ -49,7 +52,10 @@ $(eval $(call stage_inputs,eco5,$(FLOW_OUT)/eco5_droute.odb $(FLOW_SDC) $(SETTIN
 $(eval $(call stage_inputs,eco6_edit,$(FLOW_OUT)/eco5.odb $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/eco_scan_hold.tcl,$(FLOW_OUT)/eco5.odb))
 $(eval $(call stage_inputs,eco6_droute,$(FLOW_OUT)/eco6_edit.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/eco6_edit.odb))
 $(eval $(call stage_inputs,eco6,$(FLOW_OUT)/eco6_droute.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/eco6_droute.odb))
-$(eval $(call stage_inputs,final,$(FLOW_OUT)/eco6.odb $(SETTINGS) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/gds.py $(FLOW_DIR)/route_picture.py $(FLOW_OUT)/place.def,$(FLOW_OUT)/eco6.odb))
+$(eval $(call stage_inputs,eco7_edit,$(FLOW_OUT)/eco6.odb $(FLOW_OUT)/floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/eco_clock_balance.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_scan_hold.tcl,$(FLOW_OUT)/eco6.odb))
+$(eval $(call stage_inputs,eco7_droute,$(FLOW_OUT)/eco7_edit.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/eco7_edit.odb))
+$(eval $(call stage_inputs,eco7,$(FLOW_OUT)/eco7_droute.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/eco7_droute.odb))
+$(eval $(call stage_inputs,final,$(FLOW_OUT)/eco7.odb $(SETTINGS) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/gds.py $(FLOW_DIR)/route_picture.py $(FLOW_OUT)/place.def,$(FLOW_OUT)/eco7.odb))
 $(eval $(call stage_inputs,handoff,$(FLOW_OUT)/final.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/handoff_sdc.tcl,$(FLOW_OUT)/final.gds))
 
 # GLOBAL AND DETAILED ROUTING
@@ -195,6 +201,35 @@ $(FLOW_OUT)/eco6_droute.odb: $(FLOW_OUT)/eco6_droute.inputs
 
 $(FLOW_OUT)/eco6.odb: $(FLOW_OUT)/eco6.inputs
 	cd $(CKD_ROOT) && ECO_ROUND=6 ECO_ROUTE_STEP=antenna $(OPENROAD_ROUTE) $(FLOW_OUT)/eco6_antenna.log $(FLOW_DIR)/eco_route.tcl
+
+# SEVENTH ECO ROUND: CORE CLOCK BALANCE
+# The sixth round's layout met every sign-off check, but its core sinks'
+# late arrivals at ss spread over 1.051 ns against 0.6 ns. One step pads the
+# early part of the core tree toward the latest sink (flow/eco_clock_balance.tcl),
+# the steps of eco.tcl mend hold and setup around the pads in every mode and
+# corner, and the scan-input steps of the sixth round follow; then the
+# detailed route and antenna rounds.
+$(FLOW_OUT)/eco7_edit.odb: $(FLOW_OUT)/eco7_edit.inputs
+	cd $(CKD_ROOT) && ECO_ROUND=7 ECO_INPUT=$(FLOW_OUT)/eco6.odb ECO_OUTPUT=$(FLOW_OUT)/eco7_balance.odb \
+	    $(OPENROAD_ROUTE) $(FLOW_OUT)/eco7_balance.log $(FLOW_DIR)/eco_clock_balance.tcl
+	@input=$(FLOW_OUT)/eco7_balance.odb; \
+	for step in $(ECO3_STEPS); do \
+	    (cd $(CKD_ROOT) && ECO_ROUND=7 ECO_STEP=$$step ECO_INPUT=$$input ECO_OUTPUT=$(FLOW_OUT)/eco7_$$step.odb \
+	        $(OPENROAD_ROUTE) $(FLOW_OUT)/eco7_$$step.log $(FLOW_DIR)/eco.tcl) || exit 1; \
+	    input=$(FLOW_OUT)/eco7_$$step.odb; \
+	done; \
+	for corner in slow typical fast; do \
+	    (cd $(CKD_ROOT) && ECO_ROUND=7 ECO_CORNER=$$corner ECO_INPUT=$$input ECO_OUTPUT=$(FLOW_OUT)/eco7_scan_hold_$$corner.odb \
+	        $(OPENROAD_ROUTE) $(FLOW_OUT)/eco7_scan_hold_$$corner.log $(FLOW_DIR)/eco_scan_hold.tcl) || exit 1; \
+	    input=$(FLOW_OUT)/eco7_scan_hold_$$corner.odb; \
+	done; \
+	cp $$input $@
+
+$(FLOW_OUT)/eco7_droute.odb: $(FLOW_OUT)/eco7_droute.inputs
+	cd $(CKD_ROOT) && ECO_ROUND=7 ECO_ROUTE_STEP=droute $(OPENROAD_ROUTE) $(FLOW_OUT)/eco7_droute.log $(FLOW_DIR)/eco_route.tcl
+
+$(FLOW_OUT)/eco7.odb: $(FLOW_OUT)/eco7.inputs
+	cd $(CKD_ROOT) && ECO_ROUND=7 ECO_ROUTE_STEP=antenna $(OPENROAD_ROUTE) $(FLOW_OUT)/eco7_antenna.log $(FLOW_DIR)/eco_route.tcl
 
 # FILL, DATABASE, NETLISTS AND GDS
 # The GDS is written last, so it stands for the whole stage.
