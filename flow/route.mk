@@ -2,7 +2,7 @@ HANDOFF_DIR := $(FLOW_OUT)/handoff
 FUNC_SDC    := $(CKD_ROOT)/constraints/ckd_func.sdc
 SHIFT_SDC   := $(CKD_ROOT)/constraints/ckd_shift.sdc
 
-.PHONY: grt droute route eco_edit eco_droute eco eco2_edit eco2_droute eco2 eco3_edit eco3_droute eco3 eco4_edit eco4_droute eco4 eco5_edit eco5_droute eco5 eco6_edit eco6_droute eco6 eco7_edit eco7_droute eco7 final handoff final_gds_bad
+.PHONY: grt droute route eco_edit eco_droute eco eco2_edit eco2_droute eco2 eco3_edit eco3_droute eco3 eco4_edit eco4_droute eco4 eco5_edit eco5_droute eco5 eco6_edit eco6_droute eco6 eco7_edit eco7_droute eco7 eco8_edit eco8_droute eco8 final handoff final_gds_bad
 
 grt: $(FLOW_OUT)/grt.odb
 droute: $(FLOW_OUT)/droute.odb
@@ -28,6 +28,9 @@ eco6: $(FLOW_OUT)/eco6.odb
 eco7_edit: $(FLOW_OUT)/eco7_edit.odb
 eco7_droute: $(FLOW_OUT)/eco7_droute.odb
 eco7: $(FLOW_OUT)/eco7.odb
+eco8_edit: $(FLOW_OUT)/eco8_edit.odb
+eco8_droute: $(FLOW_OUT)/eco8_droute.odb
+eco8: $(FLOW_OUT)/eco8.odb
 final: $(FLOW_OUT)/final.gds
 handoff: $(HANDOFF_DIR)/ckd_shift.sdc
 
@@ -55,7 +58,10 @@ $(eval $(call stage_inputs,eco6,$(FLOW_OUT)/eco6_droute.odb $(FLOW_SDC) $(SETTIN
 $(eval $(call stage_inputs,eco7_edit,$(FLOW_OUT)/eco6.odb $(FLOW_OUT)/floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/eco_clock_balance.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_scan_hold.tcl,$(FLOW_OUT)/eco6.odb))
 $(eval $(call stage_inputs,eco7_droute,$(FLOW_OUT)/eco7_edit.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/eco7_edit.odb))
 $(eval $(call stage_inputs,eco7,$(FLOW_OUT)/eco7_droute.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/eco7_droute.odb))
-$(eval $(call stage_inputs,final,$(FLOW_OUT)/eco7.odb $(SETTINGS) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/gds.py $(FLOW_DIR)/route_picture.py $(FLOW_OUT)/place.def,$(FLOW_OUT)/eco7.odb))
+$(eval $(call stage_inputs,eco8_edit,$(FLOW_OUT)/eco7.odb $(FLOW_OUT)/floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/eco.tcl,$(FLOW_OUT)/eco7.odb))
+$(eval $(call stage_inputs,eco8_droute,$(FLOW_OUT)/eco8_edit.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/eco8_edit.odb))
+$(eval $(call stage_inputs,eco8,$(FLOW_OUT)/eco8_droute.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/eco8_droute.odb))
+$(eval $(call stage_inputs,final,$(FLOW_OUT)/eco8.odb $(SETTINGS) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/gds.py $(FLOW_DIR)/route_picture.py $(FLOW_OUT)/place.def,$(FLOW_OUT)/eco8.odb))
 $(eval $(call stage_inputs,handoff,$(FLOW_OUT)/final.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/handoff_sdc.tcl,$(FLOW_OUT)/final.gds))
 
 # GLOBAL AND DETAILED ROUTING
@@ -230,6 +236,31 @@ $(FLOW_OUT)/eco7_droute.odb: $(FLOW_OUT)/eco7_droute.inputs
 
 $(FLOW_OUT)/eco7.odb: $(FLOW_OUT)/eco7.inputs
 	cd $(CKD_ROOT) && ECO_ROUND=7 ECO_ROUTE_STEP=antenna $(OPENROAD_ROUTE) $(FLOW_OUT)/eco7_antenna.log $(FLOW_DIR)/eco_route.tcl
+
+# EIGHTH ECO ROUND
+# Sign-off on the seventh round's layout passed slack in every mode and
+# corner, but found one signal net over the slew limit at ss (0.766 ns at
+# five pins of net24546, a placement buffer's 390 um net out of the root's
+# corner, whose route the seventh round's clock nets there had moved). The
+# steps of eco.tcl run once more on the routed result, where the slow step's
+# electrical repair sees that net's routed wire; then the detailed route and
+# antenna rounds. eco_electrical.tcl is not run: it would clone or buffer the
+# clock nets whose slew lies between its 0.70 ns target and the limit, and so
+# move the arrivals that the seventh round balanced.
+$(FLOW_OUT)/eco8_edit.odb: $(FLOW_OUT)/eco8_edit.inputs
+	@input=$(FLOW_OUT)/eco7.odb; \
+	for step in $(ECO3_STEPS); do \
+	    (cd $(CKD_ROOT) && ECO_ROUND=8 ECO_STEP=$$step ECO_INPUT=$$input ECO_OUTPUT=$(FLOW_OUT)/eco8_$$step.odb \
+	        $(OPENROAD_ROUTE) $(FLOW_OUT)/eco8_$$step.log $(FLOW_DIR)/eco.tcl) || exit 1; \
+	    input=$(FLOW_OUT)/eco8_$$step.odb; \
+	done; \
+	cp $$input $@
+
+$(FLOW_OUT)/eco8_droute.odb: $(FLOW_OUT)/eco8_droute.inputs
+	cd $(CKD_ROOT) && ECO_ROUND=8 ECO_ROUTE_STEP=droute $(OPENROAD_ROUTE) $(FLOW_OUT)/eco8_droute.log $(FLOW_DIR)/eco_route.tcl
+
+$(FLOW_OUT)/eco8.odb: $(FLOW_OUT)/eco8.inputs
+	cd $(CKD_ROOT) && ECO_ROUND=8 ECO_ROUTE_STEP=antenna $(OPENROAD_ROUTE) $(FLOW_OUT)/eco8_antenna.log $(FLOW_DIR)/eco_route.tcl
 
 # FILL, DATABASE, NETLISTS AND GDS
 # The GDS is written last, so it stands for the whole stage.
