@@ -5,7 +5,7 @@ Integration notes
 These notes give the owner of the level above what is needed to place, power, clock and scan the block.
 What the ports and registers do is in the interface note (Aquamarine-CKD interface), and how the block works is in the plan (Aquamarine-CKD plan).
 
-This is release 1.0 of the block. It is not signed off: its open misses are listed at the end. Figures marked ``closure-eco`` come from the release run (``make signoff`` on a clean checkout of commit 99799f2, the layout after two ECO rounds on the routed database).
+This is release 1.2 of the block. Its layout passes sign-off (SIGNOFF PASS); the miss that stands is the project's own, the core tree's insertion delay, listed at the end. Figures marked ``clock-balance`` come from that run's record (runs, Clock balance): the layout after eight ECO rounds on the routed database, which ``make signoff`` builds from commit cf68248.
 
 Outline and layers
 ------------------
@@ -126,7 +126,7 @@ The block's share is its own drop from ideal supplies at the strap pins, and the
    :header-rows: 1
 
    * - figure, on the testbench workload at tt_025C_1v80
-     - ``closure-eco``
+     - ``clock-balance``
    * - static IR drop, VDD
      - 0.048% (0.86 mV)
    * - static IR drop, VSS
@@ -134,11 +134,11 @@ The block's share is its own drop from ideal supplies at the strap pins, and the
    * - drop left to the level above, to the strap pins
      - 2.95% per rail
    * - power
-     - 158.6 mW
+     - 161.0 mW
    * - of which SRAMs
      - 66.0 mW (6 mW each plus their Liberty power)
    * - of which clock
-     - 25.4 mW
+     - 26.8 mW
 
 These figures are estimates, since the SRAM power is assumed (see Typical-only SRAM view).
 
@@ -172,7 +172,7 @@ Clocks
 The functional clocks are asynchronous to each other, so the level above needs no balancing between them.
 The PHY read slices are timed against their strobe edge at the pin, so the strobe trees need no balancing at the top either.
 The ports on ``core_clk`` (scheduler, front end and PHY write) and on ``apb_pclk`` meet neighbours that share their edge.
-The specification limits the core tree to 3.0 ns of insertion and 0.6 ns of skew at ss, and the ``closure-eco`` tree misses both (4.119 and 0.717 ns).
+The specification limits the core tree to 3.0 ns of insertion and 0.6 ns of skew at ss. The ``clock-balance`` tree meets the skew (0.537 ns) and misses the insertion (4.152 ns).
 
 Every port budget counts from the mean arrival of its clock at the block's registers (the SDC picks the register nearest that mean as the reference pin at each corner).
 The Liberty model of each corner folds the tree into its setup, hold and clock-to-output arcs, so the level above times the block against its clock pins.
@@ -181,23 +181,23 @@ To balance a neighbour's tree to the block's registers, use the arrivals below.
 Arrival at the registers after the clock pin, as routed and extracted:
 
 ================================ ============ ================================ ============================
-clock                            corner       arrival, ``closure-eco`` (ns)    skew, ``closure-eco`` (ns)
+clock                            corner       arrival, ``clock-balance`` (ns)  skew, ``clock-balance`` (ns)
 ================================ ============ ================================ ============================
-``core_clk``                     ss_100C_1v60 3.074 to 4.119                   0.717
-``core_clk``                     tt_025C_1v80 1.676 to 2.319                   0.465
-``core_clk``                     ff_n40C_1v95 1.085 to 1.509                   0.309
-``phy_rd{d}_clk``, ten trees     ss_100C_1v60 2.103 to 2.884                   0.335 in the worst lane
-``phy_rd{d}_clk``, ten trees     tt_025C_1v80 1.151 to 1.545                   0.157 in the worst lane
-``phy_rd{d}_clk``, ten trees     ff_n40C_1v95 0.767 to 1.008                   0.087 in the worst lane
+``core_clk``                     ss_100C_1v60 3.267 to 4.152                   0.537
+``core_clk``                     tt_025C_1v80 1.783 to 2.320                   0.348
+``core_clk``                     ff_n40C_1v95 1.166 to 1.522                   0.232
+``phy_rd{d}_clk``, ten trees     ss_100C_1v60 2.104 to 2.884                   0.334 in the worst lane
+``phy_rd{d}_clk``, ten trees     tt_025C_1v80 1.152 to 1.545                   0.156 in the worst lane
+``phy_rd{d}_clk``, ten trees     ff_n40C_1v95 0.768 to 1.008                   0.087 in the worst lane
 ``apb_pclk``                     ss_100C_1v60 1.315 to 1.472                   0.016
-``apb_pclk``                     tt_025C_1v80 0.721 to 0.808                   0.010
-``apb_pclk``                     ff_n40C_1v95 0.480 to 0.537                   0.007
-``scan_clk``, shift              ss_100C_1v60 7.424 to 9.334                   1.126
-``scan_clk``, shift              tt_025C_1v80 4.061 to 5.062                   0.573
-``scan_clk``, shift              ff_n40C_1v95 2.632 to 3.239                   0.330
+``apb_pclk``                     tt_025C_1v80 0.720 to 0.807                   0.010
+``apb_pclk``                     ff_n40C_1v95 0.479 to 0.537                   0.007
+``scan_clk``, shift              ss_100C_1v60 7.424 to 9.428                   1.220
+``scan_clk``, shift              tt_025C_1v80 4.061 to 5.063                   0.574
+``scan_clk``, shift              ff_n40C_1v95 2.632 to 3.252                   0.342
 ================================ ============ ================================ ============================
 
-These come from the project's clock report on the ``closure-eco`` layout with sign-off's parasitics of each corner. The clock record (runs, Clock record) gives each of the ten strobe trees on its own.
+These come from the project's clock report on the ``clock-balance`` layout with sign-off's parasitics of each corner; each range runs from the earliest early arrival to the latest late arrival, and the skew is the spread of the late arrivals. The clock record (runs, Clock record) gives each of the ten strobe trees on its own.
 
 In shift mode ``scan_clk`` passes delay buffers ahead of each port mux, which bring the mean arrivals of the twelve trees within 0.35 ns of each other.
 
@@ -207,7 +207,7 @@ Port budgets
 The budgets are the specification's and stand in ``constraints/ckd_func.sdc`` and ``constraints/ckd_shift.sdc``.
 Each is the delay outside the block, and the block keeps the rest of the period less 0.4 ns of setup uncertainty.
 The SDC assumes that a ``sky130_fd_sc_hd__buf_2`` drives every input and that every output sees 20 fF.
-The slacks are the worst over each interface in the ``closure-eco`` sign-off timing, at ss for setup and at the worst corner for hold, with the port that gives each (``scripts/port_slack_table.py`` on that run's timing tables).
+The slacks are the worst over each interface in the ``clock-balance`` sign-off timing, at ss for setup and at the worst corner for hold, with the port that gives each (``scripts/port_slack_table.py`` on that run's timing tables).
 
 .. list-table::
    :header-rows: 1
@@ -220,33 +220,33 @@ The slacks are the worst over each interface in the ``closure-eco`` sign-off tim
    * - PHY read slices, in
      - own strobe, edge at the pin
      - valid 1.0 to 6.0 after the edge
-     - 4.681 (``phy_rd6_data[14]``)
+     - 4.683 (``phy_rd6_data[14]``)
      - 0.541 at ss (``phy_rd1_data[22]``)
    * - PHY write, out
      - ``core_clk``, mean arrival
      - 5.3
-     - 4.890 (``phy_wr_data[214]``)
-     - 0.218 at ff (``phy_wr_data[165]``)
+     - 4.975 (``phy_wr_data[17]``)
+     - 0.246 at ff (``phy_wr_data[45]``)
    * - front end, in
      - ``core_clk``, mean arrival
      - 6.6
-     - 0.731 (``fe_rd_ready``)
-     - 0.232 at ff (``fe_wr_data[8]``)
+     - 0.441 (``fe_rd_ready``)
+     - 0.279 at ff (``fe_wr_data[77]``)
    * - front end, out
      - ``core_clk``, mean arrival
      - 6.6
-     - 2.919 (``fe_wr_ready``)
-     - 0.174 at ff (``fe_rd_data[196]``)
+     - 2.816 (``fe_wr_ready``)
+     - 0.217 at ff (``fe_rd_data[88]``)
    * - scheduler, in
      - ``core_clk``, mean arrival
      - 7.3
-     - 0.641 (``sch_scrub_ready``)
-     - 0.267 at ff (``sch_issue_addr[13]``)
+     - 0.696 (``sch_scrub_ready``)
+     - 0.334 at ff (``sch_issue_addr[18]``)
    * - scheduler, out
      - ``core_clk``, mean arrival
      - 7.3
-     - 2.364 (``sch_scrub_cmd[11]``)
-     - 0.708 at ff (``sch_scrub_valid``)
+     - 2.458 (``sch_scrub_cmd[11]``)
+     - 0.670 at ff (``sch_scrub_cmd[15]``)
    * - APB, in
      - ``apb_pclk``, mean arrival
      - 18.0
@@ -260,16 +260,16 @@ The slacks are the worst over each interface in the ``closure-eco`` sign-off tim
    * - every port in shift mode, in
      - ``scan_clk``, mean arrival
      - 16.0
-     - 16.446 (``apb_psel``)
-     - 0.056 at ff (``fe_wr_data[8]``)
+     - 16.351 (``apb_psel``)
+     - 0.085 at ff (``fe_wr_data[77]``)
    * - every port in shift mode, out
      - ``scan_clk``, mean arrival
      - 16.0
-     - 19.690 (``scan_out[4]``)
-     - 0.186 at ff (``fe_rd_data[196]``)
+     - 19.689 (``scan_out[4]``)
+     - 0.239 at ff (``apb_pslverr``)
 
 The minimum outside delay is 0 ns for every port timed on ``core_clk``, ``apb_pclk`` or ``scan_clk``.
-The registers on port paths lie within 0.34 ns of the mean arrival at ss (``core_clk``, mean 3.53 ns, ``closure-eco``), inside sign-off's 0.5 ns.
+The registers on port paths lie within 0.27 ns of the mean arrival at ss (``core_clk``, mean 3.66 ns, ``clock-balance``), inside sign-off's 0.5 ns.
 
 In functional mode the resets and the scan ports are asynchronous. The resets are bounded to 6.0 ns from the pin to every synchronizer and the scan ports to one core period, with no hold check.
 
@@ -323,7 +323,7 @@ Shift is the only test mode that the constraints time, with ``scan_mode`` and ``
 
 Every one of the 13,550 registers is a scan flop. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and the chains follow the clock trees in the order APB, core, then lanes 9 down to 0.
 Where a chain passes from one tree to the next, a lockup latch (``dlxtn``, named ``scan_lockup_<n>``) on the launching flop's clock net holds the bit for the low phase of that clock, so that skew between the trees cannot cause a hold miss.
-The scan stage ends no tree's segment of a chain on the first stage of a synchronizer, and the crossings check passes on the ``closure-eco`` layout.
+The scan stage ends no tree's segment of a chain on the first stage of a synchronizer, and the crossings check passes on the ``clock-balance`` layout.
 
 ===== ===== ===================== ==============
 chain flops trees, in shift order lockup latches
@@ -338,7 +338,7 @@ chain flops trees, in shift order lockup latches
 7     1,693 lanes 2, 1, 0         2
 ===== ===== ===================== ==============
 
-The scan shift simulation passes on the ``closure-eco`` layout with these lengths.
+The scan shift simulation passes on the ``clock-balance`` layout with these lengths.
 
 Rules the neighbours keep
 -------------------------
@@ -408,7 +408,7 @@ The timing models leave out the SDC's input driving cells, derates and uncertain
 Open misses
 -----------
 
-These stand against the ``closure-eco`` layout, whose whole sign-off run left electrical open; setup, hold and clock-pin slew pass in both modes at every corner.
+This stands against the ``clock-balance`` layout, whose whole sign-off run passed (SIGNOFF PASS): setup, hold, slew, capacitance, fanout and clock-pin slew pass in both modes at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -417,15 +417,8 @@ These stand against the ``closure-eco`` layout, whose whole sign-off run left el
      - figure
      - what it means at the boundary
    * - core tree insertion
-     - 4.119 ns against 3.0 ns at ss
-     - the scheduler and the PHY write path must be balanced to the arrivals in Clocks (mean 3.53 ns at ss), not to 3.0 ns
-   * - core tree skew
-     - 0.717 ns against 0.6 ns at ss
-     - none beyond the block's own paths
-   * - slew
-     - 46 pins over 0.75 ns at ss (worst 0.984 ns), none at tt or ff: 35 on the branch wires to the clock gates and one tree-builder level, 11 on five lane buffer nets
-     - none
+     - 4.152 ns against 3.0 ns at ss
+     - the scheduler and the PHY write path must be balanced to the arrivals in Clocks (mean 3.66 ns at ss), not to 3.0 ns
 
-Not done in the ``closure-eco`` run: density fill (the deck does not check density), and any check inside the SRAMs.
-After this release, four more ECO rounds cleared the slew misses and then the last hold miss (runs, Electrical ECO): the sixth round's layout passes sign-off, with a core tree of 4.176 ns and 1.051 ns of skew at ss. ``make handoff`` at the current commit writes the views of that later layout, and these notes have not yet been renewed from it.
-The hand-off views of the ``closure-eco`` layout are written by ``make handoff`` with the kit's per-corner extraction rules, one corner a session.
+Not done in the ``clock-balance`` run: density fill (the deck does not check density), and any check inside the SRAMs.
+The hand-off views of the ``clock-balance`` layout are written by ``make handoff`` with the kit's per-corner extraction rules, one corner a session.

@@ -207,3 +207,23 @@ Timing at placement is at ss_100C_1v60 with ideal clocks, 5% derates, 10% on the
      - 0
      - 0 (router and KLayout deck)
      - die 4,925,016 um2, 53.1% of the core
+   * - `clock-balance <clock-balance.rst>`_, seventh round
+     - 376ae74, flow of commit 156b56d
+     - seventh ECO round (core clock balance), routed, filled; sign-off stopped after slack and electrical: electrical open (5 slew pins at ss on one net, worst 0.766 ns); core skew 0.531 ns at ss on the kit's extraction
+     - not read
+     - setup met in every mode and corner
+     - 0.00
+     - met in both modes at every corner
+     - 0
+     - 0 (router)
+     - die 4,925,016 um2
+   * - `clock-balance <clock-balance.rst>`_, eighth round
+     - 376ae74, flow of commit cf68248
+     - eighth ECO round, routed, filled, GDS, whole sign-off run: SIGNOFF PASS; core skew 0.537 ns at ss (met), insertion 4.152 ns (open)
+     - 64,642 placed
+     - +0.217 (setup met)
+     - 0.00
+     - +0.079 ns worst, met in both modes at every corner
+     - 0
+     - 0 (router and KLayout deck)
+     - die 4,925,016 um2, 53.1% of the core

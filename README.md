@@ -3,7 +3,7 @@
 Aquamarine-CKD is the chipkill data path of a space-grade DDR2 controller, built as one flat block, `ckd_top`, in sky130hd.
 It captures ten x8 devices on their own strobe clocks, aligns them into the 75 MHz core clock, and corrects four RS(10,8) codewords (256 data bits) per core cycle, with one bad symbol or up to two erased devices per codeword.
 Writes pass through four encoders. Beside the codec sit four histogram banks, a probe checker and device classifier, an error log, a rebuild queue with a scrub sequencer, and APB3 registers.
-The design has about 42,000 cells after synthesis (64,363 placed in run `electrical-eco`, sixth round, with buffers, clock tree and diodes) and seven SRAMs.
+The design has about 42,000 cells after synthesis (64,642 placed in run `clock-balance`, eighth round, with buffers, clock tree and diodes) and seven SRAMs.
 
 ![Placed ckd_top: three 2 kbyte SRAMs in the west column, four 1 kbyte SRAMs in the east wing, the lane band along the south edge](runs/place.png)
 
@@ -12,10 +12,10 @@ Runs and their records are in [runs/](runs/README.rst).
 
 ## Status
 
-The layout of commit e4e5ab7 **passes sign-off**: a whole sign-off run (sign-off version 1.6d) ended in SIGNOFF PASS with 29 checks passed and the rest not applicable (lock, frozen, rebuilt, levels, faults). The project's own clock report still fails on the core tree, whose insertion and skew at ss miss the specification's 3.0 and 0.6 ns.
-The figures below come from run `electrical-eco` (runs/electrical-eco.rst), sixth ECO round: the sixth round's step, detailed route, antenna check, final stage and that sign-off run, in a folder of its own with the scripts of commit e4e5ab7, on the fifth round's routed database as the clean checkout's `make signoff` of commit baee0eb had built it (the two copies are byte for byte the same, md5 7c232c5e). That chain reused by content the stages up to the second ECO round from run `closure-eco` (release 1.0, commit 99799f2): both rounds ran again with the changed ECO script and gave their databases byte for byte. The RTL is frozen at commit 376ae74 (see the RTL freeze section of the specification).
-Every sign-off check passes: setup and hold in both modes at every corner (+0.218 and +0.077 ns worst), slew, capacitance and fanout at every corner, clock-pin slew, every port register near the mean clock arrival, crossings, port buffers, DRC, LVS, routing, antennas, the power grid, IR drop, equivalence, gate-level simulation, coverage, mutants and the record.
-The open items, in `signoff/pending` with their attempts and what limits them: the core clock tree at 4.176 ns of insertion and 1.051 ns of skew at ss against 3.0 and 0.6 ns (4.119 and 0.717 ns in release 1.0, before the ECO rounds that cleared its 46 slew misses moved the clock gates' arrivals apart).
+The layout of commit cf68248 **passes sign-off**: a whole sign-off run (sign-off version 1.6d) ended in SIGNOFF PASS with 29 checks passed and the rest not applicable (lock, frozen, rebuilt, levels, faults). The project's own clock report still fails on the core tree's insertion delay at ss, 4.152 ns against the specification's 3.0 ns; its skew now meets the 0.6 ns (0.537 ns).
+The figures below come from run `clock-balance` (runs/clock-balance.rst), eighth ECO round: the seventh round (a step that pads the early part of the core tree, then the ECO steps), the eighth (the ECO steps once more), their detailed routes and antenna rounds, the final stage, the hand-off views and that sign-off run, as `make signoff` in a folder of its own on the sixth round's database of release 1.1, with the scripts of commit cf68248. A clean checkout of commit cf68248 built with `make signoff` and an empty HOME gave the same seventh-round, eighth-round and final databases byte for byte (final md5 03877cfb). The stages up to the sixth round are those of release 1.1 (run `electrical-eco`). The RTL is frozen at commit 376ae74 (see the RTL freeze section of the specification).
+Every sign-off check passes: setup and hold in both modes at every corner (+0.217 and +0.079 ns worst), slew, capacitance and fanout at every corner, clock-pin slew, every port register near the mean clock arrival, crossings, port buffers, DRC, LVS, routing, antennas, the power grid, IR drop, equivalence, gate-level simulation, coverage, mutants and the record.
+The open item, in `signoff/pending` with its attempts and what limits it: the core clock tree's insertion at 4.152 ns at ss against 3.0 ns. Every core sink arrives after 3.0 ns (the earliest at 3.615 ns), so no ECO on this tree can close it; it needs a tree rebuilt from the clock tree stage.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -27,26 +27,26 @@ The open items, in `signoff/pending` with their attempts and what limits them: t
 | line and branch coverage | 90% | 98.6%, 98.0% | `closure-eco` |
 | cells after synthesis | about 35,000 (ceiling 105,000) | 41,858 | `closure-eco` |
 | die outline at 45% starting utilization, aspect | 45%, 1.5:1; die_area_um2 at most 4,925,016 | 2,718 x 1,812 um (4,925,016 um2) | `closure-eco` |
-| setup at every corner, both modes | no negative slack | +0.218 ns worst (func, ss) | `electrical-eco`, sixth round |
-| hold at every corner, both modes | no negative slack | +0.077 ns worst (shift, ff) | `electrical-eco`, sixth round |
-| core clock insertion | at most 3.0 ns | 4.176 ns at ss_100C_1v60 (open; 4.119 ns in `closure-eco`) | clock report, `electrical-eco`, sixth round |
-| core clock skew | at most 0.6 ns | 1.051 ns at ss_100C_1v60 (open; 0.717 ns in `closure-eco`), 0.598 ns at tt | clock report, `electrical-eco`, sixth round |
-| clock-pin slew | sign-off's 150 ps at tt_025C_1v80 | 123.2 ps worst | `electrical-eco`, sixth round |
-| slew, capacitance, port buffers | Liberty and the SDC's 0.75 ns | no miss at any corner (46 slew misses at ss in `closure-eco`); every port buffered | `electrical-eco`, sixth round |
-| Gray bus delay and spread, both corners | 6.0 ns, 1.5 ns | at most 1.33 ns and 1.00 ns at ss | Gray-bus report, `closure-eco` |
-| clock-domain crossings | every crossing listed and built to its scheme | pass | `closure-eco` |
-| static IR drop, 6 mW per SRAM | 3% per rail | 0.05% | `closure-eco` |
-| power on the workload | reported | 160.1 mW at tt_025C_1v80 (66.0 mW in the SRAMs, an estimate on their typical-only view) | `electrical-eco`, sixth round |
-| DRC, LVS, routing, antennas | clean | clean | `electrical-eco`, sixth round |
-| utilization, wire | reported | 53.1% of the core with the macros; 5,298 mm | `electrical-eco`, sixth round |
-| scan | eight chains within 10%, lockup latches | 8 chains of 1,693 to 1,694 flops, 11 lockup latches, shift simulation passes | `electrical-eco`, sixth round |
+| setup at every corner, both modes | no negative slack | +0.217 ns worst (func, ss) | `clock-balance`, eighth round |
+| hold at every corner, both modes | no negative slack | +0.079 ns worst (ff, both modes) | `clock-balance`, eighth round |
+| core clock insertion | at most 3.0 ns | 4.152 ns at ss_100C_1v60 (open; 4.176 ns in `electrical-eco`, 4.119 ns in `closure-eco`) | clock report, `clock-balance`, eighth round |
+| core clock skew | at most 0.6 ns | 0.537 ns at ss_100C_1v60, 0.348 ns at tt, 0.232 ns at ff (1.051 ns at ss in `electrical-eco`) | clock report, `clock-balance`, eighth round |
+| clock-pin slew | sign-off's 150 ps at tt_025C_1v80 | 122.5 ps worst | `clock-balance`, eighth round |
+| slew, capacitance, port buffers | Liberty and the SDC's 0.75 ns | no miss at any corner (46 slew misses at ss in `closure-eco`); every port buffered | `clock-balance`, eighth round |
+| Gray bus delay and spread, both corners | 6.0 ns, 1.5 ns | at most 1.33 ns and 1.03 ns at ss | Gray-bus report, `clock-balance`, eighth round |
+| clock-domain crossings | every crossing listed and built to its scheme | pass | `clock-balance`, eighth round |
+| static IR drop, 6 mW per SRAM | 3% per rail | 0.05% | `clock-balance`, eighth round |
+| power on the workload | reported | 161.0 mW at tt_025C_1v80 (66.0 mW in the SRAMs, an estimate on their typical-only view; 26.8 mW in the clock) | `clock-balance`, eighth round |
+| DRC, LVS, routing, antennas | clean | clean | `clock-balance`, eighth round |
+| utilization, wire | reported | 53.1% of the core with the macros; 5,302 mm | `clock-balance`, eighth round |
+| scan | eight chains within 10%, lockup latches | 8 chains of 1,693 to 1,694 flops, 11 lockup latches, shift simulation passes | `clock-balance`, eighth round |
 
-![Routed ckd_top, release 1.1 layout of run `electrical-eco`, sixth round: grey shading is the cell density, dark blocks are the seven SRAMs, blue boxes are the ten lane tiles along the south edge; red is the core clock trunk from the clock mux through the root, branch, pad and repeater buffers to the tree roots and clock gates, orange the rest of the core clock tree, and pale blue the other routing](runs/final.png)
+![Routed ckd_top, layout of run `clock-balance`, eighth round: grey shading is the cell density, dark blocks are the seven SRAMs, blue boxes are the ten lane tiles along the south edge; red is the core clock trunk from the clock mux through the root, branch, pad and repeater buffers to the tree roots and clock gates, orange the rest of the core clock tree, and pale blue the other routing](runs/final.png)
 
-Closed: specification and review table, reference model, RTL of every unit (frozen), self-checking testbench with a test for every mutant it can reach and proofs for the ones it cannot, constraints for both modes, the flow from synthesis to GDS with six ECO rounds on the routed database, slew, capacitance and fanout at every corner, the hand-off views at three corners, scan chains with lockup latches and the shift simulation, port buffers, the Gray buses, the crossings, setup and hold in every mode and corner, clock-pin slew, and the project's own checks (each seen to fail on a bad input under `tests/cases/`).
+Closed: specification and review table, reference model, RTL of every unit (frozen), self-checking testbench with a test for every mutant it can reach and proofs for the ones it cannot, constraints for both modes, the flow from synthesis to GDS with eight ECO rounds on the routed database, slew, capacitance and fanout at every corner, the hand-off views at three corners, scan chains with lockup latches and the shift simulation, port buffers, the Gray buses, the crossings, setup and hold in every mode and corner, clock-pin slew, the core tree's skew, and the project's own checks (each seen to fail on a bad input under `tests/cases/`).
 
-Open: the core tree's insertion and skew, in `signoff/pending` with their figures and cause; [runs/electrical-eco.rst](runs/electrical-eco.rst) gives the ECO rounds that cleared the slew misses of release 1.0 and the last hold miss, and what they cost the core tree.
-Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst), in the integration notes and in the run records. Among them: the scrub sequencer counts probe reads taken and not yet returned in ten bits, so the scheduler must not hold more than 511 of them (found by the testbench, written in the integration notes); the block's own scrub reads are not held during a lane rejoin (a software precondition); density fill is not checked by the deck; the ECO steps' own extraction reads hold differently from sign-off's: up to 0.06 ns worse at tt and ff on the release 1.0 layout (delay cells that sign-off would not need), and up to 0.09 ns better in shift on the third round's layout (misses that the steps read as met).
+Open: the core tree's insertion, in `signoff/pending` with its figures and the stages that set it; [runs/clock-balance.rst](runs/clock-balance.rst) gives the rounds that balanced the tree, and [runs/electrical-eco.rst](runs/electrical-eco.rst) the earlier ones that cleared the slew misses of release 1.0 and the last hold miss.
+Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst), in the integration notes and in the run records. Among them: the scrub sequencer counts probe reads taken and not yet returned in ten bits, so the scheduler must not hold more than 511 of them (found by the testbench, written in the integration notes); the block's own scrub reads are not held during a lane rejoin (a software precondition); density fill is not checked by the deck; the ECO steps' own extraction reads hold differently from sign-off's: up to 0.06 ns worse at tt and ff on the release 1.0 layout (delay cells that sign-off would not need), and up to 0.09 ns better in shift on the third round's layout (misses that the steps read as met); one cause was found in the seventh round (nets whose wires an earlier step of the round removed read as bare pins until repair estimates them, runs/clock-balance.rst), but not every case was traced; the balance step pads the tree at ss only, and its effect at tt and ff was read afterwards, not planned.
 
 ## Release 1.1
 
@@ -74,7 +74,7 @@ Only `signoff` judges sign-off. Its verdict SIGNOFF PASS is the only one that co
 |---|---|
 | `make ci` | the test command: sign-off's source checks (lock, design, bench, coverage, mutants), the four-state simulation, the project's checks on bad inputs, the mutant proofs, the flow through placement, early sign-off on the placed database, and the floorplan check |
 | `make sources` | sign-off's source checks only |
-| `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make repair`, `make grt`, `make droute`, `make route`, `make eco`, `make eco2`, `make eco3`, `make eco4`, `make eco5`, `make eco6`, `make final` | flow stages; each saves its database under `build/flow/` and reruns only when the content of its inputs changes (`droute` is the detailed route, `route` its antenna rounds; `eco` is the first ECO round on the routed database, its steps of one mode and one corner each (`eco_edit`), their detailed route (`eco_droute`) and antenna rounds, `eco2` the second round on the first one's result, `eco3`, `eco4` and `eco5` three more rounds, each a step for long clock and lane wires at ss (`flow/eco_electrical.tcl`) and then the ECO steps again, and `eco6` a delay cell at each scan input that misses hold (`flow/eco_scan_hold.tcl`); `final` reads the sixth) |
+| `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make repair`, `make grt`, `make droute`, `make route`, `make eco`, `make eco2`, `make eco3`, `make eco4`, `make eco5`, `make eco6`, `make eco7`, `make eco8`, `make final` | flow stages; each saves its database under `build/flow/` and reruns only when the content of its inputs changes (`droute` is the detailed route, `route` its antenna rounds; `eco` is the first ECO round on the routed database, its steps of one mode and one corner each (`eco_edit`), their detailed route (`eco_droute`) and antenna rounds, `eco2` the second round on the first one's result, `eco3`, `eco4` and `eco5` three more rounds, each a step for long clock and lane wires at ss (`flow/eco_electrical.tcl`) and then the ECO steps again, `eco6` a delay cell at each scan input that misses hold (`flow/eco_scan_hold.tcl`), `eco7` the core clock balance at ss (`flow/eco_clock_balance.tcl`) followed by the ECO steps and the scan-input steps, and `eco8` the ECO steps once more; `final` reads the eighth) |
 | `make handoff` | the hand-off views under `build/flow/handoff/`: GDS, abstract LEF, Liberty and SPEF for each corner, netlists, and the SDC of each mode |
 | `make fourstate`, `make scan-shift`, `make check-cases` | the project's own simulations, and its checks on bad inputs |
 | `make mutant-proofs` | k-induction proofs that mutants 3, 90 and 98 change no output, each with a planted break that must fail |
