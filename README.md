@@ -48,16 +48,23 @@ Closed: specification and review table, reference model, RTL of every unit (froz
 Open: the core tree's insertion, in `signoff/pending` with its figures and the stages that set it; [runs/clock-balance.rst](runs/clock-balance.rst) gives the rounds that balanced the tree, and [runs/electrical-eco.rst](runs/electrical-eco.rst) the earlier ones that cleared the slew misses of release 1.0 and the last hold miss.
 Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst), in the integration notes and in the run records. Among them: the scrub sequencer counts probe reads taken and not yet returned in ten bits, so the scheduler must not hold more than 511 of them (found by the testbench, written in the integration notes); the block's own scrub reads are not held during a lane rejoin (a software precondition); density fill is not checked by the deck; the ECO steps' own extraction reads hold differently from sign-off's: up to 0.06 ns worse at tt and ff on the release 1.0 layout (delay cells that sign-off would not need), and up to 0.09 ns better in shift on the third round's layout (misses that the steps read as met); one cause was found in the seventh round (nets whose wires an earlier step of the round removed read as bare pins until repair estimates them, runs/clock-balance.rst), but not every case was traced; the balance step pads the tree at ss only, and its effect at tt and ff was read afterwards, not planned.
 
+## Release 1.2
+
+Release 1.2 is the layout that `make signoff` builds from commit cf68248 (flow of that commit: the sixth ECO round of release 1.1, then the seventh round, which balances the core tree, and the eighth; constraints and RTL as in release 1.0).
+`make signoff` in a clean checkout of that commit with an empty HOME rebuilt the seventh and eighth rounds from the stored sixth round and gave the same final database as the run of the Status section, byte for byte (md5 03877cfb), built the hand-off views under `build/flow/handoff/`, and its own sign-off step ended in **SIGNOFF PASS** (29 passed, the rest not applicable); of the project's checks after it, the scan shift and four-state simulations, the Gray-bus report and the floorplan check passed, and the clock report failed at ss on the core insertion alone.
+On the same database, `signoff run signoff/ckd_top.toml --release` (in the folder of the Status section's run) ended in **SIGNOFF PASS** (29 passed, nothing open).
+The miss that stands in this release is the project's own: the core clock tree's insertion, 4.152 ns at ss against 3.0 ns. Its skew meets the specification (0.537 ns at ss). The integration notes and the clock record (runs/clock-record.rst) give this layout's figures.
+
 ## Release 1.1
 
 Release 1.1 is the layout that `make signoff` builds from commit a4dd322 (flow of commit e4e5ab7, the sixth ECO round; constraints and RTL as in release 1.0).
-`make signoff` in a clean checkout of that commit with an empty HOME rebuilt the sixth round from the stored fifth round and gave the same final database as the sign-off runs of the Status section, byte for byte (md5 5a32ab44), and built the hand-off views under `build/flow/handoff/`: the GDS, the abstract LEF, Liberty for ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (one session a corner), SPEF for each corner, the netlist with and without supplies, and a stand-alone SDC for `func` and for `shift`.
+`make signoff` in a clean checkout of that commit with an empty HOME rebuilt the sixth round from the stored fifth round and gave the same final database as the sign-off runs of run `electrical-eco`, sixth round, byte for byte (md5 5a32ab44), and built the hand-off views under `build/flow/handoff/`: the GDS, the abstract LEF, Liberty for ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (one session a corner), SPEF for each corner, the netlist with and without supplies, and a stand-alone SDC for `func` and for `shift`.
 On that database, `signoff run signoff/ckd_top.toml --release` ended in **SIGNOFF PASS** (29 passed, nothing open), and so did the whole sign-off run (runs/electrical-eco.rst, sixth round) and the clean checkout's own sign-off step of `make signoff` (29 passed; its project checks after it had not ended when this was written).
-The miss that stands in this release is the project's own: the core clock tree at 4.176 ns of insertion and 1.051 ns of skew at ss, against 3.0 and 0.6 ns. The integration notes still give the release 1.0 layout's figures and say so; the clock record (runs/clock-record.rst) is from release 1.1.
+The miss that stands in this release is the project's own: the core clock tree at 4.176 ns of insertion and 1.051 ns of skew at ss, against 3.0 and 0.6 ns.
 
 ## Release 1.0
 
-Release 1.0 is the layout that `make signoff` builds from commit 99799f2 (flow, constraints and RTL; the commits up to 293bbbb change only the pending rows, the records and the documents). The commits after 293bbbb add the third to sixth ECO rounds of the Status section, from which release 1.1 above is declared.
+Release 1.0 is the layout that `make signoff` builds from commit 99799f2 (flow, constraints and RTL; the commits up to 293bbbb change only the pending rows, the records and the documents). The commits after 293bbbb add the third to sixth ECO rounds (runs/electrical-eco.rst), from which release 1.1 above is declared.
 A whole sign-off run with `--record` on commit 22d5ef4, on that layout, ended in **SIGNOFF OPEN** (27 checks passed, electrical open) and renewed `runs/signoff.csv`.
 `signoff run signoff/ckd_top.toml --release` on the same layout and commit, started beside the recording run, ended in **SIGNOFF FAIL**: electrical, which the release bars allow no pending row for, and record, which it read before the recording run had renewed the file. Release 1.0 is therefore declared with its misses standing, not as signed off.
 Views delivered, built by `make handoff` under `build/flow/handoff/` and not committed: the GDS, the abstract LEF, Liberty for ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (one session a corner), SPEF for each corner, the netlist with and without supplies, and a stand-alone SDC for `func` and for `shift`. How to use them is in [doc/integration.rst](doc/integration.rst), and the clock record of every clock at every corner is in [runs/clock-record.rst](runs/clock-record.rst).
