@@ -168,3 +168,10 @@ In round 7 the scan-input step at tt read -0.023 ns at ``u_read_return/g_buffer[
 The net into that pin, ``result_id[1]``, had lost its wire in an earlier step of the round, so the step's extraction had no entry for it. After ``read_spef`` such a net carries no parasitics at all (0.013 pF of pins), and the launching register's clock-to-output reads 0.352 ns; once ``repair_timing`` has made a move, the resizer estimates every such net from placement (0.103 pF, 0.437 ns) and the pin reads +0.176 ns.
 Sign-off's extraction of the routed net gives 0.088 pF, and sign-off passed hold there.
 So a step's figures before repair, and the scan-input step, which runs no repair, read the nets changed earlier in the round as bare pins; this accounts for at least part of the difference between the steps' own hold figures and sign-off's that the earlier records list, though not every case there was traced.
+
+Weaknesses
+----------
+
+- The step plans at ss alone; the skew at tt and ff (0.348 and 0.232 ns) was read afterwards, not planned, and the clock cells' delays scale differently across corners from the clkbuf cells of the tree.
+- 190 of the 204 pads sit in front of single registers, mostly in the histogram banks, whose leaves also carry late sinks; each such register now has a clock cell of its own.
+- The step's session setup (extraction in a scratch session, parasitics, constraints) and its legalization tail are copies of those in ``eco_scan_hold.tcl``, ``eco_electrical.tcl`` and ``eco.tcl``. Folding them into one file would change the inputs of the first six rounds and rebuild them, so it is left for the next rebuild of the flow.
