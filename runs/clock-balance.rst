@@ -175,3 +175,35 @@ Weaknesses
 - The step plans at ss alone; the skew at tt and ff (0.348 and 0.232 ns) was read afterwards, not planned, and the clock cells' delays scale differently across corners from the clkbuf cells of the tree.
 - 190 of the 204 pads sit in front of single registers, mostly in the histogram banks, whose leaves also carry late sinks; each such register now has a clock cell of its own.
 - The step's session setup (extraction in a scratch session, parasitics, constraints) and its legalization tail are copies of those in ``eco_scan_hold.tcl``, ``eco_electrical.tcl`` and ``eco.tcl``. Folding them into one file would change the inputs of the first six rounds and rebuild them, so it is left for the next rebuild of the flow.
+
+What limits the insertion
+-------------------------
+
+Read on the eighth round's layout with sign-off's parasitics at ss, for all 7,514 core sinks (late arrivals, each sink's path up to the clock mux):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - least (ns)
+     - median (ns)
+     - most (ns)
+   * - clock pin to the mux output (driving cell, pin wire, mux2_8)
+     - 0.80
+     - 0.80
+     - 0.80
+   * - clock pin to the output of the cell that drives the tree builder's tree (root, branch and pad buffers, third and fourth round clones and buffers, seventh round pads, clock gate)
+     - 1.79
+     - 2.57
+     - 3.27
+   * - the tree builder's tree below it, to the sink (two levels for 3,401 sinks, three for 3,353, four for 760)
+     - 0.62
+     - 1.20
+     - 2.11
+   * - sink
+     - 3.62
+     - 3.83
+     - 4.15
+
+Against 3.0 ns, the median sink is 0.83 ns over; the upper part of the tree (the trunk, branches and gates, median 2.57 ns) would have to lose about 0.8 ns and the builder's trees a little more, for every group at once.
+That is a tree rebuilt from the clock tree stage, with the routed stage delays of this record as its budget, not an edit of this one.
