@@ -15,7 +15,7 @@ Runs and their records are in [runs/](runs/README.rst).
 The layout of commit cf68248 **passes sign-off**: a whole sign-off run (sign-off version 1.6d) ended in SIGNOFF PASS with 29 checks passed and the rest not applicable (lock, frozen, rebuilt, levels, faults). The project's own clock report still fails on the core tree's insertion delay at ss, 4.152 ns against the specification's 3.0 ns; its skew now meets the 0.6 ns (0.537 ns).
 The figures below come from run `clock-balance` (runs/clock-balance.rst), eighth ECO round: the seventh round (a step that pads the early part of the core tree, then the ECO steps), the eighth (the ECO steps once more), their detailed routes and antenna rounds, the final stage, the hand-off views and that sign-off run, as `make signoff` in a folder of its own on the sixth round's database of release 1.1, with the scripts of commit cf68248. A clean checkout of commit cf68248 built with `make signoff` and an empty HOME gave the same seventh-round, eighth-round and final databases byte for byte (final md5 03877cfb). The stages up to the sixth round are those of release 1.1 (run `electrical-eco`). The RTL is frozen at commit 376ae74 (see the RTL freeze section of the specification).
 Every sign-off check passes: setup and hold in both modes at every corner (+0.217 and +0.079 ns worst), slew, capacitance and fanout at every corner, clock-pin slew, every port register near the mean clock arrival, crossings, port buffers, DRC, LVS, routing, antennas, the power grid, IR drop, equivalence, gate-level simulation, coverage, mutants and the record.
-The open item, in `signoff/pending` with its attempts and what limits it: the core clock tree's insertion at 4.152 ns at ss against 3.0 ns. Every core sink arrives after 3.0 ns (the earliest at 3.615 ns), so no ECO on this tree can close it; it needs a tree rebuilt from the clock tree stage.
+The open item, in `signoff/pending` with its attempts and what limits it: the core clock tree's insertion at 4.152 ns at ss against 3.0 ns. Every core sink arrives after 3.0 ns (the earliest at 3.615 ns), so no ECO on this tree can close it. Eight changes to the tree stage itself (run `tree-redesign`, runs/tree-redesign.rst) moved no latest sink either: on placement parasitics the registers next to the root already arrive at 2.611 ns, and the same tree gained 0.37 ns from placement to extraction, so what is left lies outside the tree stage (core logic nearer the root, no clock gates on the far branches, or a tree built by hand in place of the tree builder's levels), none of it attempted.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -45,7 +45,7 @@ The open item, in `signoff/pending` with its attempts and what limits it: the co
 
 Closed: specification and review table, reference model, RTL of every unit (frozen), self-checking testbench with a test for every mutant it can reach and proofs for the ones it cannot, constraints for both modes, the flow from synthesis to GDS with eight ECO rounds on the routed database, slew, capacitance and fanout at every corner, the hand-off views at three corners, scan chains with lockup latches and the shift simulation, port buffers, the Gray buses, the crossings, setup and hold in every mode and corner, clock-pin slew, the core tree's skew, and the project's own checks (each seen to fail on a bad input under `tests/cases/`).
 
-Open: the core tree's insertion, in `signoff/pending` with its figures and the stages that set it; [runs/clock-balance.rst](runs/clock-balance.rst) gives the rounds that balanced the tree, and [runs/electrical-eco.rst](runs/electrical-eco.rst) the earlier ones that cleared the slew misses of release 1.0 and the last hold miss.
+Open: the core tree's insertion, in `signoff/pending` with its figures, its six attempts and the stages that set it; [runs/tree-redesign.rst](runs/tree-redesign.rst) gives the last attempt, eight variants of the tree stage, [runs/clock-balance.rst](runs/clock-balance.rst) the rounds that balanced the tree, and [runs/electrical-eco.rst](runs/electrical-eco.rst) the earlier ones that cleared the slew misses of release 1.0 and the last hold miss.
 Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst), in the integration notes and in the run records. Among them: the scrub sequencer counts probe reads taken and not yet returned in ten bits, so the scheduler must not hold more than 511 of them (found by the testbench, written in the integration notes); the block's own scrub reads are not held during a lane rejoin (a software precondition); density fill is not checked by the deck; the ECO steps' own extraction reads hold differently from sign-off's: up to 0.06 ns worse at tt and ff on the release 1.0 layout (delay cells that sign-off would not need), and up to 0.09 ns better in shift on the third round's layout (misses that the steps read as met); one cause was found in the seventh round (nets whose wires an earlier step of the round removed read as bare pins until repair estimates them, runs/clock-balance.rst), but not every case was traced; the balance step pads the tree at ss only, and its effect at tt and ff was read afterwards, not planned.
 
 ## Release 1.2
@@ -82,6 +82,7 @@ Only `signoff` judges sign-off. Its verdict SIGNOFF PASS is the only one that co
 | `make ci` | the test command: sign-off's source checks (lock, design, bench, coverage, mutants), the four-state simulation, the project's checks on bad inputs, the mutant proofs, the flow through placement, early sign-off on the placed database, and the floorplan check |
 | `make sources` | sign-off's source checks only |
 | `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make repair`, `make grt`, `make droute`, `make route`, `make eco`, `make eco2`, `make eco3`, `make eco4`, `make eco5`, `make eco6`, `make eco7`, `make eco8`, `make final` | flow stages; each saves its database under `build/flow/` and reruns only when the content of its inputs changes (`droute` is the detailed route, `route` its antenna rounds; `eco` is the first ECO round on the routed database, its steps of one mode and one corner each (`eco_edit`), their detailed route (`eco_droute`) and antenna rounds, `eco2` the second round on the first one's result, `eco3`, `eco4` and `eco5` three more rounds, each a step for long clock and lane wires at ss (`flow/eco_electrical.tcl`) and then the ECO steps again, `eco6` a delay cell at each scan input that misses hold (`flow/eco_scan_hold.tcl`), `eco7` the core clock balance at ss (`flow/eco_clock_balance.tcl`) followed by the ECO steps and the scan-input steps, and `eco8` the ECO steps once more; `final` reads the eighth) |
+| `make tree-trials` | the core tree variants of run `tree-redesign` (runs/tree-redesign.rst), built on the scan database under `build/trials/`; the flow never reads them |
 | `make handoff` | the hand-off views under `build/flow/handoff/`: GDS, abstract LEF, Liberty and SPEF for each corner, netlists, and the SDC of each mode |
 | `make fourstate`, `make scan-shift`, `make check-cases` | the project's own simulations, and its checks on bad inputs |
 | `make mutant-proofs` | k-induction proofs that mutants 3, 90 and 98 change no output, each with a planted break that must fail |
