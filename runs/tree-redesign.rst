@@ -86,5 +86,6 @@ Every stage below the mux costs 0.21 ns with a neighbour as its only load (a pad
 The registers nearest the root, the centre register group beside the lane band, arrive at 2.611 ns before padding (mux, root, branch, the tree builder's root, one level and a leaf), and the same tree gained 0.37 ns from placement to extraction in the ``closure`` run (3.744 to 4.112 ns).
 So even the registers next to the root come out near 3.0 ns on the routed layout, and the gated and far groups need 0.5 to 1.1 ns more for their distance and their gate.
 What could still move it is outside the tree stage: core logic nearer the root (moving the scheduler's issue pins congested global routing in the ``closure-placement`` trials), no clock gate on the far branches (the plan asks for none on the longest branch; the read return's queue slots and the write path's input registers are gated in the RTL), or a tree built by hand in place of the tree builder's levels. None of these was attempted.
+A tree built by hand was estimated only, from the kit's slow-corner Liberty table for clkbuf_16 (0.17 to 0.19 ns with no load at a sharp input, about 1.1 ns more per pF, 0.38 to 0.48 ns into 0.18 pF, which is about 1 mm of clock wire at the flow's estimate): three trunk stages of 0.8 mm each to the north-west corner (about 1.05 ns), the clock gate (about 0.45 ns) and two leaf levels (about 0.65 ns) after the mux's 0.73 ns give about 2.9 ns on placement parasitics, or about 3.3 ns routed with the 0.37 ns gain seen in ``closure``: short of 3.0 ns as well, on this floorplan.
 
 Not done in these trials: repair after the tree, global or detailed routing, extraction, hold, and the fast and typical corners. The figures are the tree stage's estimates on placement parasitics; a variant that was already worse there was not taken further.
