@@ -31,8 +31,13 @@ declare -A variants=(
     [gate_taps]="TRIAL_GATE_LEAVES=1 TRIAL_LEAF_SPAN=500 TRIAL_GATE_TAP=1"
     [gate_taps_direct]="TRIAL_GATE_LEAVES=1 TRIAL_LEAF_SPAN=500 TRIAL_GATE_TAP=1 TRIAL_DIRECT_SPAN=2300"
     [gate_taps_six]="TRIAL_GATE_LEAVES=1 TRIAL_LEAF_SPAN=500 TRIAL_GATE_TAP=1 TRIAL_DIRECT_SPAN=2300 TRIAL_GATES=6"
+    [roots4_clone80]="TRIAL_ROOTS=4 TRIAL_CLONE=80"
+    [roots4_small]="TRIAL_ROOTS=4 TRIAL_GATES=4 TRIAL_GROUP=300 TRIAL_CLONE=80"
+    [roots4_small_repeat]="TRIAL_ROOTS=4 TRIAL_GATES=4 TRIAL_GROUP=300 TRIAL_REPEAT=1100 TRIAL_CLONE=80"
+    [roots4_small_repeat_leaves]="TRIAL_ROOTS=4 TRIAL_GATES=4 TRIAL_GROUP=300 TRIAL_REPEAT=1100 TRIAL_CLONE=80 TRIAL_GATE_LEAVES=1 TRIAL_LEAF_SPAN=300"
 )
-order=(base leaves_all leaves_300 leaves_500 branches branches_direct gate_taps gate_taps_direct gate_taps_six)
+order=(base leaves_all leaves_300 leaves_500 branches branches_direct gate_taps gate_taps_direct gate_taps_six
+       roots4_clone80 roots4_small roots4_small_repeat roots4_small_repeat_leaves)
 if [ $# -gt 0 ]; then
     order=("$@")
 fi
@@ -79,18 +84,18 @@ done
 wait
 
 status=0
-printf '%-18s %-10s %-10s %-12s %s\n' variant mux_ns insertion skew settings
+printf '%-28s %-10s %-10s %-12s %s\n' variant mux_ns insertion skew settings
 for name in "${order[@]}"; do
     log=$out/$name/cts.log
     line=$(grep -E '^core_clk insertion [0-9.]+ ns' "$log" 2>/dev/null || true)
     mux=$(grep -E '^u_core_clk_mux/u_cell +arrival' "$log" 2>/dev/null | head -1 | awk '{print $3}' || true)
     if [ -z "$line" ] || [ -z "$mux" ]; then
-        printf '%-18s %s\n' "$name" "FAIL: no insertion or mux line in $log"
+        printf '%-28s %s\n' "$name" "FAIL: no insertion or mux line in $log"
         status=1
         continue
     fi
     insertion=$(echo "$line" | awk '{print $3}')
     skew=$(echo "$line" | sed -E 's/.*skew ([0-9.]+) ns.*/\1/')
-    printf '%-18s %-10s %-10s %-12s %s\n' "$name" "$mux" "$insertion" "$skew" "${variants[$name]:-(none)}"
+    printf '%-28s %-10s %-10s %-12s %s\n' "$name" "$mux" "$insertion" "$skew" "${variants[$name]:-(none)}"
 done
 exit $status
