@@ -228,7 +228,7 @@ Timing at placement is at ss_100C_1v60 with ideal clocks, 5% derates, 10% on the
      - 0 (router and KLayout deck)
      - die 4,925,016 um2, 53.1% of the core
    * - `tree-redesign <tree-redesign.rst>`_
-     - 376ae74, flow of commit cf68248 with the trial patch and script of commit COMMIT
+     - 376ae74, flow of commit cf68248 with the trial patch and script of commit b7a6a26
      - clock tree stage only, thirteen variants on the scan database of the release 1.2 rebuild, placement parasitics at ss: core insertion 3.744 ns at best (the flow's own tree), 3.747 to 5.088 ns for the twelve changes
      - not counted
      - not used (before repair)

@@ -3,7 +3,7 @@ Core tree redesign trials
 
 The core tree's insertion is the one target still missed (4.152 ns at ss_100C_1v60 against 3.0 ns in ``clock-balance``, eighth round), and every core sink arrives after 3.0 ns, so the tree stage itself was tried again with the changes that the earlier records name as the next steps.
 Each variant rebuilds the core tree from the flow's scan database with ``flow/cts.tcl`` as changed by ``flow/trials/cts_redesign.patch``; ``scripts/tree_trials.sh`` applies the patch to a copy, runs the thirteen variants three at a time at four threads each, and prints the table below.
-The patch and the script are those of commit COMMIT, and ``make tree-trials`` runs them. The flow itself is unchanged: no other target reads the patch.
+The patch and the script are those of commit b7a6a26, and ``make tree-trials`` runs them. The flow itself is unchanged: no other target reads the patch.
 
 The scan database is the one that the release 1.2 rebuild made from a clean checkout of commit cf68248, and the figures are the tree stage's own, on placement parasitics at ss_100C_1v60 (the same figures as the ``placed`` column of the ``closure`` record's stage table).
 The variant ``base`` applies no change and gives the flow's tree again, 3.744 ns and 0.583 ns, as ``build/flow/cts.log`` of that rebuild does.

@@ -15,7 +15,7 @@ Runs and their records are in [runs/](runs/README.rst).
 The layout of commit cf68248 **passes sign-off**: a whole sign-off run (sign-off version 1.6d) ended in SIGNOFF PASS with 29 checks passed and the rest not applicable (lock, frozen, rebuilt, levels, faults). The project's own clock report still fails on the core tree's insertion delay at ss, 4.152 ns against the specification's 3.0 ns; its skew now meets the 0.6 ns (0.537 ns).
 The figures below come from run `clock-balance` (runs/clock-balance.rst), eighth ECO round: the seventh round (a step that pads the early part of the core tree, then the ECO steps), the eighth (the ECO steps once more), their detailed routes and antenna rounds, the final stage, the hand-off views and that sign-off run, as `make signoff` in a folder of its own on the sixth round's database of release 1.1, with the scripts of commit cf68248. A clean checkout of commit cf68248 built with `make signoff` and an empty HOME gave the same seventh-round, eighth-round and final databases byte for byte (final md5 03877cfb). The stages up to the sixth round are those of release 1.1 (run `electrical-eco`). The RTL is frozen at commit 376ae74 (see the RTL freeze section of the specification).
 Every sign-off check passes: setup and hold in both modes at every corner (+0.217 and +0.079 ns worst), slew, capacitance and fanout at every corner, clock-pin slew, every port register near the mean clock arrival, crossings, port buffers, DRC, LVS, routing, antennas, the power grid, IR drop, equivalence, gate-level simulation, coverage, mutants and the record.
-The open item, in `signoff/pending` with its attempts and what limits it: the core clock tree's insertion at 4.152 ns at ss against 3.0 ns. Every core sink arrives after 3.0 ns (the earliest at 3.615 ns), so no ECO on this tree can close it. Twelve changes to the tree stage itself (run `tree-redesign`, runs/tree-redesign.rst, patch and script of commit COMMIT) left the insertion at 3.744 ns or more on placement parasitics, where the registers next to the root already arrive at 2.611 ns, and the same tree gained 0.37 ns from placement to extraction; a tree built by hand, estimated from the measured stages, would come to about 3.8 ns routed. What is left lies outside the tree stage (core logic nearer the root, no clock gates on the far branches), and was not attempted.
+The open item, in `signoff/pending` with its attempts and what limits it: the core clock tree's insertion at 4.152 ns at ss against 3.0 ns. Every core sink arrives after 3.0 ns (the earliest at 3.615 ns), so no ECO on this tree can close it. Twelve changes to the tree stage itself (run `tree-redesign`, runs/tree-redesign.rst, patch and script of commit b7a6a26) left the insertion at 3.744 ns or more on placement parasitics, where the registers next to the root already arrive at 2.611 ns, and the same tree gained 0.37 ns from placement to extraction; a tree built by hand, estimated from the measured stages, would come to about 3.8 ns routed. What is left lies outside the tree stage (core logic nearer the root, no clock gates on the far branches), and was not attempted.
 
 | target | limit | measured | run |
 |---|---|---|---|
