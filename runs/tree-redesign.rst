@@ -103,7 +103,7 @@ The latest sink of the flow's tree, stage by stage (``base``, late arrivals at s
 Every stage below the mux costs 0.21 ns with a neighbour as its only load (a pad stage) and 0.4 to 0.6 ns with a spread load, and the furthest registers sit five or six stages below the mux.
 The registers nearest the root, the centre register group beside the lane band, arrive at 2.611 ns before padding (mux, root, branch, the tree builder's root, one level and a leaf), and the same tree gained 0.37 ns from placement to extraction in the ``closure`` run (3.744 to 4.112 ns).
 So even the registers next to the root come out near 3.0 ns on the routed layout, and the gated and far groups need 0.5 to 1.1 ns more for their distance and their gate.
-What could still move it is outside the tree stage: core logic nearer the root (moving the scheduler's issue pins congested global routing in the ``closure-placement`` trials), no clock gate on the far branches (the plan asks for none on the longest branch; the read return's queue slots and the write path's input registers are gated in the RTL), or a tree built by hand in place of the tree builder's levels. None of these was attempted.
+What could still move it is outside the tree stage: core logic nearer the root (moving the scheduler's issue pins congested global routing in the ``closure-placement`` trials), no clock gate on the far branches (finding R9 of the design review asks for none on the longest branch; the read return's queue slots and the write path's input registers are gated in the RTL), or a tree built by hand in place of the tree builder's levels. None of these was attempted.
 A tree built by hand was estimated only, from the stages measured in these trials: the mux (0.73 ns), a root (0.31 ns), the 2.4 mm trunk to the north-west corner in two stages (1.23 ns), the clock gate (about 0.5 ns) and two leaf levels (about 0.65 ns) give about 3.4 ns on placement parasitics, or about 3.8 ns routed with the 0.37 ns gain seen in ``closure``: short of 3.0 ns as well, on this floorplan.
 
 Not done in these trials: repair after the tree, global or detailed routing, extraction, hold, and the fast and typical corners. The figures are the tree stage's estimates on placement parasitics; a variant that was already worse there was not taken further.
