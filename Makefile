@@ -4,7 +4,7 @@
 SIGNOFF_CONFIG := signoff/ckd_top.toml
 THREADS        ?= 8
 
-.PHONY: all ci sources early signoff tree-trials
+.PHONY: all ci sources early signoff
 
 all: place
 
@@ -34,10 +34,3 @@ signoff: final handoff
 	    $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status
-
-# CORE TREE TRIALS, outside CI
-# The tree stage's variants of the run record runs/tree-redesign.rst, each
-# built on the scan database in a folder of its own under build/trials/. The
-# flow never reads them.
-tree-trials: $(FLOW_OUT)/scan.odb
-	FLOW_OUT=$(FLOW_OUT) TRIAL_OUT=$(abspath build/trials) scripts/tree_trials.sh

@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards.
-A second review of the plan added cases S1 to S6.
+A second review of the plan added cases S1 to S6, and a third, of the core clock tree and floorplan redesign for release 2.0, added T1 to T9.
 Each finding below was fixed in the plan, or kept with the reason given, and each names the bench run or flow run that covers it.
 Bench runs are named by their ``+test=`` argument.
 
@@ -115,3 +115,49 @@ Bench runs are named by their ``+test=`` argument.
      - DEPTH 8 covers one lane timeout, but a second one in continuous traffic overflows it, and a stale pointer can hide the overflow.
      - The least safe depth counts three timeouts, and the overflow check allows for the synchronizer lag.
      - ``lanes``
+   * - T1
+     - serious
+     - The stage budget took every stage at an input slew of 0.2 ns. Carried from stage to stage, the slews are 0.41 to 0.47 ns after the mux, root and branch, and the Liberty sum comes to 3.02 ns to a gated sink, not 2.67 ns.
+     - The budget table carries the slews from stage to stage (2.85 ns to a gated sink on placement parasitics), and the routed margin is set beside it from the release 1.2 tree.
+     - run ``planned-tree`` (arrivals per stage at placement, global route and extraction)
+   * - T2
+     - serious
+     - Sinks at the north corners lie 2.9 mm from the mux, beyond the 2.3 mm that five stages reach, and would need a repeater (0.5 ns).
+     - A branch stands at most 1.4 mm from the mux toward its taps, and the branch wires take the rest, as the reviewer proposed (a longer wire costs about 0.14 ns, a repeater 0.5 ns). The tag queue and its issue registers move into the centre column, so the far sinks are the SRAM clock pins and the west channel.
+     - clock report, latest sink and its stages
+   * - T3
+     - serious
+     - The plan set no clock-pin slew target. A gate over 12 registers in 200 um gives 0.40 ns at ss and 0.25 ns at tt, over sign-off's 150 ps at tt (2,413 clock pins over it on the first placement).
+     - Every cluster of registers hangs on a ``clkbuf_16`` leaf (20 registers within 250 um, 0.17 ns at ss), and the gates stand level with the taps and drive at most two leaves. Gates over nine registers in 90 um also met the slew but needed 1,109 gates. At placement the worst clock pin read 0.133 ns at tt.
+     - sign-off's clock-pin slew check; the ECO stage's check at tt
+   * - T4
+     - serious
+     - A ``buf_2`` at ``scan_clk`` driving 2.4 mm of wire to the twelve port muxes gives 3.4 ns of slew at ss.
+     - None in the plan: ``scan_clk`` is a plain signal in the functional constraints, so electrical repair buffers its net like any other, and release 1.2 passed sign-off's slew check in shift mode at every corner.
+     - sign-off, electrical in shift mode
+   * - T5
+     - moderate
+     - A spread of 0.4 ns before derates becomes 1.05 x 2.6 - 0.95 x 2.2 = 0.64 ns when the late path is set against the early one.
+     - The specification's skew is the spread of the late arrivals, both derated by 5%, so 0.4 ns becomes 0.42 ns. The pads are placed on the derated arrivals of the flow's constraints.
+     - clock report, skew in the sign-off view
+   * - T6
+     - moderate
+     - Counting the insertion from a ``clkbuf_16`` at the pin and without derates changes the specification's port driver, and the scheduler's output budget would lose the latency.
+     - Kept. The port budgets count from the mean clock arrival (the constraints' reference pin), so the latency never comes out of a budget; the top balances its tree to the block's arrival with its own derates. The clock report gives both figures, and sign-off keeps the ``buf_2``.
+     - clock report, both views
+   * - T7
+     - minor
+     - The units table gives the clock mux as ``mux2_2``, which cannot drive the root bank (1.29 ns, over its capacitance limit).
+     - The table now says that the core's mux is ``mux2_8`` in the layout.
+     - clock report, mux stage
+   * - T8
+     - minor
+     - "Exactly five stages" is wrong where pads and feed buffers add stages.
+     - The latest path has five stages; pads sit only on early paths, and feeds stand only when the mux would drive more than 20 roots.
+     - clock report, stages to the latest sink
+   * - T9
+     - minor
+     - With strobe trees of 2.6 ns, hold at the slice inputs at ss needs 1.78 ns of data delay, more than one delay cell.
+     - None in the plan: hold repair puts the delay cells that each input needs, and sign-off times hold at every corner.
+     - sign-off, hold on the ``phy_rd*`` endpoints
+

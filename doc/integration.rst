@@ -172,7 +172,31 @@ Clocks
 The functional clocks are asynchronous to each other, so the level above needs no balancing between them.
 The PHY read slices are timed against their strobe edge at the pin, so the strobe trees need no balancing at the top either.
 The ports on ``core_clk`` (scheduler, front end and PHY write) and on ``apb_pclk`` meet neighbours that share their edge.
-The specification limits the core tree to 3.0 ns of insertion and 0.6 ns of skew at ss. The ``clock-balance`` tree meets the skew (0.537 ns) and misses the insertion (4.152 ns).
+The specification limits the core tree to 3.0 ns of insertion and 0.6 ns of skew at ss.
+The insertion counts from the ``core_clk`` pin driven by a ``clkbuf_16``, without derates (plan, section Clock ports and insertion). On the ``clock-balance`` layout it is 3.595 ns, and 4.152 ns in the sign-off view (a ``buf_2`` at the pin and 5% derates), which is how the arrivals below are given. The tree meets the skew (0.537 ns) and misses the insertion.
+
+Each clock pin must be driven as the block's figures assume:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - drive at the pin
+     - why
+   * - ``core_clk``
+     - the top's clock tree ending in a ``sky130_fd_sc_hd__clkbuf_16`` beside the pin, or any drive with a slew of at most 0.12 ns at ss_100C_1v60
+     - the insertion is given for this drive; a ``buf_2`` makes every core sink 0.36 ns later
+   * - ``phy_rd{d}_clk``
+     - a ``clkbuf_8`` or stronger, at most 0.10 ns of slew at ss
+     - the strobe trees move up to 0.15 ns earlier than in sign-off, against over 6 ns of setup slack at the slice inputs
+   * - ``apb_pclk``
+     - a ``clkbuf_8`` or stronger
+     - the APB budgets count from the mean arrival, which follows the drive
+   * - ``scan_clk``
+     - a ``clkbuf_8`` or stronger
+     - every tree hangs on this pin in shift mode, so the drive moves them together
+
+Sign-off itself drives every input with a ``buf_2``, the specification's port driver, which gives the latest trees and is the harder case for hold at the strobe-timed inputs.
 
 Every port budget counts from the mean arrival of its clock at the block's registers (the SDC picks the register nearest that mean as the reference pin at each corner).
 The Liberty model of each corner folds the tree into its setup, hold and clock-to-output arcs, so the level above times the block against its clock pins.

@@ -29,7 +29,7 @@ module                      count contents
 ``ckd_classifier``          1     device state, erasure mask, rejoin
 ``ckd_apb_bridge``          1     APB slave and four-phase handshake into the core
 ``ckd_apb_regs``            1     register file in the core domain
-``ckd_clock_mux``           12    port clock mux to ``scan_clk`` in shift mode (kit ``mux2_2``)
+``ckd_clock_mux``           12    port clock mux to ``scan_clk`` in shift mode (kit ``mux2_2``, ``mux2_8`` for the core clock in the layout)
 ``ckd_clock_gate``          many  clock gate with scan enable (kit ``sdlclkp_1``)
 ``ckd_sync``                many  two-flop synchronizer
 ``ckd_reset_sync``          12    reset synchronizer, asynchronous assertion and synchronous release
@@ -61,6 +61,28 @@ mode         ``scan_mode`` ``scan_en`` clocks timed
 
 Setup uncertainty is 0.4 ns and hold uncertainty 0.05 ns on every clock.
 Timing is signed off at ss_100C_1v60 with maximum RC and at ff_n40C_1v95 with minimum RC, with 5% derates on cells and nets and 10% on the SRAMs, which have a typical view only.
+
+Clock ports and insertion
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off drives every input, the clock ports included, with a ``sky130_fd_sc_hd__buf_2``, the specification's port driver.
+At the top each clock port is driven by the end of a clock tree, and the integration notes require that drive.
+A weaker edge at the pin only delays a tree as a whole, so sign-off's buf_2 stays the harder case for hold at the strobe-timed inputs and changes no path inside the block.
+The figures below are late arrivals at ss_100C_1v60 without derates, read on the release 1.2 layout with sign-off's parasitics.
+
+================== ================================= =================== ===================== ===============================================
+port               source at the top                 drive at the pin    pin slew, buf_2       reason
+================== ================================= =================== ===================== ===============================================
+``core_clk``       the controller's core clock tree  ``clkbuf_16``       0.115 ns, 0.435 ns    the insertion limit counts from this pin; a buf_2 over the 240 um to the mux makes every sink 0.36 ns later
+``phy_rd{d}_clk``  the PHY's strobe receiver         ``clkbuf_8``        0.10 ns, 0.23 ns      the slice inputs are timed against the strobe edge at the pin; a clkbuf_8 moves the tree 0.15 ns earlier, against over 6 ns of setup slack
+``apb_pclk``       the APB clock tree                ``clkbuf_8``        0.14 ns, 0.35 ns      the APB ports count from the mean arrival, which follows the drive; the tree moves 0.23 ns earlier
+``scan_clk``       the test clock from its pad       ``clkbuf_8``        not measured          every tree sits behind the same pin in shift mode, so the drive shifts all of them alike
+================== ================================= =================== ===================== ===============================================
+
+The core tree's insertion is the latency from the ``core_clk`` pin to the clock pin of each core register and SRAM, at ss_100C_1v60 with maximum RC on extracted parasitics, rising edge, with the pin driven by a ``clkbuf_16`` as above.
+It is given early and late, the earliest and latest sink, without the OCV derates, because the top derates the whole clock path from its own root, and counting the block's 5% in the figure as well would derate this part twice.
+The clock report gives the sign-off view beside it, with the buf_2 at the pin and the 5% derates (4.152 ns on the release 1.2 layout, where the insertion is 3.595 ns).
+The skew limit holds in the sign-off view, which is the stricter of the two.
 
 Resets
 ------
@@ -336,13 +358,40 @@ Power, clock trees and scan
 ---------------------------
 
 - Grid: met1 rails, met4 vertical straps, met5 horizontal straps, and a met5 grid over each macro tied to its met4 supply pins. The met5 straps are the block's supply pins. Signals route on met1 to met4. Static IR drop stays under 3% per rail with 6 mW per SRAM.
-- Core tree: rooted at the core clock mux at the south centre, placed at the top edge of the lane band. The mux cell is mux2_8 in the layout, and it drives a bank of ten branch buffers beside it. Six branches drive trunk wires to the roots of register trees (the two halves of the lane band, the west wing north and south, the centre and the east wing), and four drive wires to which the 39 clock gates are hung, so that a gate takes the place of a tree level. Every core clock gate is sdlclkp_4 in the layout. A branch whose earliest sink lies more than the skew limit below the latest gets padding buffers. The SRAM clock pins hang on the leaf net of the nearest ungated flop.
-- The built tree takes 0.85 ns in the mux and 0.3 to 0.8 ns in the branch wires, and the tree builder puts two or three levels below each root and gate, each 0.4 to 0.9 ns at the slow corner. The plan's budget of 2.8 ns assumed two leaf levels of 0.4 ns, and the built tree reaches 3.68 ns with a skew of 0.595 ns (run ``scan-and-tree``). The insertion limit of 3.0 ns is not met.
+- Core tree: built by the flow's own script in a fixed number of stages, described in the next section. The SRAM clock pins each have a leaf buffer of their own.
 - Strobe trees: one stock tree per lane inside its tile, 2.2 to 2.6 ns through mux, gate and buffers. The plan's estimate was 1.6 ns. The slice inputs arrive 1.0 ns after their strobe at the pin, so the strobe tree's latency is covered by hold buffers on the capture inputs.
 - Scan clock: in shift mode every tree hangs on ``scan_clk`` behind its port mux, and the trees' latencies differ by up to 2 ns. Delay buffers on each mux's ``scan_clk`` input bring the trees' mean shift arrivals within 0.35 ns of each other, so that shift paths between trees see no more skew than paths within a tree. The functional clocks are not touched.
 - Clock gating: ``ckd_clock_gate`` on each buffer entry, the decoder and encoder stages and the rewrite buffer, with the test enable on ``scan_en``.
 - Scan: full scan in eight chains balanced within 10%. In shift mode every register runs on ``scan_clk`` through its clock mux, so a chain that passes from one tree to another gets a lockup latch there. No chain ends on the first stage of a synchronizer.
 - The layout stitches the 13,550 scan flops into chains of 1,693 and 1,694 flops, in tree order (APB, core, then lanes 9 to 0) and along a space-filling curve within each tree, with 11 dlxtn lockup latches. ``scan_en`` has its own buffer tree to every scan cell and clock gate.
+
+Core clock tree
+---------------
+
+The insertion limit of 3.0 ns (section Clock ports and insertion) leaves room for five cell stages below the pin at the slow corner, so every core sink's latest path has five: the port mux, a root buffer in a bank beside the mux, a branch buffer, a tap or clock gate, and the leaf buffer that drives one cluster of registers.
+The table carries each stage's output slew into the next, from the slow-corner Liberty, with clock wires at 0.193 fF/um (the capacitance that sign-off extracted on the release 1.2 core tree at ss) and each load at the longest wire that its limits allow.
+
+============ ================ ============================================================== ======== ======== ============
+stage        cell             load                                                           in, ns   delay    sum, ns
+============ ================ ============================================================== ======== ======== ============
+pin, wire                     240 um from the pin to the mux                                 0.115    0.08     0.08
+mux          ``mux2_8``, two  10 roots each and 100 um of bank wire, 0.094 pF                 0.115    0.47     0.55
+root         ``clkbuf_16``    one wire of at most 1.4 mm past two branches, 0.285 pF          0.27     0.60     1.16
+branch       ``clkbuf_16``    up to 10 taps and gates within 900 um, 0.27 pF                  0.44     0.66     1.81
+gate         ``sdlclkp_4``    up to 2 leaves within 200 um, 0.063 pF                          0.42     0.62     2.43
+tap          ``clkbuf_16``    up to 8 leaves within 500 um, 0.175 pF                          0.42     0.55     2.36
+leaf         ``clkbuf_16``    up to 20 registers within 250 um, 0.091 pF                      0.32     0.42     2.85
+============ ================ ============================================================== ======== ======== ============
+
+- The sum comes to 2.85 ns to a gated sink and 2.76 ns to an ungated one on placement parasitics. On the release 1.2 tree the sinks arrived 0.30 to 0.43 ns later once routed and extracted, most of it on clock wires routed on met1 and met2 (0.30 ns of the gap on the latest path came from one 1.6 mm net, 81% on met1 and met2). So the budget leaves about 0.15 ns for routing, and the limit holds only if the clock wires above the leaves stay on met3 and met4 and the routed tree adds no more than that. The run records give each stage at placement, on the global routes and extracted.
+- Slew. The leaf's output, 0.17 ns at ss, keeps every register's clock pin under sign-off's 150 ps at tt. A gate over its registers directly would need clusters of at most nine registers in 90 um for that, and 1,109 gates.
+- Reach. A root drives at most 1.4 mm and a branch, tap and leaf add up to about 0.9 mm, so the tree reaches about 2.3 mm (Manhattan) from the mux without a further stage. A branch further out stands 1.4 mm from the mux toward its taps, and its own wires take the rest, which costs less than a repeater (0.14 ns against 0.5 ns).
+- Mux. A copy of the mux, on the same three inputs, drives the east half of the root bank. One mux over 17 roots took 0.67 ns with a slew of 0.44 ns. A feed stage stands only where the roots would be more than 20 on one mux.
+- Roots. Two neighbouring branches share a root, whose wire runs past the nearer to the other.
+- Clusters are cut across the longer side of their box into the fewest parts of nearly equal size within the count and span limits above. Each buffer and gate stands at the centre of what it drives. A gated group gets a clone of its gate for each further pair of leaves, with the same enable and test enable.
+- Pads. A tap or gate whose earliest sink lies more than 0.4 ns before the latest core sink gets a ``clkbuf_4`` ahead of it, one a round for three rounds, and then single leaves likewise, while the padded cell's own latest sink stays a measured pad delay and 0.05 ns ahead of the latest. The pad delay is measured after each round, never assumed.
+- Floorplan. Without a fence the tag queue of the read return sat in the west channel beside the scheduler pins, 2.4 mm from the mux, and its 672 registers were the latest sinks. Its entries, gates, pointers and issue registers now sit in an exclusive fence in the centre column, under the front-end pins, and the issue fields cross to it over buffered wires within their 7.3 ns budget.
+- What stays far: the SRAM clock pins at the outer edges of the west column and of the east group (up to 2.5 mm), and the error log, rebuild queue and APB registers of the west channel (up to 2.6 mm). No orientation of the west column brings both clock pins of an SRAM toward the centre, since port 0 has its clock at the lower west corner and port 1 at the upper east corner.
 
 Ports, wires and antennas
 -------------------------

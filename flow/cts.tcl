@@ -1,19 +1,33 @@
 source [file dirname [info script]]/settings.tcl
 
 # CORE TREE
-set trunk_master      sky130_fd_sc_hd__clkbuf_16
-set leaf_master       sky130_fd_sc_hd__clkbuf_8
-set clone_size        160
-set gates_per_branch  10
-set group_size        600
-set root_count        2
+# Every core sink sits the same number of stages below the mux: root, branch,
+# a tap or a clock gate, then the leaf buffer that drives one cluster of
+# registers.
+# The stage sizes and lengths come from the slow-corner budget in the
+# specification.
 set core_mux_master   sky130_fd_sc_hd__mux2_8
 set core_gate_master  sky130_fd_sc_hd__sdlclkp_4
-set west_wing_edge    880.0
-set east_wing_edge    1500.0
-set north_edge        1000.0
-set trunk_repeat_length 2200.0
-set pad_stage_delay   0.2       ;# clkbuf_16 into one buffer input, measured at the slow corner
+set trunk_master      sky130_fd_sc_hd__clkbuf_16
+set leaf_master       sky130_fd_sc_hd__clkbuf_16
+set pad_master        sky130_fd_sc_hd__clkbuf_4
+set leaf_size         20          ;# registers under one leaf buffer
+set leaf_span         250.0       ;# um, width plus height of a leaf cluster
+set gate_fanout       2           ;# leaf buffers under one clock gate
+set gate_span         200.0
+set tap_fanout        8           ;# leaf buffers under one tap
+set tap_span          500.0
+set branch_fanout     10          ;# taps and gates under one branch
+set branch_span       900.0
+set root_fanout       2           ;# branches under one root
+set root_span         700.0
+set mux_fanout        20          ;# roots on the mux
+set mux_copy          [expr {[info exists ::env(MUX_COPY)] ? $::env(MUX_COPY) : 1}]
+set stage_length      1400.0      ;# um of met3 and met4 that one clkbuf_16 drives within the budget
+set skew_target       0.40        ;# ns at placement, below the 0.6 ns limit to leave room for routing
+set pad_margin        0.05
+set tap_pad_rounds    3
+set pad_rounds        [expr {[info exists ::env(PAD_ROUNDS)] ? $::env(PAD_ROUNDS) : 6}]
 
 read_db $flow_out/scan.odb
 read_timing_views
@@ -136,167 +150,43 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 $core_output connect $core_net
 
 # SPLITS BY PLACE
-# Halves a list of pins across the longer side of their box until no part
-# holds more than limit pins.
-proc split_by_place {iterms limit} {
-    if {[llength $iterms] <= $limit} {
-        return [list $iterms]
-    }
+# Cuts a list of pins across the longer side of their box into the fewest
+# parts of at most limit pins, each spanning at most span um (width plus
+# height), with parts of nearly equal size.
+proc split_by_place {iterms limit {span 1e9}} {
     set points [lmap iterm $iterms {list $iterm {*}[centre_of [$iterm getInst]]}]
     set xs [lmap point $points {lindex $point 1}]
     set ys [lmap point $points {lindex $point 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set dbu [[ord::get_db_block] getDefUnits]
+    set parts [expr {([llength $iterms] + $limit - 1) / $limit}]
+    if {$parts == 1 && ($width + $height) > $span * $dbu && [llength $iterms] > 1} {
+        set parts 2
+    }
+    if {$parts <= 1} {
+        return [list $iterms]
+    }
     set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
-    set half [expr {[llength $sorted] / 2}]
+    set cut [expr {[llength $sorted] * ($parts / 2) / $parts}]
     return [concat \
-        [split_by_place [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 0}] $limit] \
-        [split_by_place [lmap point [lrange $sorted $half end] {lindex $point 0}] $limit]]
+        [split_by_place [lmap point [lrange $sorted 0 [expr {$cut - 1}]] {lindex $point 0}] $limit $span] \
+        [split_by_place [lmap point [lrange $sorted $cut end] {lindex $point 0}] $limit $span]]
 }
 
-# GATE CLONES
-# The tree builder put four levels of 0.4 to 0.5 ns below a gate over a
-# thousand registers. Each gate with more than clone_size registers is
-# cloned, one clone for each placed cluster of at most clone_size, so that
-# the trees below are two or three levels deep.
-set gates {}
-foreach iterm [$core_net getITerms] {
-    if {[$iterm isInputSignal] && [gate_output [$iterm getInst]] ni {"" NULL}} {
-        lappend gates [$iterm getInst]
-    }
-}
-set clone_count 0
-foreach gate $gates {
-    set gclk [gate_output $gate]
-    set sinks [lmap load [$gclk getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
-    set nested [lmap load $sinks {expr {[gate_output [$load getInst]] ne "" ? $load : [continue]}}]
-    if {[llength $sinks] <= $clone_size || [llength $nested]} {
-        continue
-    }
-    set clusters [split_by_place $sinks $clone_size]
-    set index 0
-    foreach cluster [lrange $clusters 1 end] {
-        set name [$gate getName]_clone_[incr index]
-        set clone [odb::dbInst_create $block [$gate getMaster] $name]
-        foreach pin {CLK GATE SCE} {
-            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-        }
-        set net [odb::dbNet_create $block ${name}_gclk]
-        $net setSigType CLOCK
-        [$clone findITerm GCLK] connect $net
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach load $cluster {
-            lassign [centre_of [$load getInst]] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-            $load disconnect
-            $load connect $net
-        }
-        $clone setLocation [expr {round($sum_x / [llength $cluster])}] [expr {round($sum_y / [llength $cluster])}]
-        $clone setPlacementStatus PLACED
-        incr clone_count
-    }
-    puts [format "%s: %d sinks in %d clusters" [$gate getName] [llength $sinks] [llength $clusters]]
-}
-global_connect
-puts "gate clones: $clone_count"
 
-# SINK GROUPS
-# Flops, clock gates and SRAM clock pins on the mux net are sorted by where
-# they sit. The west wing spans the full height and is split at north_edge,
-# which keeps its trees one level shallower. The gates south of north_edge
-# are split at the centre line, because one branch over all of them had a
-# slew of 1 ns.
-set groups [dict create]
-set sram_pins {}
-foreach iterm [$core_net getITerms] {
-    if {![$iterm isInputSignal]} {
-        continue
-    }
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
-        lappend sram_pins $iterm
-        continue
-    }
-    lassign [centre_of $inst] x y
-    set x [expr {double($x) / $dbu}]
-    set y [expr {double($y) / $dbu}]
-    set half [expr {$y > $north_edge ? "north" : "south"}]
-    set side [expr {$x * $dbu < [$pin_box xMin] ? "west" : "east"}]
-    if {[gate_output $inst] ne ""} {
-        if {$x < $west_wing_edge} {
-            set group gates_west
-        } elseif {$half eq "north"} {
-            set group gates_north
-        } else {
-            set group gates_south_$side
-        }
-    } elseif {$y < $band_top / $dbu} {
-        set group lane_$side
-    } elseif {$x < $west_wing_edge} {
-        set group west_$half
-    } elseif {$x < $east_wing_edge} {
-        set group centre
-    } else {
-        set group east
-    }
-    dict lappend groups $group $iterm
+# CORE SINKS
+# The mux net holds clock gates, ungated registers and the SRAM clock pins.
+# A gate below a gate would add a stage, and none is expected.
+proc clock_input {inst} {
+    return [$inst findITerm [expr {[gate_output $inst] ne "" ? "CLK" : "A"}]]
 }
 
-# A branch wire to 15 gates reached a slew of 0.8 ns at the slow corner, so
-# no branch takes more than gates_per_branch gates. The tree builder puts
-# four levels below the root of a group as wide as the centre's, so no
-# register group holds more than group_size sinks.
-foreach group [dict keys $groups] {
-    set members [dict get $groups $group]
-    set limit [expr {[string match gates_* $group] ? $gates_per_branch : $group_size}]
-    if {[llength $members] <= $limit} {
-        continue
-    }
-    dict unset groups $group
-    set index 0
-    foreach part [split_by_place $members $limit] {
-        dict set groups ${group}_[incr index] $part
-    }
+proc input_loads {net} {
+    return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }
 
-# SRAM clock pins leave the mux net now and join a register leaf after the
-# tree is built.
-foreach iterm $sram_pins {
-    $iterm disconnect
-}
-
-# ROOT AND TRUNK
-# The mux drives root_count root buffers, which share a bank of branch buffers
-# beside it. With 25 branches on the mux alone its output took 1.12 ns, and
-# on one root 0.5 ns in the root. Each branch drives
-# one trunk wire: up the centre column to the root of a register tree, along
-# the lane band to a lane tree, or straight to a group of clock gates. No tap
-# buffer stands at the end of a trunk wire, since the tree builder puts its
-# own root there and a tap before it cost a stage. Gates hang on the trunk
-# wire too, so that the gate delay takes the place of the tree builder's
-# first level. A trunk wire
-# longer than trunk_repeat_length gets a repeater halfway along its route up
-# the column, since the 2.5 mm wire to the west gates reached a slew of 0.9 ns.
-set bank_x [$mux_box xMax]
-set bank_y [$mux_box yMin]
-set taps [dict create]
-set branches [dict create]
-set tap_homes [dict create]
-set roots {}
-for {set index 0} {$index < $root_count} {incr index} {
-    set root [add_buffer core_clk_root_$index $bank_x $bank_y]
-    set bank_x [expr {$bank_x + [[$root getMaster] getWidth]}]
-    drive $mux_inst [list $root]
-    lappend roots $root
-}
-set branch_count 0
-dict for {group iterms} $groups {
-    set branch [add_buffer core_clk_branch_${group} $bank_x $bank_y]
-    dict set branches $group $branch
-    set bank_x [expr {$bank_x + [[$branch getMaster] getWidth]}]
-    drive [lindex $roots [expr {[incr branch_count] % $root_count}]] [list $branch]
+proc centroid {iterms} {
     set sum_x 0.0
     set sum_y 0.0
     foreach iterm $iterms {
@@ -304,172 +194,176 @@ dict for {group iterms} $groups {
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
     }
-    set count [llength $iterms]
-    set tap_x [expr {$sum_x / $count}]
-    set tap_y [expr {$sum_y / $count}]
-    set driver $branch
-    set rise [expr {$tap_y - $bank_y}]
-    set span [expr {(abs($tap_x - $bank_x) + abs($rise)) / $dbu}]
-    if {$span > $trunk_repeat_length} {
-        set half [expr {$span / 2 * $dbu}]
-        set repeater_y [expr {$bank_y + min($half, abs($rise)) * ($rise < 0 ? -1 : 1)}]
-        set repeater_x [expr {$bank_x + max(0, $half - abs($rise)) * ($tap_x < $bank_x ? -1 : 1)}]
-        set repeater [add_buffer core_clk_repeat_${group} $repeater_x $repeater_y]
-        drive $branch [list $repeater]
-        set driver $repeater
-    }
-    set tap $driver
-    dict set tap_homes $group [$tap getLocation]
-    set tap_net [[$tap findITerm X] getNet]
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+proc move_to {inst x y} {
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc hang {iterms net} {
     foreach iterm $iterms {
         $iterm disconnect
-        $iterm connect $tap_net
+        $iterm connect $net
     }
-    dict set taps $group $tap
-    puts [format "tap %-12s %5d sinks at %.0f %.0f" $group $count \
-        [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
-}
-global_connect
-
-# CLOCK TREES
-# Every net below a tap, gated ones included, is listed: a gated net left off
-# the list gets no tree.
-proc nets_below {net} {
-    set nets [list $net]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            set gated [gate_output [$iterm getInst]]
-            if {$gated ne "" && $gated ne $net} {
-                lappend nets {*}[nets_below $gated]
-            }
-        }
-    }
-    return $nets
 }
 
-set core_nets {}
-dict for {group tap} $taps {
-    set nets [nets_below [[$tap findITerm X] getNet]]
-    if {[string match gates_* $group]} {
-        set nets [lrange $nets 1 end]
+set gates {}
+set flops {}
+set sram_pins {}
+foreach iterm [input_loads $core_net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lappend sram_pins $iterm
+    } elseif {[gate_output $inst] ne ""} {
+        lappend gates $inst
+    } else {
+        lappend flops $iterm
     }
-    lappend core_nets {*}$nets
 }
-
-# A second tree run in one session stops with CTS-0065 unless the wire
-# segment unit is reset, and crashed while writing dummy loads, so the core
-# run goes without them. Net names go in as one string: a Tcl list braces the
-# escaped brackets of names such as g_queue\[9\].slot_clk, and the tree
-# builder then misses them.
-cts::reset_wire_segment_distance_unit
-clock_tree_synthesis -clk_nets [join [lmap net $core_nets {$net getName}]] \
-    -root_buf $cts_root_buffer -buf_list $cts_buffers \
-    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets -dont_use_dummy_load
-
-# The tree builder moves the driver of each net that it is given to the
-# centre of its sinks. The branches go back to the bank, so that each one
-# drives its trunk wire to the builder's root buffer.
-dict for {group tap} $taps {
-    lassign [dict get $tap_homes $group] x y
-    $tap setLocation $x $y
-}
-
-# LEAF LEVELS
-# The tree builder hangs some flops on a branch net beside the buffers of the
-# next level, and those flops arrive a stage early (0.5 to 0.7 ns). On every
-# core net that drives both, the flops move behind a buffer of their own.
-set level_count 0
-set pending [lmap tap [dict values $taps] {[$tap findITerm X] getNet}]
-while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set early {}
-    set next {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match sky130_fd_sc_hd__clkbuf_* $master]} {
-            set output [[$inst findITerm X] getNet]
-            if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
-                lappend next $output
-            }
-        } elseif {[gate_output $inst] ne ""} {
-            lappend pending [gate_output $inst]
-        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-            lappend early $iterm
-        }
-    }
-    lappend pending {*}$next
-    if {![llength $next] || ![llength $early]} {
-        continue
-    }
-    # One buffer for all the early flops of a net ran 650 um of met1 and met2
-    # on the routed layout and took 0.74 ns, so they are split by the leaf
-    # cluster square, at most a leaf cluster to a buffer.
-    set cells [dict create]
-    set pitch [expr {$cts_cluster_diameter * $dbu}]
-    foreach iterm $early {
-        lassign [centre_of [$iterm getInst]] x y
-        dict lappend cells [expr {int($x / $pitch)}],[expr {int($y / $pitch)}] $iterm
-    }
-    dict for {cell members} $cells {
-        for {set first 0} {$first < [llength $members]} {incr first $cts_cluster_size} {
-            set cluster [lrange $members $first [expr {$first + $cts_cluster_size - 1}]]
-            set sum_x 0.0
-            set sum_y 0.0
-            foreach iterm $cluster {
-                lassign [centre_of [$iterm getInst]] x y
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-            }
-            set leaf [add_buffer core_clk_level_[incr level_count] \
-                [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}] $leaf_master]
-            [$leaf findITerm A] connect $net
-            foreach iterm $cluster {
-                $iterm disconnect
-                $iterm connect [[$leaf findITerm X] getNet]
-            }
+foreach gate $gates {
+    foreach iterm [input_loads [gate_output $gate]] {
+        if {[gate_output [$iterm getInst]] ne ""} {
+            error "[[$iterm getInst] getName] sits below [$gate getName]"
         }
     }
 }
-global_connect
-puts "leaf levels: $level_count buffers added"
+puts "core sinks: [llength $gates] gates, [llength $flops] ungated registers, [llength $sram_pins] SRAM clock pins"
 
-# SRAM CLOCK PINS
-# Each SRAM clock pin joins the leaf net of the nearest ungated flop on the
-# built tree, so that it arrives with the flops instead of on a macro tree
-# that the tree builder would balance with delay buffers.
-set leaf_flops {}
-dict for {group iterms} $groups {
-    if {[string match gates_* $group]} {
-        continue
+# LEAF BUFFERS
+# Every cluster of registers, gated or not, gets a leaf buffer at its centre,
+# and each SRAM clock pin one of its own beside the pin. A gate over nine
+# registers in 90 um passed sign-off's clock-pin slew at tt only just, and
+# needed 1,109 gates, whose enable and test enable wires overflowed global
+# routing beside the tag queue.
+proc add_leaves {iterms} {
+    set made {}
+    foreach cluster [split_by_place $iterms $::leaf_size $::leaf_span] {
+        set leaf [add_buffer core_clk_leaf_[expr {[llength $::leaves] + 1}] {*}[centroid $cluster] $::leaf_master]
+        hang $cluster [[$leaf findITerm X] getNet]
+        lappend ::leaves $leaf
+        lappend made $leaf
     }
-    foreach iterm $iterms {
-        lappend leaf_flops [$iterm getInst] {*}[centre_of [$iterm getInst]]
-    }
+    return $made
 }
+
+set leaves {}
+set free_leaves [add_leaves $flops]
 foreach iterm $sram_pins {
-    set pin_box [$iterm getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set nearest ""
-    set best 1e12
-    foreach {flop flop_x flop_y} $leaf_flops {
-        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-        if {$distance < $best} {
-            set best $distance
-            set nearest $flop
-        }
-    }
-    set leaf_net [[$nearest findITerm CLK] getNet]
-    $iterm connect $leaf_net
-    puts [format "%s/%s on %s, %.0f um from %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [$leaf_net getName] [expr {$best / $dbu}] [$nearest getName]]
+    set box [$iterm getBBox]
+    set leaf [add_buffer core_clk_leaf_[expr {[llength $leaves] + 1}] [$box xMin] [$box yMin] $leaf_master]
+    hang [list $iterm] [[$leaf findITerm X] getNet]
+    lappend leaves $leaf
+    lappend free_leaves $leaf
 }
+
+# GATES
+# A gate drives at most gate_fanout leaf buffers of its own registers, from
+# their centre, level with the taps. A larger group gets a clone of its gate
+# for each further cluster of leaves, on the same enable and test enable.
+set gate_cells {}
+set clone_count 0
+foreach gate $gates {
+    set own [add_leaves [input_loads [gate_output $gate]]]
+    set clusters [split_by_place [lmap leaf $own {$leaf findITerm A}] $gate_fanout $gate_span]
+    hang [lindex $clusters 0] [gate_output $gate]
+    move_to $gate {*}[centroid [lindex $clusters 0]]
+    lappend gate_cells $gate
+    set index 0
+    foreach cluster [lrange $clusters 1 end] {
+        set name [$gate getName]_clone_[incr index]
+        set clone [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach pin {GATE SCE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block ${name}_gclk]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        hang $cluster $net
+        move_to $clone {*}[centroid $cluster]
+        lappend gate_cells $clone
+        incr clone_count
+    }
+}
+puts "leaf buffers: [llength $leaves], gates: [llength $gates] with $clone_count clones"
+
+# TAPS
+# Ungated leaves hang on taps, level with the gates.
+set taps {}
+foreach cluster [split_by_place [lmap leaf $free_leaves {$leaf findITerm A}] $tap_fanout $tap_span] {
+    set tap [add_buffer core_clk_tap_[expr {[llength $taps] + 1}] {*}[centroid $cluster]]
+    hang $cluster [[$tap findITerm X] getNet]
+    lappend taps $tap
+}
+set tap_level [concat $gate_cells $taps]
+puts "taps: [llength $taps]"
+
+# BRANCHES AND ROOTS
+# Each branch sits at the centre of its taps and gates, or stage_length from the mux
+# toward it. Neighbouring branches share a root buffer in the bank beside the
+# mux, whose wire runs past the nearer branch to the other, since a feed
+# stage ahead of one root a branch cost 0.45 ns.
+lassign [centre_of $mux_inst] mux_x mux_y
+set bank_x [$mux_box xMax]
+set bank_y [$mux_box yMin]
+set branches {}
+foreach cluster [split_by_place [lmap cell $tap_level {clock_input $cell}] $branch_fanout $branch_span] {
+    lassign [centroid $cluster] x y
+    set reach [expr {(abs($x - $mux_x) + abs($y - $mux_y)) / $dbu}]
+    if {$reach > $stage_length} {
+        set x [expr {$mux_x + ($x - $mux_x) * $stage_length / $reach}]
+        set y [expr {$mux_y + ($y - $mux_y) * $stage_length / $reach}]
+    }
+    set branch [add_buffer core_clk_branch_[expr {[llength $branches] + 1}] $x $y]
+    hang $cluster [[$branch findITerm X] getNet]
+    lappend branches $branch
+}
+set roots {}
+foreach cluster [split_by_place [lmap branch $branches {$branch findITerm A}] $root_fanout $root_span] {
+    set root [add_buffer core_clk_root_[expr {[llength $roots] + 1}] $bank_x $bank_y]
+    set bank_x [expr {$bank_x + [[$root getMaster] getWidth]}]
+    hang $cluster [[$root findITerm X] getNet]
+    lappend roots $root
+}
+
+# With more roots than mux_fanout, the mux drives feed buffers in the bank
+# instead, each over at most mux_fanout roots, since the mux alone took
+# 0.9 ns and a slew of 0.8 ns into 32 roots.
+set feeds {}
+if {[llength $roots] > $mux_fanout} {
+    for {set first 0} {$first < [llength $roots]} {incr first $mux_fanout} {
+        set feed [add_buffer core_clk_feed_[expr {[llength $feeds] + 1}] $bank_x [expr {$bank_y + [[$mux_inst getMaster] getHeight]}]]
+        set bank_x [expr {$bank_x + [[$feed getMaster] getWidth]}]
+        drive $feed [lrange $roots $first [expr {$first + $mux_fanout - 1}]]
+        lappend feeds $feed
+    }
+    drive $mux_inst $feeds
+} else {
+    drive $mux_inst $roots
+}
+
+# MUX COPIES
+# A copy of the mux beside it, on the same inputs, takes the roots of the
+# east half, since one mux2_8 took 0.59 ns and passed a slew of 0.44 ns into
+# 17 roots.
+set mux_copies {}
+if {$mux_copy && ![llength $feeds]} {
+    set copy [odb::dbInst_create $block [$mux_inst getMaster] u_core_clk_mux/u_cell_copy]
+    foreach pin {A0 A1 S} {
+        [$copy findITerm $pin] connect [[$mux_inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block core_clk_copy_net]
+    $net setSigType CLOCK
+    [$copy findITerm X] connect $net
+    $copy setLocation [expr {[$mux_box xMin] - [[$copy getMaster] getWidth]}] [$mux_box yMin]
+    $copy setPlacementStatus PLACED
+    set halves [split_by_place [lmap root $roots {$root findITerm A}] [expr {([llength $roots] + 1) / 2}]]
+    hang [lindex $halves end] $net
+    lappend mux_copies $copy
+}
+global_connect
+puts "branches: [llength $branches], roots: [llength $roots], feeds: [llength $feeds], mux copies: [llength $mux_copies]"
 
 # The SDC takes its port references from the built tree.
 set ::clock_tree_built 1
@@ -482,51 +376,139 @@ $mux_inst setPlacementStatus PLACED
 adopt_lane_cells
 detailed_placement
 
-# BRANCH DELAYS
-# The tree builder balances no gated tree against the rest, and a gated tree
-# of two levels (the encoder and decoder stages) arrives up to 0.7 ns before
-# the deepest one. Each gated tree or tap whose earliest sink lies more than
-# the skew limit below the latest gets buffers after its gate or branch, one
-# per pad_stage_delay short. Arrivals are read on the legalized tree.
-estimate_parasitics -placement
-set core_pins [all_registers -clock core_clk -clock_pins]
-set latest [tcl::mathfunc::max {*}[lmap pin $core_pins {get_property $pin arrival_max_rise}]]
-set floor [expr {$latest - $core_skew_limit}]
-set pad_count 0
-set pad_nets {}
-dict for {group tap} $taps {
-    foreach iterm [[[$tap findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [gate_output [$iterm getInst]] ne ""} {
-            lappend pad_nets [gate_output [$iterm getInst]]
+# TREE LEVELS
+# Arrival and slew at each level's outputs, late rising edge at the slow
+# corner on placement parasitics
+proc level_report {label insts} {
+    set arrivals {}
+    set slews {}
+    foreach inst $insts {
+        set pin [get_pins [$inst getName]/[expr {[gate_output $inst] ne "" ? "GCLK" : "X"}]]
+        lappend arrivals [get_property $pin arrival_max_rise]
+        lappend slews [get_property $pin slew_max_rise]
+    }
+    puts [format "%-8s %4d cells, arrival %.3f to %.3f ns, slew up to %.3f ns" $label [llength $insts] \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [tcl::mathfunc::max {*}$slews]]
+}
+# The report counts from the core_clk pin driven by a clkbuf_16, without
+# derates, as the specification gives the insertion, and then restores the
+# constraints.
+proc tree_report {} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_16 [get_ports core_clk]
+    unset_timing_derate
+    estimate_parasitics -placement
+    level_report mux [concat [list $::mux_inst] $::mux_copies]
+    if {[llength $::feeds]} {
+        level_report feeds $::feeds
+    }
+    level_report roots $::roots
+    level_report branches $::branches
+    level_report taps $::taps
+    level_report gates $::gate_cells
+    level_report leaves $::leaves
+    set latest_pin ""
+    set latest -1.0
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![get_property [get_cells -of_objects $pin] is_clock_gate] && $arrival > $latest} {
+            set latest $arrival
+            set latest_pin $pin
         }
     }
-    if {![string match gates_* $group]} {
-        lappend pad_nets [[$tap findITerm X] getNet]
+    puts [format "core_clk latest sink %.3f ns, from the pin driven by a clkbuf_16, no derate" $latest]
+    foreach stage [clock_stages $latest_pin] {
+        puts "    $stage"
     }
+    read_constraints
+    set_wire_rc -clock -resistance $::clock_wire_r -capacitance $::clock_wire_c
+    set_propagated_clock [all_clocks]
 }
-puts [format "latest sink %.3f ns, floor %.3f ns" $latest $floor]
-foreach pad_net $pad_nets {
-    set earliest [tcl::mathfunc::min {*}[lmap pin [flops_below $pad_net] {get_property [get_pins $pin] arrival_max_rise}]]
-    set stages [expr {int(ceil(($floor - $earliest) / $pad_stage_delay))}]
-    if {$stages <= 0} {
+
+source [file join [file dirname [info script]] .. scripts clock_trace.tcl]
+tree_report
+
+# PADS
+# A tap or gate whose earliest sink lies more than skew_target before the latest core
+# sink gets one delay buffer ahead of it in each round, as long as its own
+# latest sink stays a measured pad delay and pad_margin ahead of the latest.
+# Later rounds do the same for single leaves. The pad delay is
+# measured after each round.
+proc core_arrivals {} {
+    estimate_parasitics -placement
+    set arrivals [dict create]
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        if {![get_property [get_cells -of_objects $pin] is_clock_gate]} {
+            dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+        }
+    }
+    return $arrivals
+}
+
+proc sinks_below {inst} {
+    set net [[$inst findITerm [expr {[gate_output $inst] ne "" ? "GCLK" : "X"}]] getNet]
+    set pins {}
+    foreach iterm [input_loads $net] {
+        set load [$iterm getInst]
+        if {[gate_output $load] ne "" || [string match sky130_fd_sc_hd__clkbuf_* [[$load getMaster] getName]]} {
+            lappend pins {*}[sinks_below $load]
+        } else {
+            lappend pins [string map {\\ ""} "[$load getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    return $pins
+}
+
+set pad_count 0
+set pad_delay 0.5
+set padded [dict create]
+for {set round 1} {$round <= $pad_rounds} {incr round} {
+    set arrivals [core_arrivals]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+    set earliest_pin [lindex [lsort -real -stride 2 -index 1 $arrivals] 0]
+    puts [format "pad round %d: latest %.3f ns, earliest %.3f ns at %s, %d pads" $round $latest $earliest $earliest_pin $pad_count]
+    if {$latest - $earliest <= $skew_target} {
+        break
+    }
+    set added {}
+    set candidates [expr {$round <= $tap_pad_rounds ? $tap_level : $leaves}]
+    foreach inst $candidates {
+        set below [lmap pin [sinks_below $inst] {expr {[dict exists $arrivals $pin] ? [dict get $arrivals $pin] : [continue]}}]
+        if {![llength $below]} {
+            continue
+        }
+        set low [tcl::mathfunc::min {*}$below]
+        set high [tcl::mathfunc::max {*}$below]
+        if {$latest - $low <= $skew_target || $latest - $high < $pad_delay + $pad_margin} {
+            continue
+        }
+        set input [clock_input $inst]
+        set net [$input getNet]
+        lassign [centre_of $inst] x y
+        set pad [add_buffer core_clk_pad_[incr pad_count] $x $y $pad_master]
+        [$pad findITerm A] connect $net
+        hang [list $input] [[$pad findITerm X] getNet]
+        lappend added $pad $inst $low
+    }
+    if {![llength $added] && $round < $tap_pad_rounds} {
+        set round $tap_pad_rounds
         continue
     }
-    set loads [lmap iterm [$pad_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    set driver [[$pad_net getFirstOutput] getInst]
-    lassign [centre_of $driver] x y
-    set driver_net $pad_net
-    for {set stage 0} {$stage < $stages} {incr stage} {
-        set pad [add_buffer core_clk_pad_[incr pad_count] $x $y]
-        [$pad findITerm A] connect $driver_net
-        set driver_net [[$pad findITerm X] getNet]
+    if {![llength $added]} {
+        break
     }
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $driver_net
+    global_connect
+    adopt_lane_cells
+    detailed_placement
+    set after [core_arrivals]
+    set steps {}
+    foreach {pad inst low} $added {
+        set below [lmap pin [sinks_below $inst] {expr {[dict exists $after $pin] ? [dict get $after $pin] : [continue]}}]
+        lappend steps [expr {[tcl::mathfunc::min {*}$below] - $low}]
     }
-    puts [format "%s: earliest %.3f ns, %d pad stages" [$pad_net getName] $earliest $stages]
+    set pad_delay [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
+    puts [format "pad round %d: %d pads of %.3f ns on average" $round [expr {[llength $added] / 3}] $pad_delay]
 }
-global_connect
 
 # SCAN CLOCK BALANCE
 # In shift mode every tree hangs on scan_clk behind its port mux, and the
@@ -536,6 +518,7 @@ global_connect
 # first pass assumes a slow stage, and the second adds stages by the measured
 # one. The probe clock exists only in this session.
 set scan_muxes [dict create core_clk u_core_clk_mux/u_cell apb_pclk u_apb_clk_mux/u_cell]
+set mux_copy_names [dict create u_core_clk_mux/u_cell [lmap copy $mux_copies {$copy getName}]]
 for {set d 0} {$d < $lane_count} {incr d} {
     dict set scan_muxes phy_rd${d}_clk u_rd${d}_clk_mux/u_cell
 }
@@ -579,6 +562,11 @@ proc add_scan_delay {mux stages} {
         [$delay findITerm X] connect $net
     }
     $input connect $net
+    set copies [expr {[dict exists $::mux_copy_names $mux] ? [dict get $::mux_copy_names $mux] : {}}]
+    foreach copy [lmap name $copies {$block findInst $name}] {
+        [$copy findITerm A1] disconnect
+        [$copy findITerm A1] connect $net
+    }
 }
 
 # Each pass pads the early trees toward the latest with one delay cell,
@@ -633,99 +621,35 @@ detailed_placement
 check_placement -verbose
 write_db $flow_out/cts.odb
 
+
 # TREE LEVELS
-estimate_parasitics -placement
-report_clock_latency -clock core_clk
-foreach inst [concat [list $mux_inst] [dict values $branches] [dict values $taps]] {
-    set pin [get_pins [$inst getName]/X]
-    puts [format "%-32s arrival %.3f ns, slew %.3f ns" [$inst getName] \
-        [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
-}
-
-# Flops below each tap, through buffers and gates
-dict for {group tap} $taps {
-    set latencies [lmap pin [flops_below [[$tap findITerm X] getNet]] {get_property [get_pins $pin] arrival_max_rise}]
-    puts [format "%-13s %5d flops, latency %.3f to %.3f ns" $group [llength $latencies] \
-        [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
-}
-
-# Stages from the mux to the latest and earliest sink of each tap
-proc trace_up {pin_name} {
-    set iterm [[ord::get_db_block] findITerm $pin_name]
-    set stages {}
-    while {1} {
-        set driver [[$iterm getNet] getFirstOutput]
-        if {$driver eq "NULL"} {
-            break
-        }
-        set inst [$driver getInst]
-        set output [get_pins [$inst getName]/[[$driver getMTerm] getName]]
-        lappend stages [format "%s %s %.3f" [$inst getName] [[$inst getMaster] getName] [get_property $output arrival_max_rise]]
-        if {[$inst getName] eq "u_core_clk_mux/u_cell"} {
-            break
-        }
-        set iterm [expr {[gate_output $inst] ne "" ? [$inst findITerm CLK] : [$inst findITerm A]}]
-    }
-    return [lreverse $stages]
-}
-
-dict for {group tap} $taps {
-    set latest ""
-    set earliest ""
-    set worst 0.0
-    set best 1e9
-    foreach pin [flops_below [[$tap findITerm X] getNet]] {
-        set arrival [get_property [get_pins $pin] arrival_max_rise]
-        if {$arrival > $worst} {
-            set worst $arrival
-            set latest $pin
-        }
-        if {$arrival < $best} {
-            set best $arrival
-            set earliest $pin
-        }
-    }
-    foreach {label pin arrival} [list latest $latest $worst earliest $earliest $best] {
-        puts [format "%s %s %s %.3f ns" $group $label $pin $arrival]
-        foreach stage [trace_up $pin] {
-            puts "    $stage"
-        }
-    }
-}
+tree_report
 
 # CORE INSERTION AND SKEW
-# Latency from the core_clk port to every register and SRAM clock pin,
-# late arrivals at the slow corner
-set sram_cells [get_cells -filter "ref_name =~ sky130_sram_*"]
-set flop_pins {}
+# Latency from the core_clk port to every register and SRAM clock pin
+set latest_pin ""
+set latencies {}
 foreach pin [all_registers -clock core_clk -clock_pins] {
-    if {![string match sky130_sram_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        lappend flop_pins $pin
+    if {[get_property [get_cells -of_objects $pin] is_clock_gate]} {
+        continue
     }
-}
-set sinks [dict create flops $flop_pins srams [get_pins -of_objects $sram_cells -filter "name =~ clk*"]]
-set all_latencies {}
-dict for {kind pins} $sinks {
-    set latencies {}
-    set slowest ""
-    foreach pin $pins {
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq "" || $arrival eq "INF"} {
-            error "no core_clk arrival at [get_full_name $pin]"
-        }
-        lappend latencies $arrival
-        if {$arrival == [tcl::mathfunc::max {*}$latencies]} {
-            set slowest [get_full_name $pin]
-        }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} {
+        error "no core_clk arrival at [get_full_name $pin]"
     }
-    set all_latencies [concat $all_latencies $latencies]
-    puts [format "core_clk %-5s %6d sinks, latency %.3f to %.3f ns, slowest %s" $kind [llength $latencies] \
-        [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $slowest]
+    if {![llength $latencies] || $arrival > [tcl::mathfunc::max {*}$latencies]} {
+        set latest_pin $pin
+    }
+    lappend latencies $arrival
 }
-set insertion [tcl::mathfunc::max {*}$all_latencies]
-set skew [expr {$insertion - [tcl::mathfunc::min {*}$all_latencies]}]
-puts [format "core_clk insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f)" \
-    $insertion $core_latency_limit $skew $core_skew_limit]
+set insertion [tcl::mathfunc::max {*}$latencies]
+set skew [expr {$insertion - [tcl::mathfunc::min {*}$latencies]}]
+puts [format "core_clk %d sinks, insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f)" \
+    [llength $latencies] $insertion $core_latency_limit $skew $core_skew_limit]
+puts "core_clk stages to the latest sink"
+foreach stage [clock_stages $latest_pin] {
+    puts "    $stage"
+}
 
 # STROBE AND APB LATENCIES
 set other_ports apb_pclk

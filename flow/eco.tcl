@@ -18,10 +18,10 @@ source [file dirname [info script]]/settings.tcl
 set step      $::env(ECO_STEP)
 set input_db  $::env(ECO_INPUT)
 set output_db $::env(ECO_OUTPUT)
-# The second round runs the same steps on the routed result of the first.
-# Its files and new cells carry the round in their names (func_slow_r2).
+# A later round runs the same steps on the routed result of the one before.
+# Files and new cells carry the round in their names (func_slow_r2).
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set tag       [expr {$eco_round == 1 ? $step : "${step}_r$eco_round"}]
+set tag       ${step}_r$eco_round
 lassign [split $step _] mode corner
 if {$mode eq "clock"} {
     set mode func
@@ -40,14 +40,11 @@ set repeater_master sky130_fd_sc_hd__buf_8
 set clock_buffer  sky130_fd_sc_hd__clkbuf_16
 set slew_margin   5
 set cap_margin    5
-# Rounds 1 and 2 mend hold to 0.04 ns, which left -0.05 ns at tt and ff once
-# the third round's edits were routed; later rounds mend it to 0.08 ns.
-set hold_margin   [expr {$eco_round < 3 ? 0.04 : 0.08}]
-# The first round's setup repair at ss reached +0.080 ns at the read return's
-# gate enables, and sign-off read -0.053 ns there once the ECO was routed
-# (0.13 ns lost to the new routes and antenna diodes), so later rounds repair
-# setup to a wider margin.
-set setup_margin  [expr {$eco_round == 1 ? 0.05 : 0.15}]
+# Hold mended to 0.04 ns left -0.05 ns at tt and ff once the edits were
+# routed, and setup repaired to 0.05 ns at ss lost 0.13 ns to the new routes
+# and antenna diodes (release 1.1), hence the margins.
+set hold_margin   0.08
+set setup_margin  0.15
 set start_time    [clock seconds]
 set lap_time      $start_time
 
@@ -519,21 +516,21 @@ if {$task eq "repair"} {
 # hold repair mends their far loads with buffers of their own.
 set setup_guard 0.2
 set guard_fanout 8
-# From round 3, the nets of crossing paths (set_max_delay, timed without
+# The nets of crossing paths (set_max_delay, timed without
 # clock latency) are kept out of hold repair at other corners when they are
 # within crossing_guard of a miss at ss: in the third round a delay cell that
 # hold repair at tt put on the core reset synchronizer's output cost 1.25 ns
 # at ss on the crossing to the APB domain, which then missed by 0.94 ns.
 # The guard is the delay of a delay cell at ss, with a margin.
 set crossing_guard 1.5
-# From round 3, a delay cell that hold repair adds and whose net spans more
+# A delay cell that hold repair adds and whose net spans more
 # than hold_reach (the half-perimeter of its pins' box) gets a buffer beside
 # it that drives the net. A delay cell drives like the smallest buffer: in the
 # third round one ahead of four registers some 0.4 mm apart had 138 fF and
 # 2.04 ns of slew at ss, where the limits are 100.7 fF and 0.75 ns.
 set hold_reach 100.0
 set hold_drive_master sky130_fd_sc_hd__buf_4
-set guard_file $flow_out/eco_setup_guard[expr {$eco_round == 1 ? {} : "_r$eco_round"}].txt
+set guard_file $flow_out/eco_setup_guard_r$eco_round.txt
 if {$task in {repair hold}} {
     set sync_pins [get_pins {u_lane*/u_wptr_sync/stage1*/D u_lane*/u_rptr_sync/stage1*/D}]
     set sync_nets [get_nets -of_objects $sync_pins]
@@ -579,40 +576,38 @@ if {$task in {repair hold}} {
     }
     puts "hold endpoints mended by hand: $mended"
 
-    # DELAY CELLS ON LONG NETS (from round 3)
-    if {$eco_round >= 3} {
-        set driven 0
-        foreach inst [$block getInsts] {
-            if {[dict exists $original [$inst getName]]
-                    || ![string match sky130_fd_sc_hd__dly* [[$inst getMaster] getName]]} {
-                continue
-            }
-            set out [output_iterm $inst]
-            if {$out eq "NULL" || [$out getNet] eq "NULL"} {
-                continue
-            }
-            set xs {}
-            set ys {}
-            foreach iterm [[$out getNet] getITerms] {
-                lassign [iterm_point $iterm] x y
-                lappend xs $x
-                lappend ys $y
-            }
-            set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-            if {$span <= $hold_reach} {
-                continue
-            }
-            lassign [$inst getLocation] x y
-            incr driven
-            insert_buffer -buffer_cell $hold_drive_master -net [get_nets [[$out getNet] getName]] \
-                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name eco_${tag}_hold_drive_$driven -net_name eco_${tag}_hold_drive_net_$driven
-            puts [format "delay cell %s drives a net of %.0f um: eco_%s_hold_drive_%d beside it" \
-                [$inst getName] $span $tag $driven]
+    # DELAY CELLS ON LONG NETS
+    set driven 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $original [$inst getName]]
+                || ![string match sky130_fd_sc_hd__dly* [[$inst getMaster] getName]]} {
+            continue
         }
-        puts "delay cells given a buffer for a long net: $driven"
+        set out [output_iterm $inst]
+        if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [[$out getNet] getITerms] {
+            lassign [iterm_point $iterm] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        if {$span <= $hold_reach} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        incr driven
+        insert_buffer -buffer_cell $hold_drive_master -net [get_nets [[$out getNet] getName]] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name eco_${tag}_hold_drive_$driven -net_name eco_${tag}_hold_drive_net_$driven
+        puts [format "delay cell %s drives a net of %.0f um: eco_%s_hold_drive_%d beside it" \
+            [$inst getName] $span $tag $driven]
     }
+    puts "delay cells given a buffer for a long net: $driven"
     unset_dont_touch $sync_nets
     if {[llength $guard_nets]} {
         unset_dont_touch $guard_nets
@@ -631,26 +626,24 @@ if {$task in {repair hold}} {
             }
         }
         puts "nets on paths within $setup_guard ns of a setup miss at ss: [dict size $names]"
-        if {$eco_round >= 3} {
-            set crossing_nets 0
-            foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 10000 \
-                    -endpoint_path_count 10 -slack_max $crossing_guard] {
-                if {![$path_end is_path_delay]} {
-                    continue
-                }
-                foreach pin [[$path_end path] pins] {
-                    if {![$pin is_top_level_port]} {
-                        set net [get_nets -quiet -of_objects $pin]
-                        if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] <= $guard_fanout
-                                && ![dict exists $names [get_full_name $net]]} {
-                            dict set names [get_full_name $net] 1
-                            incr crossing_nets
-                        }
+        set crossing_nets 0
+        foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 10000 \
+                -endpoint_path_count 10 -slack_max $crossing_guard] {
+            if {![$path_end is_path_delay]} {
+                continue
+            }
+            foreach pin [[$path_end path] pins] {
+                if {![$pin is_top_level_port]} {
+                    set net [get_nets -quiet -of_objects $pin]
+                    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] <= $guard_fanout
+                            && ![dict exists $names [get_full_name $net]]} {
+                        dict set names [get_full_name $net] 1
+                        incr crossing_nets
                     }
                 }
             }
-            puts "nets on crossing paths within $crossing_guard ns of a setup miss at ss, added: $crossing_nets"
         }
+        puts "nets on crossing paths within $crossing_guard ns of a setup miss at ss, added: $crossing_nets"
         set stream [open $guard_file w]
         puts $stream [join [dict keys $names] \n]
         close $stream

@@ -2,13 +2,13 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/antenna.tcl
 
 # DETAILED ROUTE AND ANTENNA ROUNDS AFTER THE ECO STEPS
-# Two stages, each with its database: 'droute' routes the nets that the ECO
-# steps left without wires (eco_edit.odb to eco_droute.odb), 'antenna' checks
-# the routes and mends antennas in rounds (eco_droute.odb to eco.odb).
-# The second round's databases are eco2_edit.odb, eco2_droute.odb, eco2.odb.
+# Two steps of a round, each with its database: 'droute' routes the nets that
+# the ECO steps left without wires (eco1_edit.odb to eco1_droute.odb),
+# 'antenna' checks the routes and mends antennas in rounds (eco1_droute.odb
+# to eco1.odb).
 set step [expr {[info exists ::env(ECO_ROUTE_STEP)] ? $::env(ECO_ROUTE_STEP) : "droute"}]
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set prefix [expr {$eco_round == 1 ? "eco" : "eco$eco_round"}]
+set prefix eco$eco_round
 set diode_master  sky130_fd_sc_hd__diode_2
 set route_end_iteration 64
 set antenna_rounds 3

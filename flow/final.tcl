@@ -3,7 +3,7 @@ source [file dirname [info script]]/settings.tcl
 set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set start_time   [clock seconds]
 
-read_db $flow_out/eco8.odb
+read_db $flow_out/eco.odb
 
 # FILL
 # Plain fill only. Decap cells are core cells that remove_fillers leaves in

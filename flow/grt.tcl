@@ -119,26 +119,16 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
 # CORE CLOCK ON THE GLOBAL ROUTES
+# First as the flow times it, then as the specification gives the insertion:
+# from the pin driven by a clkbuf_16, without derates.
 source [file join [file dirname [info script]] .. scripts clock_trace.tcl]
-set latest ""
-set latest_arrival 0.0
-set earliest_arrival 1e9
-foreach pin [all_registers -rise_clock core_clk -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] is_clock_gate]} {
-        continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-        continue
-    }
-    set earliest_arrival [expr {min($earliest_arrival, $arrival)}]
-    if {$arrival > $latest_arrival} {
-        set latest_arrival $arrival
-        set latest $pin
-    }
-}
-puts [format "core_clk on global routes: insertion %.3f ns, skew %.3f ns" $latest_arrival [expr {$latest_arrival - $earliest_arrival}]]
-foreach stage [clock_stages $latest] {
+lassign [core_arrival_range] earliest latest latest_pin
+puts [format "core_clk on global routes: insertion %.3f ns, skew %.3f ns" $latest [expr {$latest - $earliest}]]
+set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_16 [get_ports core_clk]
+unset_timing_derate
+lassign [core_arrival_range] earliest latest latest_pin
+puts [format "core_clk on global routes, from the pin driven by a clkbuf_16 without derates: %.3f to %.3f ns" $earliest $latest]
+foreach stage [clock_stages $latest_pin] {
     puts "    $stage"
 }
 puts "grt: [expr {[clock seconds] - $start_time}] s"

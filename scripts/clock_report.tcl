@@ -2,8 +2,9 @@ source [file join [file dirname [info script]] timing_session.tcl]
 source [file join [file dirname [info script]] clock_trace.tcl]
 
 set mode [expr {[info exists env(CKD_MODE)] ? $env(CKD_MODE) : [regsub {^ckd_} [file rootname [file tail $env(CKD_SDC)]] ""]}]
-set core_insertion_limit 3.0                 ;# ns, core_clk at its latest sink
+set core_insertion_limit 3.0                 ;# ns, core_clk pin to its latest sink, as the block gives it
 set core_skew_limit 0.6                      ;# ns, core_clk spread of the latest sink arrivals
+set core_pin_driver sky130_fd_sc_hd__clkbuf_16  ;# the top's buffer at core_clk, as the integration notes require
 
 # Worst arrival or slew of either edge at a pin in ns, or empty where there is none
 proc worst {pin property side {edges {rise fall}}} {
@@ -18,6 +19,29 @@ proc worst {pin property side {edges {rise fall}}} {
         return ""
     }
     return [tcl::mathfunc::[expr {$side eq "max" ? "max" : "min"}] {*}$values]
+}
+
+# Earliest early, earliest late and latest late rising arrival over a list
+# of sink pins, and the latest pin
+proc arrival_span {sinks} {
+    set early_least ""
+    set late_least ""
+    set late_most ""
+    set latest_pin ""
+    foreach pin $sinks {
+        set early [worst $pin arrival min rise]
+        set late [worst $pin arrival max rise]
+        if {$early eq "" || $late eq ""} {
+            continue
+        }
+        set early_least [expr {$early_least eq "" ? $early : min($early_least, $early)}]
+        set late_least [expr {$late_least eq "" ? $late : min($late_least, $late)}]
+        if {$late_most eq "" || $late > $late_most} {
+            set latest_pin $pin
+        }
+        set late_most [expr {$late_most eq "" ? $late : max($late_most, $late)}]
+    }
+    return [list $early_least $late_least $late_most $latest_pin]
 }
 
 # CLOCK-PATH SLEW LIMITS, as the timer holds them after reading the SDC
@@ -83,23 +107,7 @@ foreach clock [all_clocks] {
     }
     set tree [get_fanout -from $sources -flat]
 
-    set early_least ""
-    set late_least ""
-    set late_most ""
-    set latest_pin ""
-    foreach pin $sinks {
-        set early [worst $pin arrival min rise]
-        set late [worst $pin arrival max rise]
-        if {$early eq "" || $late eq ""} {
-            continue
-        }
-        set early_least [expr {$early_least eq "" ? $early : min($early_least, $early)}]
-        set late_least [expr {$late_least eq "" ? $late : min($late_least, $late)}]
-        if {$late_most eq "" || $late > $late_most} {
-            set latest_pin $pin
-        }
-        set late_most [expr {$late_most eq "" ? $late : max($late_most, $late)}]
-    }
+    lassign [arrival_span $sinks] early_least late_least late_most latest_pin
     if {$name eq "core_clk" && $latest_pin ne ""} {
         set core_trace [clock_stages $latest_pin]
     }
@@ -124,8 +132,9 @@ foreach clock [all_clocks] {
     } else {
         set skew [expr {$late_most - $late_least}]
     }
-    if {$name eq "core_clk" && $late_most ne "" && $late_most > $core_insertion_limit} {
-        lappend faults "insertion over $core_insertion_limit ns"
+    if {$name eq "core_clk"} {
+        set core_sinks $sinks
+        set core_view [list $early_least $late_most]
     }
     if {$name eq "core_clk" && $skew ne "" && $skew > $core_skew_limit} {
         lappend faults "skew over $core_skew_limit ns"
@@ -145,6 +154,32 @@ foreach clock [all_clocks] {
         $slew_pin [expr {[llength $faults] ? "FAIL: [join $faults {; }]" : "ok"}]]
 }
 puts $line
+
+# CORE INSERTION
+# The table is the sign-off view, with the port's buf_2 and the 5% derates of
+# the constraints. The insertion that the block gives the top counts from the
+# core_clk pin driven by the top's clock buffer, without derates, since the top
+# applies its own to the whole path.
+if {[info exists core_sinks]} {
+    unset_timing_derate
+    set_driving_cell -lib_cell $core_pin_driver [get_ports core_clk]
+    lassign [arrival_span $core_sinks] early_least late_least late_most
+    if {$late_most eq ""} {
+        lappend failures "core_clk: no insertion measured"
+    } else {
+        set verdict ok
+        if {$late_most > $core_insertion_limit} {
+            set verdict "FAIL: insertion over $core_insertion_limit ns"
+            lappend failures "core_clk: insertion over $core_insertion_limit ns"
+        }
+        puts [format "core_clk insertion from the pin driven by %s, no derate: %.3f ns earliest, %.3f ns latest, %s" \
+            $core_pin_driver $early_least $late_most $verdict]
+        if {"" ni $core_view} {
+            puts [format "core_clk in the sign-off view (buf_2 at the pin, 5%% derates): %.3f ns earliest, %.3f ns latest" \
+                {*}$core_view]
+        }
+    }
+}
 
 # STAGES TO THE LATEST CORE SINK
 if {[info exists core_trace]} {

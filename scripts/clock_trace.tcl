@@ -33,3 +33,28 @@ proc clock_stages {sink} {
         [get_property $sink arrival_max_rise] [get_property $sink slew_max_rise]]
     return $stages
 }
+
+# Earliest and latest late rising arrival over the core sinks (registers and
+# SRAM clock pins, not the clock gates), with the latest sink's pin.
+proc core_arrival_range {} {
+    set earliest ""
+    set latest ""
+    set latest_pin ""
+    foreach pin [all_registers -rise_clock core_clk -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] is_clock_gate]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            continue
+        }
+        if {$earliest eq "" || $arrival < $earliest} {
+            set earliest $arrival
+        }
+        if {$latest eq "" || $arrival > $latest} {
+            set latest $arrival
+            set latest_pin $pin
+        }
+    }
+    return [list $earliest $latest $latest_pin]
+}

@@ -1,0 +1,51 @@
+#!/bin/sh
+# ECO stage on the routed database: rounds of the ECO steps, each followed by
+# its detailed route, antenna rounds and a check of every mode and corner,
+# until a round checks clean or the last round has run.
+set -e
+flow_dir=$(dirname "$0")
+rounds=${ECO_ROUNDS:-3}
+steps="clock_typical func_slow func_typical func_fast shift_slow shift_typical shift_fast"
+openroad_run="/usr/bin/time -f %e_s_elapsed,_%M_kB_peak openroad -exit -no_init -threads $ROUTE_THREADS -log"
+
+input=$FLOW_OUT/route.odb
+round=1
+while [ "$round" -le "$rounds" ]; do
+    for step in $steps; do
+        ECO_ROUND=$round ECO_STEP=$step ECO_INPUT=$input ECO_OUTPUT=$FLOW_OUT/eco${round}_$step.odb \
+            $openroad_run "$FLOW_OUT/eco${round}_$step.log" "$flow_dir/eco.tcl"
+        input=$FLOW_OUT/eco${round}_$step.odb
+    done
+    for corner in slow typical fast; do
+        ECO_ROUND=$round ECO_CORNER=$corner ECO_INPUT=$input ECO_OUTPUT=$FLOW_OUT/eco${round}_scan_hold_$corner.odb \
+            $openroad_run "$FLOW_OUT/eco${round}_scan_hold_$corner.log" "$flow_dir/eco_scan_hold.tcl"
+        input=$FLOW_OUT/eco${round}_scan_hold_$corner.odb
+    done
+    cp "$input" "$FLOW_OUT/eco${round}_edit.odb"
+    ECO_ROUND=$round ECO_ROUTE_STEP=droute $openroad_run "$FLOW_OUT/eco${round}_droute.log" "$flow_dir/eco_route.tcl"
+    ECO_ROUND=$round ECO_ROUTE_STEP=antenna $openroad_run "$FLOW_OUT/eco${round}_antenna.log" "$flow_dir/eco_route.tcl"
+    input=$FLOW_OUT/eco$round.odb
+
+    clean=yes
+    for corner in slow typical fast; do
+        spef=$FLOW_OUT/eco${round}_check_$corner.spef
+        rm -f "$spef"
+        ECO_INPUT=$input ECO_MODE=func ECO_CORNER=$corner ECO_SPEF=$spef \
+            $openroad_run "$FLOW_OUT/eco${round}_extract_$corner.log" "$flow_dir/eco_check.tcl"
+        for mode in func shift; do
+            ECO_INPUT=$input ECO_MODE=$mode ECO_CORNER=$corner ECO_SPEF=$spef \
+                $openroad_run "$FLOW_OUT/eco${round}_check_${mode}_$corner.log" "$flow_dir/eco_check.tcl"
+            line=$(grep '^eco check ' "$FLOW_OUT/eco${round}_check_${mode}_$corner.log")
+            echo "round $round: $line"
+            case "$line" in
+                *", clean") ;;
+                *) clean=no ;;
+            esac
+        done
+    done
+    if [ "$clean" = yes ]; then
+        break
+    fi
+    round=$((round + 1))
+done
+cp "$input" "$FLOW_OUT/eco.odb"

@@ -81,8 +81,7 @@ Only `signoff` judges sign-off. Its verdict SIGNOFF PASS is the only one that co
 |---|---|
 | `make ci` | the test command: sign-off's source checks (lock, design, bench, coverage, mutants), the four-state simulation, the project's checks on bad inputs, the mutant proofs, the flow through placement, early sign-off on the placed database, and the floorplan check |
 | `make sources` | sign-off's source checks only |
-| `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make repair`, `make grt`, `make droute`, `make route`, `make eco`, `make eco2`, `make eco3`, `make eco4`, `make eco5`, `make eco6`, `make eco7`, `make eco8`, `make final` | flow stages; each saves its database under `build/flow/` and reruns only when the content of its inputs changes (`droute` is the detailed route, `route` its antenna rounds; `eco` is the first ECO round on the routed database, its steps of one mode and one corner each (`eco_edit`), their detailed route (`eco_droute`) and antenna rounds, `eco2` the second round on the first one's result, `eco3`, `eco4` and `eco5` three more rounds, each a step for long clock and lane wires at ss (`flow/eco_electrical.tcl`) and then the ECO steps again, `eco6` a delay cell at each scan input that misses hold (`flow/eco_scan_hold.tcl`), `eco7` the core clock balance at ss (`flow/eco_clock_balance.tcl`) followed by the ECO steps and the scan-input steps, and `eco8` the ECO steps once more; `final` reads the eighth) |
-| `make tree-trials` | the core tree variants of run `tree-redesign` (runs/tree-redesign.rst), built on the scan database under `build/trials/`; the flow never reads them |
+| `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make repair`, `make grt`, `make droute`, `make route`, `make eco`, `make final` | flow stages; each saves its database under `build/flow/` and reruns only when the content of its inputs changes (`droute` is the detailed route, `route` its antenna rounds, `eco` the ECO stage on the routed database: rounds of the ECO steps, one mode and one corner a step, each round with its detailed route, antenna rounds and a check of every mode and corner, up to three rounds) |
 | `make handoff` | the hand-off views under `build/flow/handoff/`: GDS, abstract LEF, Liberty and SPEF for each corner, netlists, and the SDC of each mode |
 | `make fourstate`, `make scan-shift`, `make check-cases` | the project's own simulations, and its checks on bad inputs |
 | `make mutant-proofs` | k-induction proofs that mutants 3, 90 and 98 change no output, each with a planted break that must fail |
