@@ -123,7 +123,7 @@ Bench runs are named by their ``+test=`` argument.
    * - T2
      - serious
      - Sinks at the north corners lie 2.9 mm from the mux, beyond the 2.3 mm that five stages reach, and would need a repeater (0.5 ns).
-     - A branch stands at most 1.4 mm from the mux toward its taps, and the branch wires take the rest, as the reviewer proposed (a longer wire costs about 0.14 ns, a repeater 0.5 ns). The tag queue and its issue registers move into the centre column, so the far sinks are the SRAM clock pins and the west channel.
+     - A branch stands at most 1.4 mm from the mux toward its taps, and the branch wires take the rest, as the reviewer proposed (a longer wire costs about 0.14 ns, a repeater 0.5 ns). A fence that moved the tag queue into the centre column gained 0.18 ns at placement but stopped global routing, and was dropped.
      - clock report, latest sink and its stages
    * - T3
      - serious

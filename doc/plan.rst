@@ -390,8 +390,8 @@ leaf         ``clkbuf_16``    up to 20 registers within 250 um, 0.091 pF        
 - Roots. Two neighbouring branches share a root, whose wire runs past the nearer to the other.
 - Clusters are cut across the longer side of their box into the fewest parts of nearly equal size within the count and span limits above. Each buffer and gate stands at the centre of what it drives. A gated group gets a clone of its gate for each further pair of leaves, with the same enable and test enable.
 - Pads. A tap or gate whose earliest sink lies more than 0.4 ns before the latest core sink gets a ``clkbuf_4`` ahead of it, one a round for three rounds, and then single leaves likewise, while the padded cell's own latest sink stays a measured pad delay and 0.05 ns ahead of the latest. The pad delay is measured after each round, never assumed.
-- Floorplan. Without a fence the tag queue of the read return sat in the west channel beside the scheduler pins, 2.4 mm from the mux, and its 672 registers were the latest sinks. Its entries, gates, pointers and issue registers now sit in an exclusive fence in the centre column, under the front-end pins, and the issue fields cross to it over buffered wires within their 7.3 ns budget.
-- What stays far: the SRAM clock pins at the outer edges of the west column and of the east group (up to 2.5 mm), and the error log, rebuild queue and APB registers of the west channel (up to 2.6 mm). No orientation of the west column brings both clock pins of an SRAM toward the centre, since port 0 has its clock at the lower west corner and port 1 at the upper east corner.
+- Floorplan. The tag queue of the read return sits in the west channel beside the scheduler pins, 2.4 to 2.8 mm from the mux, with its 672 registers and their gates, and its sinks are among the latest. An exclusive fence in the centre column took the latest sink from 2.977 to 2.797 ns at placement, but the issue fields then crossed the west of the die, global routing no longer converged there (1,833 of overflow, run ``planned-tree``), and the fence was dropped.
+- What stays far: the tag queue, the SRAM clock pins at the outer edges of the west column and of the east group (up to 2.5 mm), and the error log, rebuild queue and APB registers of the west channel (up to 2.6 mm). No orientation of the west column brings both clock pins of an SRAM toward the centre, since port 0 has its clock at the lower west corner and port 1 at the upper east corner.
 
 Ports, wires and antennas
 -------------------------

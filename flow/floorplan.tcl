@@ -267,40 +267,6 @@ for {set d 0} {$d < $lane_count} {incr d} {
     }
 }
 
-# TAG QUEUE FENCE
-# The tag queue is written from the scheduler pins at the top of the west
-# edge, and without a fence the placer put it in the west channel, 2.4 mm of
-# clock wire from the core clock mux. Its entries, their clock gates, its
-# pointers and the issue registers ahead of it sit in the centre column
-# instead, below the front-end pins that read them, and the issue fields
-# reach them over buffered wires within the port budget.
-set queue_cells {}
-set queue_area 0.0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string match {u_read_return/g_queue*} $name] || [string match {u_read_return/report_*} $name] ||
-            [string match {u_read_return/queue_*} $name]} {
-        lappend queue_cells $inst
-        set master [$inst getMaster]
-        set queue_area [expr {$queue_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    }
-}
-set queue_side [expr {sqrt($queue_area * $scan_area_factor / $queue_density)}]
-set queue_x0 [snap [expr {$queue_centre_x - $queue_side / 2.0}] $site_width $core_x0]
-set queue_y0 [expr {$core_y0 + round(($queue_centre_y - $queue_side / 2.0 - $core_y0) / $row_height) * $row_height}]
-set queue_x1 [snap [expr {$queue_x0 + $queue_side}] $site_width $core_x0]
-set queue_y1 [expr {$queue_y0 + ceil($queue_side / $row_height) * $row_height}]
-set region [odb::dbRegion_create $block tag_queue]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region [expr {round($queue_x0 * $dbu)}] [expr {round($queue_y0 * $dbu)}] \
-    [expr {round($queue_x1 * $dbu)}] [expr {round($queue_y1 * $dbu)}]
-set queue_fence [odb::dbGroup_create $region tag_queue]
-foreach inst $queue_cells {
-    $queue_fence addInst $inst
-}
-puts [format "tag_queue: %d cells, %.0f um2, fence %.1f %.1f %.1f %.1f" [llength $queue_cells] $queue_area \
-    $queue_x0 $queue_y0 $queue_x1 $queue_y1]
-
 # TAPS
 tapcell -tapcell_master $tap_master -distance $tap_distance \
     -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $tap_distance

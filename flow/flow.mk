@@ -104,7 +104,7 @@ floorplan_check_bad: $(FLOW_OUT)/place.odb
 	cd $(CKD_ROOT) && if CHECK_PLACE_DB=$(FLOW_OUT)/check_bad/place.odb CHECK_FLOORPLAN_DB=$(FLOW_OUT)/check_bad/floorplan.odb \
 	    openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl > $(FLOW_OUT)/check_bad/check.log; then \
 	    echo "check_floorplan passed a bad floorplan"; exit 1; fi
-	for check in utilization macro_orientation bank_mirroring macro_channels pin_sides tag_queue; do \
+	for check in utilization macro_orientation bank_mirroring macro_channels pin_sides; do \
 	    grep -q "^FAIL  $$check " $(FLOW_OUT)/check_bad/check.log || { echo "check_floorplan missed $$check"; exit 1; }; \
 	    echo "caught: floorplan $$check"; done
 

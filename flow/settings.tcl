@@ -42,10 +42,6 @@ set lane_count        10
 set lane_band_height  220.0      ;# at 190 and 200 um the lanes overflowed global routing (66% and 63% with port buffers)
 set lane_band_density 0.60
 set tap_distance      14
-set queue_centre_x    1175.0      ;# tag queue fence, centre column
-set queue_centre_y    1590.0
-set queue_density     0.50
-set scan_area_factor  1.6         ;# sdfxtp over dfxtp
 
 # PINS
 set pin_layer_south   met2
@@ -73,8 +69,6 @@ set cts_cluster_diameter 60
 set core_latency_limit 3.0
 set core_skew_limit   0.6
 
-# Trunk and branches run on met3 and met4, so clock wires are estimated with
-# the mean of the two layers rather than met3 alone.
 # Clock wires as sign-off extracted the release 1.2 core tree at ss: met3 and
 # met4 resistance by the kit's maximum rules, and the capacitance of the
 # routed tree (setRC.tcl's 1.815e-04 pF/um left the tree 0.13 ns short).
@@ -122,8 +116,8 @@ proc adopt_lane_cells {} {
     set block [ord::get_db_block]
     set regions {}
     foreach region [$block getRegions] {
-        if {[regexp {^lane(\d+)$} [$region getName] -> d] || [$region getName] eq "tag_queue"} {
-            lappend regions [$region getName] [lindex [$region getBoundaries] 0] [lindex [$region getGroups] 0]
+        if {[regexp {^lane(\d+)$} [$region getName] -> d]} {
+            lappend regions $d [lindex [$region getBoundaries] 0] [lindex [$region getGroups] 0]
         }
     }
     set adopted 0
@@ -136,11 +130,9 @@ proc adopt_lane_cells {} {
         set bbox [$inst getBBox]
         set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
         set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
-        foreach {fence box group} $regions {
+        foreach {d box group} $regions {
             if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-                set d [string range $fence 4 end]
-                if {$clock_buffer || [string match u_lane$d/* $name] || [string match u_rd${d}_clk_mux/* $name] ||
-                        ($fence eq "tag_queue" && [string match u_read_return/g_queue* $name])} {
+                if {$clock_buffer || [string match u_lane$d/* $name] || [string match u_rd${d}_clk_mux/* $name]} {
                     $group addInst $inst
                     incr adopted
                 }
@@ -148,5 +140,5 @@ proc adopt_lane_cells {} {
             }
         }
     }
-    puts "adopt_lane_cells: $adopted cells joined a fence"
+    puts "adopt_lane_cells: $adopted cells joined a lane fence"
 }

@@ -205,8 +205,8 @@ result pin_sides [expr {[llength $pin_misses] == 0}] \
 # LANE BAND
 # Lane cells lie inside their own fence, and each fence holds at most 60%
 # of cells before taps.
-set regions [lmap region [$block getRegions] {expr {[$region getName] ne "tag_queue" ? $region : [continue]}}]
-result lane_fences [expr {[llength $regions] == $lane_count}] "[llength $regions] lane fences"
+set regions [$block getRegions]
+result lane_fences [expr {[llength $regions] == $lane_count}] "[llength $regions] fences"
 set band_misses {}
 set densest 0.0
 foreach region $regions {
@@ -263,49 +263,6 @@ if {[llength $strays] > 0} {
 }
 result lane_band [expr {[llength $band_misses] == 0}] \
     [expr {[llength $band_misses] ? $band_misses : [format "densest lane %.1f%% before taps" [expr {100.0 * $densest}]]}]
-
-# TAG QUEUE
-# The queue's fence lies in the centre column between the SRAM groups, and
-# every queue entry sits inside it.
-set queue_misses {}
-set region [$block findRegion tag_queue]
-if {$region eq "NULL"} {
-    lappend queue_misses "no tag_queue fence"
-} else {
-    set box [lindex [$region getBoundaries] 0]
-    set west_edge 0.0
-    set east_edge $die_width
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            set bbox [$inst getBBox]
-            if {[um [$bbox xMax]] < $die_width / 2.0} {
-                set west_edge [expr {max($west_edge, [um [$bbox xMax]])}]
-            } else {
-                set east_edge [expr {min($east_edge, [um [$bbox xMin]])}]
-            }
-        }
-    }
-    if {[um [$box xMin]] < $west_edge || [um [$box xMax]] > $east_edge} {
-        lappend queue_misses [format "fence %.0f to %.0f um is not between the SRAM groups (%.0f to %.0f um)" \
-            [um [$box xMin]] [um [$box xMax]] $west_edge $east_edge]
-    }
-    set outside 0
-    set entries 0
-    foreach inst [$block getInsts] {
-        if {[string match {u_read_return/g_queue*} [$inst getName]]} {
-            incr entries
-            set bbox [$inst getBBox]
-            if {[$bbox xMin] < [$box xMin] || [$bbox xMax] > [$box xMax] || [$bbox yMin] < [$box yMin] || [$bbox yMax] > [$box yMax]} {
-                incr outside
-            }
-        }
-    }
-    if {$entries == 0 || $outside > 0} {
-        lappend queue_misses "$outside of $entries queue cells outside the fence"
-    }
-}
-result tag_queue [expr {[llength $queue_misses] == 0}] \
-    [expr {[llength $queue_misses] ? $queue_misses : "$entries queue cells inside the fence"}]
 
 # SCAN
 set plain_flops {}

@@ -16,14 +16,6 @@ $queue setLocation [[$queue getBBox] xMin] [expr {[[$log_high getBBox] yMax] + 2
 # FRONT-END PIN ON THE WEST EDGE
 place_pin -pin_name fe_rd_valid -layer met3 -location {0 900} -pin_size {1.6 0.3} -force_to_die_boundary
 
-# QUEUE ENTRY OUTSIDE ITS FENCE
-foreach inst [$block getInsts] {
-    if {[string match {u_read_return/g_queue*} [$inst getName]]} {
-        $inst setLocation [expr {200 * $dbu}] [expr {1000 * $dbu}]
-        break
-    }
-}
-
 write_db $::env(CHECK_PLACE_DB)
 
 # FLOORPLAN CROWDED BY ABOUT 3% OF THE CORE

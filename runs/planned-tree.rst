@@ -1,0 +1,98 @@
+Planned tree
+============
+
+The first attempt of the redesign for release 2.0: the core clock tree built by the flow's own script in five stages below the pin (plan, section Core clock tree) instead of the tree builder, with measured pads, and the read return's tag queue in a fence in the centre column.
+Every figure is the latest core sink's late arrival at ss_100C_1v60 from the ``core_clk`` pin driven by a ``clkbuf_16``, without derates, as the specification now gives the insertion, unless it says otherwise.
+Release 1.2 reads 3.595 ns in this view (4.152 ns in the sign-off view), routed and extracted.
+
+Tree stage on placement parasitics
+----------------------------------
+
+Each row is one run of the tree stage (``flow/cts.tcl``) on a scan database, without pads, in a folder of its own; the cause in each row decided the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - tree
+     - latest sink, ns
+     - what limited it
+   * - release 1.2
+     - gates over 16 registers, leaves over 32, one root per branch
+     - 4.047
+     - the mux drove 55 roots: 1.25 ns, slew 1.35 ns
+   * - release 1.2
+     - leaves over 24 in 300 um, 32 branches
+     - 3.497
+     - the mux into 32 roots, 0.90 ns and a slew of 0.80 ns
+   * - release 1.2
+     - as above, with four feed buffers ahead of the roots
+     - 3.337
+     - one stage more; the latest sinks in the west channel (APB bridge) and the tag queue, 2.4 to 2.8 mm out
+   * - tag queue fenced at 1,350 um
+     - gates over 12 registers, 17 roots on the mux
+     - 3.040
+     - 2,413 register clock pins over sign-off's 150 ps at tt (gate slews of 0.40 ns at ss)
+   * - as above
+     - gates over 9 registers in 90 um
+     - 3.317
+     - 1,070 gate clones, 33 branches and two feed buffers again
+   * - as above
+     - two branches a root
+     - 2.906
+     - 40 clock pins at 151 ps at tt
+   * - as above
+     - clock wires at the extracted RC of release 1.2 (0.193 fF/um)
+     - 2.966
+     - the mux into 17 roots, 0.67 ns
+   * - as above
+     - a copy of the mux for the east half of the roots
+     - 2.803
+     - 1,109 gates; the global route of an earlier tree of this kind stopped at 2,020 overflow (GRT-0116)
+   * - as above
+     - gates level with the taps over at most 4 leaves
+     - 3.068
+     - gate slews of 0.64 ns
+   * - as above
+     - gates over at most 2 leaves in 200 um
+     - 3.147
+     - 51 branches, feed buffers again
+   * - as above
+     - branches over up to 10 taps and gates
+     - 2.797
+     - 217 gates; worst clock pin 0.133 ns at tt
+   * - release 1.2
+     - the same tree
+     - 2.977
+     - the tag queue and its issue registers, 2.4 to 2.8 mm out
+
+Global route
+------------
+
+The fence's gain did not survive global routing. The issue fields and the queue's read side crossed the west of the die, where the west channel, the rebuild queue and the APB bridge already fill the tracks, and the overflow sat between the west SRAM column and the centre (x below 900 um, y 900 to 1,500 um) and, with the fence at 1,350 um, in lane 9, whose cells the placer had left unspread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - tree
+     - global route
+     - wire
+   * - fence at 1,350 um
+     - gates over 12 registers, 595 pads
+     - stopped, 2,020 overflow (GRT-0116)
+     - 7.26 m
+   * - fence at 1,350 um
+     - gates level with the taps, 241 pads
+     - stopped, 1,833 overflow (GRT-0116)
+     - 7.21 m
+   * - fence at 1,590 um
+     - as above
+     - still over capacity after 43 of 50 extra rounds, stopped by hand
+     - not reached
+   * - release 1.2, no fence
+     - as above
+     - converged, no overflow
+     - 6.70 m (release 1.2: 6.57 m)
+
+The fence was therefore dropped, and the flow keeps release 1.2's floorplan and placement, with the new tree.
