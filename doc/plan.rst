@@ -383,13 +383,13 @@ tap          ``clkbuf_16``    up to 8 leaves within 500 um, 0.175 pF            
 leaf         ``clkbuf_16``    up to 20 registers within 250 um, 0.091 pF                      0.32     0.42     2.85
 ============ ================ ============================================================== ======== ======== ============
 
-- The sum comes to 2.85 ns to a gated sink and 2.76 ns to an ungated one on placement parasitics. On the release 1.2 tree the sinks arrived 0.30 to 0.43 ns later once routed and extracted, most of it on clock wires routed on met1 and met2 (0.30 ns of the gap on the latest path came from one 1.6 mm net, 81% on met1 and met2). So the budget leaves about 0.15 ns for routing, and the limit holds only if the clock wires above the leaves stay on met3 and met4 and the routed tree adds no more than that. The run records give each stage at placement, on the global routes and extracted.
+- The sum comes to 2.85 ns to a gated sink and 2.76 ns to an ungated one on placement parasitics. The first tree built to this plan read 2.977 ns at placement, 3.182 ns on the global routes and 3.355 ns routed and extracted (run ``planned-tree``), so routing added 0.38 ns, as it did to the release 1.2 tree (0.30 to 0.43 ns, most of it on clock wire routed on met1 and met2). The budget leaves no room for that, and the limit is not met by five stages at these loads: the plan holds only if the stages above the leaves get lighter or the routed clock wire gets faster.
 - Slew. The leaf's output, 0.17 ns at ss, keeps every register's clock pin under sign-off's 150 ps at tt. A gate over its registers directly would need clusters of at most nine registers in 90 um for that, and 1,109 gates.
 - Reach. A root drives at most 1.4 mm and a branch, tap and leaf add up to about 0.9 mm, so the tree reaches about 2.3 mm (Manhattan) from the mux without a further stage. A branch further out stands 1.4 mm from the mux toward its taps, and its own wires take the rest, which costs less than a repeater (0.14 ns against 0.5 ns).
 - Mux. A copy of the mux, on the same three inputs, drives the east half of the root bank. One mux over 17 roots took 0.67 ns with a slew of 0.44 ns. A feed stage stands only where the roots would be more than 20 on one mux.
-- Roots. Two neighbouring branches share a root, whose wire runs past the nearer to the other.
+- Roots. Two branches share a root only where one wire of at most 1.4 mm (the half-perimeter of the mux and both branches) reaches both. Bounded only by the branches' distance apart, one shared root got 2.6 mm of wire, 1.1 ns and a slew of 0.75 ns once routed.
 - Clusters are cut across the longer side of their box into the fewest parts of nearly equal size within the count and span limits above. Each buffer and gate stands at the centre of what it drives. A gated group gets a clone of its gate for each further pair of leaves, with the same enable and test enable.
-- Pads. A tap or gate whose earliest sink lies more than 0.4 ns before the latest core sink gets a ``clkbuf_4`` ahead of it, one a round for three rounds, and then single leaves likewise, while the padded cell's own latest sink stays a measured pad delay and 0.05 ns ahead of the latest. The pad delay is measured after each round, never assumed.
+- Pads. A tap or gate whose earliest sink lies more than 0.4 ns before the latest core sink gets a ``clkbuf_4`` ahead of it, one a round for three rounds, and then single leaves likewise, while the padded cell's own latest sink stays a measured pad delay and 0.05 ns ahead of the latest. The pad delay is measured after each round, never assumed. The pads are placed on placement parasitics, and on the routed tree two padded paths became the latest, so the balance is not yet planned where it is judged.
 - Floorplan. The tag queue of the read return sits in the west channel beside the scheduler pins, 2.4 to 2.8 mm from the mux, with its 672 registers and their gates, and its sinks are among the latest. An exclusive fence in the centre column took the latest sink from 2.977 to 2.797 ns at placement, but the issue fields then crossed the west of the die, global routing no longer converged there (1,833 of overflow, run ``planned-tree``), and the fence was dropped.
 - What stays far: the tag queue, the SRAM clock pins at the outer edges of the west column and of the east group (up to 2.5 mm), and the error log, rebuild queue and APB registers of the west channel (up to 2.6 mm). No orientation of the west column brings both clock pins of an SRAM toward the centre, since port 0 has its clock at the lower west corner and port 1 at the upper east corner.
 

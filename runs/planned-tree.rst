@@ -96,3 +96,54 @@ The fence's gain did not survive global routing. The issue fields and the queue'
      - 6.70 m (release 1.2: 6.57 m)
 
 The fence was therefore dropped, and the flow keeps release 1.2's floorplan and placement, with the new tree.
+
+Routed
+------
+
+The tree of the last row, on release 1.2's placement, went through the flow of commit 66fad9b in a folder of its own: the tree stage (410 pads), timing repair in both modes, global route with its repairs and antenna diodes, and detailed route (no violations after 18 iterations).
+Each figure below was read from the ``core_clk`` pin driven by a ``clkbuf_16`` without derates at ss_100C_1v60; the extracted column uses the kit's maximum rules, as sign-off does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - placement (tree stage)
+     - global routes
+     - extracted (detailed route)
+   * - mux outputs
+     - 0.537 to 0.596
+     - 0.625 on the latest path
+     - 0.557 to 0.632
+   * - roots
+     - 1.013 to 1.219
+     - 1.206 on the latest path
+     - 1.072 to 1.282, slew up to 0.751
+   * - branches
+     - 1.378 to 1.902
+     - 1.980 on the latest path
+     - 1.514 to 2.251
+   * - taps
+     - 2.253 to 2.569
+     - 2.741 on the latest path
+     - 2.478 to 2.970
+   * - leaves
+     - 2.597 to 2.974
+     - 3.176 on the latest path
+     - 2.706 to 3.346
+   * - latest sink
+     - 2.977 (a tag queue register)
+     - 3.182 (lane 9, behind a pad)
+     - 3.355 (lane 1, behind a pad)
+   * - sign-off view: latest, skew
+     - 3.487, 0.399
+     - 3.753, 0.611
+     - 3.974, 0.681
+
+Release 1.2 reads 3.595 ns on its routed, extracted layout, so the planned tree gains 0.24 ns, and misses the limit by 0.355 ns. Its skew, 0.681 ns in the sign-off view, misses the 0.6 ns that release 1.2 met, and one clock net is over the slew limit at ss (1.083 ns at ``core_clk_branch_2/A``).
+
+What the routed tree shows:
+
+- The latest path runs through ``core_clk_root_1``, whose wire reaches two branches in different directions: 2,555 um, 25% of it on met1 and met2. The root took 1.12 ns to its branch's output against 0.5 to 0.6 ns elsewhere, and passed a slew of 0.75 ns. Sharing a root between two branches bounded their distance apart (700 um) but not the root's whole wire.
+- Both late paths after placement run through a pad. The pads were sized on placement parasitics, where those taps were early; on the routed wires their branches were no longer early, and the pad made them the latest. Pads must be planned on routed parasitics, or with the routed spread as their margin.
+- The trunk above the leaves stays mostly on met3 and met4 (82% of the root and branch wire, 94% of the tap wire). The leaf nets, 127 mm in all, run 91% on met1 and met2, as in release 1.2.
+- From placement to extraction the latest sink moved 0.38 ns, as on the release 1.2 tree (0.30 to 0.43 ns), so the routed margin in the budget, 0.15 ns, was too small by more than half.
