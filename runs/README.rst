@@ -237,3 +237,13 @@ Timing at placement is at ss_100C_1v60 with ideal clocks, 5% derates, 10% on the
      - not run
      - not run
      - as in ``clock-balance``
+   * - `planned-tree <planned-tree.rst>`_
+     - 376ae74, flow of commit 66fad9b (tree stage variants up to commit b99aac1)
+     - planned tree: tree stage variants on placement parasitics, global routes with and without a tag queue fence, and one tree routed (detailed route, no violations) on release 1.2's placement: core insertion 3.355 ns routed and extracted (2.977 ns at placement, 3.182 ns on the global routes), skew 0.681 ns in the sign-off view
+     - not counted
+     - +0.18 on the global routes
+     - 0.00
+     - +0.34 ns on the global routes
+     - 0 without the fence, 1,833 and 2,020 with it
+     - 0 (router)
+     - die 4,925,016 um2

@@ -65,6 +65,10 @@ Each row is one run of the tree stage (``flow/cts.tcl``) on a scan database, wit
      - the same tree
      - 2.977
      - the tag queue and its issue registers, 2.4 to 2.8 mm out
+   * - release 1.2
+     - roots shared only where one wire of 1.4 mm reaches both branches (after the routed run below)
+     - 3.093
+     - 24 roots, 0.64 ns at the mux outputs; the branch to the tag queue now has a root of its own
 
 Global route
 ------------
