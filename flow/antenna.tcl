@@ -66,3 +66,33 @@ proc release_cells {cells} {
         $inst setPlacementStatus PLACED
     }
 }
+
+# DETAILED ROUTE THAT MENDS A PIN WITHOUT ACCESS
+# Detailed routing after new cells can stop on a pin without an access point
+# (DRT-1231), on a net that the change never touched, beside a new cell (an
+# ECO's cells, or antenna diodes). The nets named in the message lose their
+# wires and the route runs once more.
+proc route_retrying_access {} {
+    if {![catch {detailed_route {*}$::route_args} message]} {
+        return
+    }
+    if {![string match *1231* $message]} {
+        error $message
+    }
+    puts "detailed route stopped: $message"
+    set block [ord::get_db_block]
+    foreach word [regexp -all -inline {[^\s,;:'\"()]+} $message] {
+        set net [$block findNet $word]
+        if {$net eq "NULL"} {
+            set iterm [$block findITerm $word]
+            if {$iterm ne "NULL"} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net ne "NULL" && $net ne "" && [$net getWire] ne "NULL"} {
+            puts "wires removed: [$net getName]"
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route {*}$::route_args
+}

@@ -23,36 +23,8 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 set route_args [list -droute_end_iter $route_end_iteration -verbose 1 \
     -output_drc $flow_out/${prefix}_${step}_drc.rpt -output_maze $flow_out/${prefix}_${step}_maze.log]
 
-# Detailed routing of an ECO can stop on a pin without an access point
-# (DRT-1231) on a net that the ECO never touched, beside a new cell. The nets
-# named in the message lose their wires and the route runs once more.
-proc route_eco {} {
-    if {![catch {detailed_route {*}$::route_args} message]} {
-        return
-    }
-    if {![string match *1231* $message]} {
-        error $message
-    }
-    puts "detailed route stopped: $message"
-    set block [ord::get_db_block]
-    foreach word [regexp -all -inline {[^\s,;:'\"()]+} $message] {
-        set net [$block findNet $word]
-        if {$net eq "NULL"} {
-            set iterm [$block findITerm $word]
-            if {$iterm ne "NULL"} {
-                set net [$iterm getNet]
-            }
-        }
-        if {$net ne "NULL" && $net ne "" && [$net getWire] ne "NULL"} {
-            puts "wires removed: [$net getName]"
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    detailed_route {*}$::route_args
-}
-
 if {$step eq "droute"} {
-    route_eco
+    route_retrying_access
     puts "detailed route: [drt::detailed_route_num_drvs] violations, [expr {[clock seconds] - $start_time}] s"
     write_db $flow_out/${prefix}_droute.odb
     exit
@@ -69,7 +41,7 @@ while {$antenna_nets > 0 && $round < $antenna_rounds} {
     check_placement -verbose
     global_connect
     release_cells $held
-    route_eco
+    route_retrying_access
     puts "antenna round $round: [drt::detailed_route_num_drvs] routing violations"
     set antenna_nets [check_antennas -report_file $flow_out/${prefix}_antennas.rpt]
 }

@@ -30,7 +30,7 @@ while {$antenna_nets > 0 && $round < $antenna_rounds} {
     check_placement -verbose
     global_connect
     release_cells $held
-    detailed_route {*}$route_args
+    route_retrying_access
     puts "antenna round $round: [drt::detailed_route_num_drvs] routing violations"
     set antenna_nets [check_antennas -report_file $flow_out/route_antennas.rpt]
 }
