@@ -123,8 +123,8 @@ Bench runs are named by their ``+test=`` argument.
    * - T2
      - serious
      - Sinks at the north corners lie 2.9 mm from the mux, beyond the 2.3 mm that five stages reach, and would need a repeater (0.5 ns).
-     - A branch stands at most 1.4 mm from the mux toward its taps, and the branch wires take the rest, as the reviewer proposed (a longer wire costs about 0.14 ns, a repeater 0.5 ns). A fence that moved the tag queue into the centre column gained 0.18 ns at placement but stopped global routing, and was dropped.
-     - clock report, latest sink and its stages
+     - A branch stands at most 1.4 mm from the mux toward its taps, and the branch wires take the rest, as the reviewer proposed (a longer wire costs about 0.14 ns, a repeater 0.5 ns). A fence that moved the tag queue into the centre column gained 0.18 ns at placement but stopped global routing, and was dropped. Open: routed, a root wire of 1.4 mm took 1.1 to 1.2 ns, so the far sinks still cost more than the budget gives them.
+     - run ``planned-tree``, latest sink and its stages routed and extracted
    * - T3
      - serious
      - The plan set no clock-pin slew target. A gate over 12 registers in 200 um gives 0.40 ns at ss and 0.25 ns at tt, over sign-off's 150 ps at tt (2,413 clock pins over it on the first placement).

@@ -387,7 +387,7 @@ leaf         ``clkbuf_16``    up to 20 registers within 250 um, 0.091 pF        
 - Slew. The leaf's output, 0.17 ns at ss, keeps every register's clock pin under sign-off's 150 ps at tt. A gate over its registers directly would need clusters of at most nine registers in 90 um for that, and 1,109 gates.
 - Reach. A root drives at most 1.4 mm and a branch, tap and leaf add up to about 0.9 mm, so the tree reaches about 2.3 mm (Manhattan) from the mux without a further stage. A branch further out stands 1.4 mm from the mux toward its taps, and its own wires take the rest, which costs less than a repeater (0.14 ns against 0.5 ns).
 - Mux. A copy of the mux, on the same three inputs, drives the east half of the root bank. One mux over 17 roots took 0.67 ns with a slew of 0.44 ns. A feed stage stands only where the roots would be more than 20 on one mux.
-- Roots. Two branches share a root only where one wire of at most 1.4 mm (the half-perimeter of the mux and both branches) reaches both. Bounded only by the branches' distance apart, one shared root got 2.6 mm of wire, 1.1 ns and a slew of 0.75 ns once routed.
+- Roots. Two neighbouring branches (within 700 um of each other) share a root, whose wire runs past the nearer to the other. Once routed, one shared root had 2.6 mm of wire, 1.1 ns and a slew of 0.75 ns. Sharing a root only within a 1.4 mm reach read 3.093 ns at placement and 3.670 ns on the global routes, where a single root wire of 1.4 mm to the rebuild queue's branch took 1.2 ns, so it was not kept: a root wire of 1.4 mm is too long once routed, whoever shares it.
 - Clusters are cut across the longer side of their box into the fewest parts of nearly equal size within the count and span limits above. Each buffer and gate stands at the centre of what it drives. A gated group gets a clone of its gate for each further pair of leaves, with the same enable and test enable.
 - Pads. A tap or gate whose earliest sink lies more than 0.4 ns before the latest core sink gets a ``clkbuf_4`` ahead of it, one a round for three rounds, and then single leaves likewise, while the padded cell's own latest sink stays a measured pad delay and 0.05 ns ahead of the latest. The pad delay is measured after each round, never assumed. The pads are placed on placement parasitics, and on the routed tree two padded paths became the latest, so the balance is not yet planned where it is judged.
 - Floorplan. The tag queue of the read return sits in the west channel beside the scheduler pins, 2.4 to 2.8 mm from the mux, with its 672 registers and their gates, and its sinks are among the latest. An exclusive fence in the centre column took the latest sink from 2.977 to 2.797 ns at placement, but the issue fields then crossed the west of the die, global routing no longer converged there (1,833 of overflow, run ``planned-tree``), and the fence was dropped.

@@ -70,29 +70,38 @@ proc release_cells {cells} {
 # DETAILED ROUTE THAT MENDS A PIN WITHOUT ACCESS
 # Detailed routing after new cells can stop on a pin without an access point
 # (DRT-1231), on a net that the change never touched, beside a new cell (an
-# ECO's cells, or antenna diodes). The nets named in the message lose their
-# wires and the route runs once more.
+# ECO's cells, or antenna diodes). The error carries only its number, so the
+# messages are captured: the net of each pin named there loses its wires, and
+# the route runs again, up to three times.
 proc route_retrying_access {} {
-    if {![catch {detailed_route {*}$::route_args} message]} {
-        return
-    }
-    if {![string match *1231* $message]} {
-        error $message
-    }
-    puts "detailed route stopped: $message"
     set block [ord::get_db_block]
-    foreach word [regexp -all -inline {[^\s,;:'\"()]+} $message] {
-        set net [$block findNet $word]
-        if {$net eq "NULL"} {
-            set iterm [$block findITerm $word]
-            if {$iterm ne "NULL"} {
-                set net [$iterm getNet]
-            }
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$::route_args} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            return
         }
-        if {$net ne "NULL" && $net ne "" && [$net getWire] ne "NULL"} {
-            puts "wires removed: [$net getName]"
-            odb::dbWire_destroy [$net getWire]
+        if {![string match *1231* $message] || $attempt > 3} {
+            error $message
+        }
+        set mended 0
+        foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+            set cut [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+                continue
+            }
+            puts "wires removed: [[$iterm getNet] getName], for $pin"
+            odb::dbWire_destroy [[$iterm getNet] getWire]
+            incr mended
+        }
+        if {!$mended} {
+            error "detailed route stopped on a pin without access, and no net could be freed: $message"
         }
     }
-    detailed_route {*}$::route_args
 }

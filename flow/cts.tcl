@@ -19,6 +19,8 @@ set tap_fanout        8           ;# leaf buffers under one tap
 set tap_span          500.0
 set branch_fanout     10          ;# taps and gates under one branch
 set branch_span       900.0
+set root_fanout       2           ;# branches under one root
+set root_span         700.0
 set mux_fanout        20          ;# roots on the mux
 set mux_copy          [expr {[info exists ::env(MUX_COPY)] ? $::env(MUX_COPY) : 1}]
 set stage_length      1400.0      ;# um of met3 and met4 that one clkbuf_16 drives within the budget
@@ -299,10 +301,9 @@ puts "taps: [llength $taps]"
 
 # BRANCHES AND ROOTS
 # Each branch sits at the centre of its taps and gates, or stage_length from the mux
-# toward it. Two branches share a root buffer in the bank beside the mux
-# where one wire of at most stage_length reaches both, since a feed stage
-# ahead of one root a branch cost 0.45 ns. A pair bounded only by its
-# branches' distance apart gave one root 2.6 mm of wire and 1.1 ns.
+# toward it. Neighbouring branches share a root buffer in the bank beside the
+# mux, whose wire runs past the nearer branch to the other, since a feed
+# stage ahead of one root a branch cost 0.45 ns.
 lassign [centre_of $mux_inst] mux_x mux_y
 set bank_x [$mux_box xMax]
 set bank_y [$mux_box yMin]
@@ -318,45 +319,19 @@ foreach cluster [split_by_place [lmap cell $tap_level {clock_input $cell}] $bran
     hang $cluster [[$branch findITerm X] getNet]
     lappend branches $branch
 }
-proc reach_of {points} {
-    set xs [lmap point $points {lindex $point 0}]
-    set ys [lmap point $points {lindex $point 1}]
-    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / [[ord::get_db_block] getDefUnits]}]
-}
-
-set unpaired [lsort -real -index 1 [lmap branch $branches {
-    lassign [centre_of $branch] x y
-    list $branch [expr {abs($x - $mux_x) + abs($y - $mux_y)}]
-}]]
 set roots {}
-while {[llength $unpaired]} {
-    set first [lindex $unpaired 0 0]
-    set unpaired [lrange $unpaired 1 end]
-    set group [list $first]
-    set best ""
-    foreach entry $unpaired {
-        set other [lindex $entry 0]
-        set reach [reach_of [list [list $mux_x $mux_y] [centre_of $first] [centre_of $other]]]
-        if {$reach <= $stage_length && ($best eq "" || $reach < [lindex $best 1])} {
-            set best [list $other $reach]
-        }
-    }
-    if {$best ne ""} {
-        lappend group [lindex $best 0]
-        set unpaired [lsearch -all -inline -not -index 0 $unpaired [lindex $best 0]]
-    }
+foreach cluster [split_by_place [lmap branch $branches {$branch findITerm A}] $root_fanout $root_span] {
     set root [add_buffer core_clk_root_[expr {[llength $roots] + 1}] $bank_x $bank_y]
     set bank_x [expr {$bank_x + [[$root getMaster] getWidth]}]
-    hang [lmap branch $group {$branch findITerm A}] [[$root findITerm X] getNet]
+    hang $cluster [[$root findITerm X] getNet]
     lappend roots $root
 }
 
-# With more roots than the mux and its copy can drive, mux_fanout each, the
-# mux drives feed buffers in the bank instead, each over at most mux_fanout
-# roots, since the mux alone took 0.9 ns and a slew of 0.8 ns into 32 roots.
+# With more roots than mux_fanout, the mux drives feed buffers in the bank
+# instead, each over at most mux_fanout roots, since the mux alone took
+# 0.9 ns and a slew of 0.8 ns into 32 roots.
 set feeds {}
-if {[llength $roots] > $mux_fanout * (1 + $mux_copy)} {
+if {[llength $roots] > $mux_fanout} {
     for {set first 0} {$first < [llength $roots]} {incr first $mux_fanout} {
         set feed [add_buffer core_clk_feed_[expr {[llength $feeds] + 1}] $bank_x [expr {$bank_y + [[$mux_inst getMaster] getHeight]}]]
         set bank_x [expr {$bank_x + [[$feed getMaster] getWidth]}]

@@ -68,7 +68,7 @@ Each row is one run of the tree stage (``flow/cts.tcl``) on a scan database, wit
    * - release 1.2
      - roots shared only where one wire of 1.4 mm reaches both branches (after the routed run below)
      - 3.093
-     - 24 roots, 0.64 ns at the mux outputs; the branch to the tag queue now has a root of its own
+     - 24 roots, 0.64 ns at the mux outputs; on the global routes 3.670 ns, where one root's 1.4 mm wire to the rebuild queue's branch took 1.2 ns (slew 0.74 ns); not kept
 
 Global route
 ------------
@@ -151,3 +151,4 @@ What the routed tree shows:
 - Both late paths after placement run through a pad. The pads were sized on placement parasitics, where those taps were early; on the routed wires their branches were no longer early, and the pad made them the latest. Pads must be planned on routed parasitics, or with the routed spread as their margin.
 - The trunk above the leaves stays mostly on met3 and met4 (82% of the root and branch wire, 94% of the tap wire). The leaf nets, 127 mm in all, run 91% on met1 and met2, as in release 1.2.
 - From placement to extraction the latest sink moved 0.38 ns, as on the release 1.2 tree (0.30 to 0.43 ns), so the routed margin in the budget, 0.15 ns, was too small by more than half.
+- Sharing a root only within a 1.4 mm reach (the row after the last in the first table) made it worse on the global routes, 3.670 ns: a single root wire of 1.4 mm took 1.2 ns there, against about 0.6 ns on placement parasitics. The stage length of 1.4 mm that the budget allowed a ``clkbuf_16`` is too long once routed.
