@@ -9,9 +9,9 @@ def_path, png_path, place_def_path, lef_paths = sys.argv[1], sys.argv[2], sys.ar
 
 # CLOCK NETS
 # The DEF reader keeps no connectivity, so components and nets are read as
-# text. The core tree is traced from the mux output through clock buffers,
-# inverters and gates. Nets driven by the root, branch, repeater and pad
-# buffers in front of the tree builder's roots form the trunk.
+# text. The core tree is traced from the outputs of the mux and its copy
+# through clock buffers, inverters and gates. Nets driven by the mux and by
+# the root, branch, repeater and pad buffers form the trunk.
 forward_pins = {
     "sky130_fd_sc_hd__clkbuf_": ("A", "X"),
     "sky130_fd_sc_hd__buf_": ("A", "X"),
@@ -69,7 +69,7 @@ def forward(inst, pin):
 
 trunk = set()
 tree = set()
-pending = [(inst_nets["u_core_clk_mux/u_cell"]["X"], True)]
+pending = [(nets["X"], True) for inst, nets in inst_nets.items() if inst.startswith("u_core_clk_mux/u_cell") and "X" in nets]
 while pending:
     net, on_trunk = pending.pop()
     if net in trunk or net in tree:

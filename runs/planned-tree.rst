@@ -152,3 +152,8 @@ What the routed tree shows:
 - The trunk above the leaves stays mostly on met3 and met4 (82% of the root and branch wire, 94% of the tap wire). The leaf nets, 127 mm in all, run 91% on met1 and met2, as in release 1.2.
 - From placement to extraction the latest sink moved 0.38 ns, as on the release 1.2 tree (0.30 to 0.43 ns), so the routed margin in the budget, 0.15 ns, was too small by more than half.
 - Sharing a root only within a 1.4 mm reach (the row after the last in the first table) made it worse on the global routes, 3.670 ns: a single root wire of 1.4 mm took 1.2 ns there, against about 0.6 ns on placement parasitics. The stage length of 1.4 mm that the budget allowed a ``clkbuf_16`` is too long once routed.
+
+.. image:: planned-tree.png
+   :alt: The routed planned tree of run planned-tree on release 1.2's placement: red is the core clock trunk from the two muxes through the roots and branches (and the pads ahead of taps), orange the taps, gates and leaves, grey the cell density, dark blocks the SRAMs
+
+The picture is drawn from the detailed route (before the antenna rounds) by ``flow/route_picture.py``. The trunk fans out from the bank above the ``core_clk`` pin. ``core_clk_root_1``, on the latest path, drives two branches near the south-west corner of the west column, at (246, 321) and (411, 764) um, from the bank at (1,369, 245) um: 1.64 mm of half-perimeter, routed as 2.56 mm.
