@@ -157,3 +157,20 @@ What the routed tree shows:
    :alt: The routed planned tree of run planned-tree on release 1.2's placement: red is the core clock trunk from the two muxes through the roots and branches (and the pads ahead of taps), orange the taps, gates and leaves, grey the cell density, dark blocks the SRAMs
 
 The picture is drawn from the detailed route (before the antenna rounds) by ``flow/route_picture.py``. The trunk fans out from the bank above the ``core_clk`` pin. ``core_clk_root_1``, on the latest path, drives two branches near the south-west corner of the west column, at (246, 321) and (411, 764) um, from the bank at (1,369, 245) um: 1.64 mm of half-perimeter, routed as 2.56 mm.
+
+Antenna rounds, and what was not run
+------------------------------------
+
+The antenna rounds after the detailed route stopped on a pin without an access point beside the new diodes (``DRT-1231`` on ``u_lane8/read_pointer[1]``'s ``RESET_B``), in the first round's route. The error carries only its number, so the rounds now capture the router's messages and free the named pin's net (commit 4a1eaf7, then ca1f77a). Rerun, the route went on, but sat at 1,541 violations (1,403 shorts, 137 spacing) from the 5th to the 64th iteration, in two rounds, and the run was stopped in its third round.
+So the ECO stage, the final stage and sign-off did not run on this tree, and its skew and slew misses were not mended. The folded ECO stage has not yet run on any database.
+
+Time of each stage, in a folder of its own at four threads (eight for the detailed route), not a clean build: tree 236 s, repair in the functional mode 146 s and in shift mode 75 s, global route with its repairs and diodes 1,603 s, detailed route 2,881 s.
+
+Next
+----
+
+- The stage length: a ``clkbuf_16`` over 1.4 mm of routed wire took 1.1 to 1.2 ns. Trunk stages must be shorter, about 1 mm, and the far sinks then need their own stage, or must come nearer the root.
+- The trunk must stay on met3 and met4: 18% of the root and branch wire went on met1 and met2 although the clock layers are met3 to met4.
+- The pads must be planned on routed parasitics, and at ss, tt and ff.
+- The antenna rounds' non-convergence after the diodes must be found before the ECO stage can run.
+- Removing the clock gates of the far groups (the tag queue slots, 2.4 to 2.8 mm out) is an RTL change that this run did not try.
