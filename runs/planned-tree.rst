@@ -162,7 +162,31 @@ Antenna rounds, and what was not run
 ------------------------------------
 
 The antenna rounds after the detailed route stopped on a pin without an access point beside the new diodes (``DRT-1231`` on ``u_lane8/read_pointer[1]``'s ``RESET_B``), in the first round's route. The error carries only its number, so the rounds now capture the router's messages and free the named pin's net (commit 4a1eaf7, then ca1f77a). Rerun, the route went on, but sat at 1,541 violations (1,403 shorts, 137 spacing) from the 5th to the 64th iteration, in two rounds, and the run was stopped in its third round.
-So the ECO stage, the final stage and sign-off did not run on this tree, and its skew and slew misses were not mended. The folded ECO stage has not yet run on any database.
+The ECO stage then ran (one round) on the detailed route as it stood before the antenna rounds, to try its steps. Each step read the routed database on its own extraction, before and after its edits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - before: setup, hold, slew and capacitance misses
+     - after
+   * - clock pins at tt
+     - +2.975, +0.053, 6
+     - unchanged
+   * - func at ss
+     - +0.018, +0.297, 574
+     - +0.188, +0.297, 17
+   * - func at tt, ff
+     - hold +0.059, +0.055
+     - hold +0.138, +0.080
+   * - shift at ss, tt, ff
+     - hold -0.190, +0.038, +0.025; 16 misses at ss
+     - hold +0.117, +0.081, +0.080; 16 misses at ss
+   * - scan inputs at ss, tt, ff
+     - hold +0.117, +0.095, +0.052
+     - no cell needed
+
+Its detailed route stopped on the same pin without access (``u_lane8/read_pointer[1]``'s ``RESET_B``, with no new diode beside it, so the diodes are not the cause), freed that pin's net (the lane's reset net), and was at 4,946 violations after its fifth iteration when it was stopped to land the work. So the ECO stage's route, antenna rounds and check, the final stage and sign-off did not run on this tree, and its skew miss was not mended.
 
 Time of each stage, in a folder of its own at four threads (eight for the detailed route), not a clean build: tree 236 s, repair in the functional mode 146 s and in shift mode 75 s, global route with its repairs and diodes 1,603 s, detailed route 2,881 s.
 
@@ -172,5 +196,5 @@ Next
 - The stage length: a ``clkbuf_16`` over 1.4 mm of routed wire took 1.1 to 1.2 ns. Trunk stages must be shorter, about 1 mm, and the far sinks then need their own stage, or must come nearer the root.
 - The trunk must stay on met3 and met4: 18% of the root and branch wire went on met1 and met2 although the clock layers are met3 to met4.
 - The pads must be planned on routed parasitics, and at ss, tt and ff.
-- The antenna rounds' non-convergence after the diodes must be found before the ECO stage can run.
+- The pin of ``u_lane8/read_pointer[1]`` that loses its access point on every detailed route after the first must be mended at its cause (its neighbours or the pin access itself); freeing its net, the lane's reset net, left the router far from converging.
 - Removing the clock gates of the far groups (the tag queue slots, 2.4 to 2.8 mm out) is an RTL change that this run did not try.
