@@ -15,7 +15,7 @@ Runs and their records are in [runs/](runs/README.rst).
 The current release is **release 1.2**, the layout that `make signoff` builds from commit cf68248. It passes sign-off (SIGNOFF PASS, 29 checks passed, sign-off version 1.6d), and one limit of the specification is missed: the core clock tree's insertion, 3.595 ns against 3.0 ns at ss_100C_1v60 (the specification counts it from the `core_clk` pin driven by a `clkbuf_16`, without derates; 4.152 ns in the sign-off view, with a `buf_2` at the pin and 5% derates).
 The figures in the table come from run `clock-balance` (runs/clock-balance.rst), eighth ECO round, on that layout.
 
-Release 2.0 is the redesign of the core clock tree, and it is not done. From commit 66fad9b on, the flow builds a planned five-stage tree (plan, section Core clock tree) in place of the tree builder, and folds the eight ECO rounds of release 1.2 into one ECO stage. Its first attempt, run `planned-tree` (runs/planned-tree.rst, flow of commit 66fad9b on release 1.2's placement), reads 2.977 ns at placement, 3.182 ns on the global routes and 3.355 ns routed and extracted, against 3.595 ns for release 1.2, and its skew, 0.681 ns in the sign-off view, misses the 0.6 ns that release 1.2 meets, so it is no release. One shared root's 2.6 mm wire and pads sized on placement arrivals set its latest paths. Sharing roots only within a 1.4 mm reach was worse (3.093 ns at placement, 3.670 ns on the global routes) and was not kept. The antenna rounds after that tree's detailed route did not converge (1,541 routing violations), so neither the ECO stage nor sign-off has run on the new flow, and `make signoff` on a clean checkout of it has not been run; release 1.2 is built from commit cf68248. A fence that moved the tag queue next to the tree's root gained 0.18 ns at placement and stopped global routing, and was dropped.
+Release 2.0 is the redesign of the core clock tree, and it is not done. From commit 66fad9b on, the flow builds a planned five-stage tree (plan, section Core clock tree) in place of the tree builder, and folds the eight ECO rounds of release 1.2 into one ECO stage. Its first attempt, run `planned-tree` (runs/planned-tree.rst, flow of commit 66fad9b on release 1.2's placement), reads 2.977 ns at placement, 3.182 ns on the global routes and 3.355 ns routed and extracted, against 3.595 ns for release 1.2, and its skew, 0.681 ns in the sign-off view, misses the 0.6 ns that release 1.2 meets, so it is no release. One shared root's 2.6 mm wire and pads sized on placement arrivals set its latest paths. Sharing roots only within a 1.4 mm reach was worse (3.093 ns at placement, 3.670 ns on the global routes) and was not kept. The routes after that tree's first detailed route did not converge, because one lane flop's reset pin loses its access point (1,541 violations in the antenna rounds, 4,946 when the ECO stage's route was stopped), so the ECO stage has not run to its end, sign-off has not run on the new flow, and `make signoff` on a clean checkout of it has not been run; release 1.2 is built from commit cf68248. A fence that moved the tag queue next to the tree's root gained 0.18 ns at placement and stopped global routing, and was dropped.
 
 | target | limit | measured | run |
 |---|---|---|---|
