@@ -69,39 +69,74 @@ proc release_cells {cells} {
 
 # DETAILED ROUTE THAT MENDS A PIN WITHOUT ACCESS
 # Detailed routing after new cells can stop on a pin without an access point
-# (DRT-1231), on a net that the change never touched, beside a new cell (an
-# ECO's cells, or antenna diodes). The error carries only its number, so the
-# messages are captured: the net of each pin named there loses its wires, and
-# the route runs again, up to three times.
-proc route_retrying_access {} {
-    set block [ord::get_db_block]
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route {*}$::route_args} message]
-        set text [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        if {![string match *1231* $message] || $attempt > 3} {
-            error $message
-        }
-        set mended 0
-        foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-            set cut [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
-            if {$inst eq "NULL"} {
-                continue
-            }
-            set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-                continue
-            }
-            puts "wires removed: [[$iterm getNet] getName], for $pin"
-            odb::dbWire_destroy [[$iterm getNet] getWire]
-            incr mended
-        }
-        if {!$mended} {
-            error "detailed route stopped on a pin without access, and no net could be freed: $message"
-        }
+# (DRT-1231), on a net that the change never touched (run planned-tree:
+# u_lane8/read_pointer[1], whose neighbours had not changed). The error
+# carries only its number, so the messages are captured, and the net of each
+# pin named there loses its wires. The route must then run again in a new
+# session: run again in the same one, it started from the stopped route's
+# violations and never cleared them. So the database is written to
+# ROUTE_RESUME with the caller's state, and the session exits with status 3
+# for flow/route_session.sh to start the next one. A script that routes reads
+# its database through route_input, which gives the resumed one when there is
+# one, and the state saved with it through route_state.
+proc route_input {db} {
+    if {[info exists ::env(ROUTE_RESUME)] && [file exists $::env(ROUTE_RESUME)]} {
+        puts "resumed from $::env(ROUTE_RESUME), after a route stopped on a pin without access"
+        return $::env(ROUTE_RESUME)
     }
+    return $db
+}
+
+proc route_resumed {} {
+    return [expr {[info exists ::env(ROUTE_RESUME)] && [file exists $::env(ROUTE_RESUME)]}]
+}
+
+proc route_state {} {
+    if {![route_resumed]} {
+        return 0
+    }
+    set state_file [open $::env(ROUTE_RESUME).state]
+    set state [string trim [read $state_file]]
+    close $state_file
+    return $state
+}
+
+proc route_retrying_access {state} {
+    set block [ord::get_db_block]
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$::route_args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+        return
+    }
+    if {![string match *1231* $message]} {
+        error $message
+    }
+    set mended 0
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+        set cut [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+            continue
+        }
+        puts "wires removed: [[$iterm getNet] getName], for $pin"
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+        incr mended
+    }
+    if {!$mended} {
+        error "detailed route stopped on a pin without access, and no net could be freed: $message"
+    }
+    if {![info exists ::env(ROUTE_RESUME)]} {
+        error "detailed route stopped on a pin without access, outside flow/route_session.sh: $message"
+    }
+    write_db $::env(ROUTE_RESUME)
+    set state_file [open $::env(ROUTE_RESUME).state w]
+    puts $state_file $state
+    close $state_file
+    puts "route stopped on a pin without access: database written to $::env(ROUTE_RESUME) for a new session"
+    exit 3
 }

@@ -15,7 +15,7 @@ set antenna_rounds 3
 set antenna_margin 10
 set start_time    [clock seconds]
 
-read_db $flow_out/${prefix}_[expr {$step eq "droute" ? "edit" : "droute"}].odb
+read_db [route_input $flow_out/${prefix}_[expr {$step eq "droute" ? "edit" : "droute"}].odb]
 read_timing_views
 set ::clock_tree_built 1
 read_constraints
@@ -24,7 +24,7 @@ set route_args [list -droute_end_iter $route_end_iteration -verbose 1 \
     -output_drc $flow_out/${prefix}_${step}_drc.rpt -output_maze $flow_out/${prefix}_${step}_maze.log]
 
 if {$step eq "droute"} {
-    route_retrying_access
+    route_retrying_access 0
     puts "detailed route: [drt::detailed_route_num_drvs] violations, [expr {[clock seconds] - $start_time}] s"
     write_db $flow_out/${prefix}_droute.odb
     exit
@@ -33,15 +33,20 @@ if {$step eq "droute"} {
 # ANTENNAS
 # As after the first detailed route: a round of diodes and routing for any
 # violation, up to antenna_rounds of them.
+# A resumed session routes its round's diodes first (flow/route_session.sh).
+set round [route_state]
+if {[route_resumed]} {
+    route_retrying_access $round
+    puts "antenna round $round: [drt::detailed_route_num_drvs] routing violations"
+}
 set antenna_nets [check_antennas -report_file $flow_out/${prefix}_antennas.rpt]
-set round 0
 while {$antenna_nets > 0 && $round < $antenna_rounds} {
     incr round
     set held [repair_antennas_in_fences $diode_master -ratio_margin $antenna_margin]
     check_placement -verbose
     global_connect
     release_cells $held
-    route_retrying_access
+    route_retrying_access $round
     puts "antenna round $round: [drt::detailed_route_num_drvs] routing violations"
     set antenna_nets [check_antennas -report_file $flow_out/${prefix}_antennas.rpt]
 }

@@ -22,8 +22,8 @@ while [ "$round" -le "$rounds" ]; do
         input=$FLOW_OUT/eco${round}_scan_hold_$corner.odb
     done
     cp "$input" "$FLOW_OUT/eco${round}_edit.odb"
-    ECO_ROUND=$round ECO_ROUTE_STEP=droute $openroad_run "$FLOW_OUT/eco${round}_droute.log" "$flow_dir/eco_route.tcl"
-    ECO_ROUND=$round ECO_ROUTE_STEP=antenna $openroad_run "$FLOW_OUT/eco${round}_antenna.log" "$flow_dir/eco_route.tcl"
+    ECO_ROUND=$round ECO_ROUTE_STEP=droute "$flow_dir/route_session.sh" "$FLOW_OUT/eco${round}_droute.log" "$flow_dir/eco_route.tcl"
+    ECO_ROUND=$round ECO_ROUTE_STEP=antenna "$flow_dir/route_session.sh" "$FLOW_OUT/eco${round}_antenna.log" "$flow_dir/eco_route.tcl"
     input=$FLOW_OUT/eco$round.odb
 
     clean=yes

@@ -7,7 +7,7 @@ set antenna_rounds 3
 set antenna_margin 10
 set start_time    [clock seconds]
 
-read_db $flow_out/droute.odb
+read_db [route_input $flow_out/droute.odb]
 read_timing_views
 set ::clock_tree_built 1
 read_constraints
@@ -22,15 +22,20 @@ set route_args [list -droute_end_iter $route_end_iteration -verbose 1 \
 # any violation, and up to antenna_rounds of them, since each round reroutes
 # nets beside the new diodes. In the first routed run the first round left
 # 8 of 121 nets and the second none.
+# A resumed session routes its round's diodes first (flow/route_session.sh).
+set round [route_state]
+if {[route_resumed]} {
+    route_retrying_access $round
+    puts "antenna round $round: [drt::detailed_route_num_drvs] routing violations"
+}
 set antenna_nets [check_antennas -report_file $flow_out/route_antennas.rpt]
-set round 0
 while {$antenna_nets > 0 && $round < $antenna_rounds} {
     incr round
     set held [repair_antennas_in_fences $diode_master -ratio_margin $antenna_margin]
     check_placement -verbose
     global_connect
     release_cells $held
-    route_retrying_access
+    route_retrying_access $round
     puts "antenna round $round: [drt::detailed_route_num_drvs] routing violations"
     set antenna_nets [check_antennas -report_file $flow_out/route_antennas.rpt]
 }
