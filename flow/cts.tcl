@@ -11,23 +11,30 @@ set core_gate_master  sky130_fd_sc_hd__sdlclkp_4
 set trunk_master      sky130_fd_sc_hd__clkbuf_16
 set leaf_master       sky130_fd_sc_hd__clkbuf_16
 set pad_master        sky130_fd_sc_hd__clkbuf_4
-set leaf_size         20          ;# registers under one leaf buffer
-set leaf_span         250.0       ;# um, width plus height of a leaf cluster
-set gate_fanout       2           ;# leaf buffers under one clock gate
-set gate_span         200.0
-set tap_fanout        8           ;# leaf buffers under one tap
-set tap_span          500.0
-set branch_fanout     10          ;# taps and gates under one branch
-set branch_span       900.0
-set root_fanout       2           ;# branches under one root
-set root_span         700.0
-set mux_fanout        20          ;# roots on the mux
-set mux_copy          [expr {[info exists ::env(MUX_COPY)] ? $::env(MUX_COPY) : 1}]
-set stage_length      1400.0      ;# um of met3 and met4 that one clkbuf_16 drives within the budget
-set skew_target       0.40        ;# ns at placement, below the 0.6 ns limit to leave room for routing
-set pad_margin        0.05
+# Each figure may be set for a trial by the environment variable of its
+# name in capitals (tree_knob).
+proc tree_knob {name default} {
+    set key [string toupper $name]
+    return [expr {[info exists ::env($key)] ? $::env($key) : $default}]
+}
+set leaf_size         [tree_knob leaf_size 20]       ;# registers under one leaf buffer
+set leaf_span         [tree_knob leaf_span 250.0]    ;# um, width plus height of a leaf cluster
+set gate_fanout       [tree_knob gate_fanout 2]      ;# leaf buffers under one clock gate
+set gate_span         [tree_knob gate_span 200.0]
+set tap_fanout        [tree_knob tap_fanout 8]       ;# leaf buffers under one tap
+set tap_span          [tree_knob tap_span 500.0]
+set branch_fanout     [tree_knob branch_fanout 10]   ;# taps and gates under one branch
+set branch_span       [tree_knob branch_span 900.0]
+set root_fanout       [tree_knob root_fanout 2]      ;# branches under one root
+set root_span         [tree_knob root_span 700.0]
+set mux_fanout        [tree_knob mux_fanout 20]      ;# roots on the mux
+set mux_copy          [tree_knob mux_copy 1]         ;# copies of the mux beside it
+set stage_length      [tree_knob stage_length 1400.0] ;# um of met3 and met4 that one clkbuf_16 drives within the budget
+set relay             [tree_knob relay 0]            ;# 1: a far branch sits at its loads, behind relays
+set skew_target       [tree_knob skew_target 0.40]   ;# ns at placement, below the 0.6 ns limit to leave room for routing
+set pad_margin        [tree_knob pad_margin 0.25]   ;# ns, see PADS
 set tap_pad_rounds    3
-set pad_rounds        [expr {[info exists ::env(PAD_ROUNDS)] ? $::env(PAD_ROUNDS) : 6}]
+set pad_rounds        [tree_knob pad_rounds 6]
 
 read_db $flow_out/scan.odb
 read_timing_views
@@ -308,24 +315,45 @@ lassign [centre_of $mux_inst] mux_x mux_y
 set bank_x [$mux_box xMax]
 set bank_y [$mux_box yMin]
 set branches {}
+set relays {}
+set entries {}
 foreach cluster [split_by_place [lmap cell $tap_level {clock_input $cell}] $branch_fanout $branch_span] {
     lassign [centroid $cluster] x y
     set reach [expr {(abs($x - $mux_x) + abs($y - $mux_y)) / $dbu}]
-    if {$reach > $stage_length} {
+    if {$reach > $stage_length && !$relay} {
         set x [expr {$mux_x + ($x - $mux_x) * $stage_length / $reach}]
         set y [expr {$mux_y + ($y - $mux_y) * $stage_length / $reach}]
     }
     set branch [add_buffer core_clk_branch_[expr {[llength $branches] + 1}] $x $y]
     hang $cluster [[$branch findITerm X] getNet]
     lappend branches $branch
+    # With relays, a branch beyond stage_length keeps its place at its loads,
+    # and relays at equal steps from the bank drive it, so that no trunk wire
+    # is longer than stage_length. Off by default: at placement, relays every
+    # 1,000 um made the latest sink 0.34 to 0.40 ns later (run trunk-stages),
+    # since a stage cost more than the long wire that it shortened.
+    set entry $branch
+    if {$relay && $reach > $stage_length} {
+        set steps [expr {int(ceil($reach / $stage_length))}]
+        for {set step [expr {$steps - 1}]} {$step >= 1} {incr step -1} {
+            set fraction [expr {double($step) / $steps}]
+            set relay_inst [add_buffer core_clk_relay_[expr {[llength $relays] + 1}] \
+                [expr {$mux_x + ($x - $mux_x) * $fraction}] [expr {$mux_y + ($y - $mux_y) * $fraction}]]
+            drive $relay_inst [list $entry]
+            lappend relays $relay_inst
+            set entry $relay_inst
+        }
+    }
+    lappend entries $entry
 }
 set roots {}
-foreach cluster [split_by_place [lmap branch $branches {$branch findITerm A}] $root_fanout $root_span] {
+foreach cluster [split_by_place [lmap entry $entries {$entry findITerm A}] $root_fanout $root_span] {
     set root [add_buffer core_clk_root_[expr {[llength $roots] + 1}] $bank_x $bank_y]
     set bank_x [expr {$bank_x + [[$root getMaster] getWidth]}]
     hang $cluster [[$root findITerm X] getNet]
     lappend roots $root
 }
+puts "relays: [llength $relays]"
 
 # With more roots than mux_fanout, the mux drives feed buffers in the bank
 # instead, each over at most mux_fanout roots, since the mux alone took
@@ -349,18 +377,21 @@ if {[llength $roots] > $mux_fanout} {
 # 17 roots.
 set mux_copies {}
 if {$mux_copy && ![llength $feeds]} {
-    set copy [odb::dbInst_create $block [$mux_inst getMaster] u_core_clk_mux/u_cell_copy]
-    foreach pin {A0 A1 S} {
-        [$copy findITerm $pin] connect [[$mux_inst findITerm $pin] getNet]
+    set parts [split_by_place [lmap root $roots {$root findITerm A}] [expr {([llength $roots] + $mux_copy) / ($mux_copy + 1)}]]
+    for {set index 1} {$index <= $mux_copy && $index < [llength $parts]} {incr index} {
+        set name u_core_clk_mux/u_cell_copy[expr {$index > 1 ? "_$index" : ""}]
+        set copy [odb::dbInst_create $block [$mux_inst getMaster] $name]
+        foreach pin {A0 A1 S} {
+            [$copy findITerm $pin] connect [[$mux_inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block core_clk_copy[expr {$index > 1 ? "_$index" : ""}]_net]
+        $net setSigType CLOCK
+        [$copy findITerm X] connect $net
+        $copy setLocation [expr {[$mux_box xMin] - $index * [[$copy getMaster] getWidth]}] [$mux_box yMin]
+        $copy setPlacementStatus PLACED
+        hang [lindex $parts end-[expr {$index - 1}]] $net
+        lappend mux_copies $copy
     }
-    set net [odb::dbNet_create $block core_clk_copy_net]
-    $net setSigType CLOCK
-    [$copy findITerm X] connect $net
-    $copy setLocation [expr {[$mux_box xMin] - [[$copy getMaster] getWidth]}] [$mux_box yMin]
-    $copy setPlacementStatus PLACED
-    set halves [split_by_place [lmap root $roots {$root findITerm A}] [expr {([llength $roots] + 1) / 2}]]
-    hang [lindex $halves end] $net
-    lappend mux_copies $copy
 }
 global_connect
 puts "branches: [llength $branches], roots: [llength $roots], feeds: [llength $feeds], mux copies: [llength $mux_copies]"
@@ -402,6 +433,9 @@ proc tree_report {} {
         level_report feeds $::feeds
     }
     level_report roots $::roots
+    if {[llength $::relays]} {
+        level_report relays $::relays
+    }
     level_report branches $::branches
     level_report taps $::taps
     level_report gates $::gate_cells
@@ -432,7 +466,11 @@ tree_report
 # sink gets one delay buffer ahead of it in each round, as long as its own
 # latest sink stays a measured pad delay and pad_margin ahead of the latest.
 # Later rounds do the same for single leaves. The pad delay is
-# measured after each round.
+# measured after each round. On run planned-tree (a margin of 0.05 ns) both
+# latest paths after routing ran through a pad: from placement to extraction
+# the taps moved by 0.23 to 0.40 ns, not alike, so a pad planned close to the
+# latest passed it. The margin is that spread, and the ECO stage's clock
+# balance pads the rest on the routed wires (flow/eco_clock_balance.tcl).
 proc core_arrivals {} {
     estimate_parasitics -placement
     set arrivals [dict create]

@@ -1,7 +1,9 @@
 #!/bin/sh
 # ECO stage on the routed database: rounds of the ECO steps, each followed by
 # its detailed route, antenna rounds and a check of every mode and corner,
-# until a round checks clean or the last round has run.
+# until a round checks clean or the last round has run. Each round begins
+# with the core clock balance on the routed wires (flow/eco_clock_balance.tcl),
+# which pads nothing where the spread is within its target.
 set -e
 flow_dir=$(dirname "$0")
 rounds=${ECO_ROUNDS:-3}
@@ -11,6 +13,9 @@ openroad_run="/usr/bin/time -f %e_s_elapsed,_%M_kB_peak openroad -exit -no_init 
 input=$FLOW_OUT/route.odb
 round=1
 while [ "$round" -le "$rounds" ]; do
+    ECO_ROUND=$round ECO_INPUT=$input ECO_OUTPUT=$FLOW_OUT/eco${round}_clock_balance.odb \
+        $openroad_run "$FLOW_OUT/eco${round}_clock_balance.log" "$flow_dir/eco_clock_balance.tcl"
+    input=$FLOW_OUT/eco${round}_clock_balance.odb
     for step in $steps; do
         ECO_ROUND=$round ECO_STEP=$step ECO_INPUT=$input ECO_OUTPUT=$FLOW_OUT/eco${round}_$step.odb \
             $openroad_run "$FLOW_OUT/eco${round}_$step.log" "$flow_dir/eco.tcl"
