@@ -2,17 +2,25 @@
 # ECO stage on the routed database: rounds of the ECO steps, each followed by
 # its detailed route, antenna rounds and a check of every mode and corner,
 # until a round checks clean or the last round has run. Each round begins
-# with the core clock balance on the routed wires (flow/eco_clock_balance.tcl),
-# which pads nothing where the spread is within its target.
+# with the clock nets over the slew limit at ss (clock_slow), then the core
+# clock balance on the routed wires (flow/eco_clock_balance.tcl), which pads
+# nothing where the spread is within its target, then the other steps.
 set -e
 flow_dir=$(dirname "$0")
 rounds=${ECO_ROUNDS:-3}
 steps="clock_typical func_slow func_typical func_fast shift_slow shift_typical shift_fast"
 openroad_run="/usr/bin/time -f %e_s_elapsed,_%M_kB_peak openroad -exit -no_init -threads $ROUTE_THREADS -log"
 
+# ECO_FIRST_ROUND resumes a stopped stage after its last whole round.
+round=${ECO_FIRST_ROUND:-1}
 input=$FLOW_OUT/route.odb
-round=1
+if [ "$round" -gt 1 ]; then
+    input=$FLOW_OUT/eco$((round - 1)).odb
+fi
 while [ "$round" -le "$rounds" ]; do
+    ECO_ROUND=$round ECO_STEP=clock_slow ECO_INPUT=$input ECO_OUTPUT=$FLOW_OUT/eco${round}_clock_slow.odb \
+        $openroad_run "$FLOW_OUT/eco${round}_clock_slow.log" "$flow_dir/eco.tcl"
+    input=$FLOW_OUT/eco${round}_clock_slow.odb
     ECO_ROUND=$round ECO_INPUT=$input ECO_OUTPUT=$FLOW_OUT/eco${round}_clock_balance.odb \
         $openroad_run "$FLOW_OUT/eco${round}_clock_balance.log" "$flow_dir/eco_clock_balance.tcl"
     input=$FLOW_OUT/eco${round}_clock_balance.odb
