@@ -247,3 +247,13 @@ Timing at placement is at ss_100C_1v60 with ideal clocks, 5% derates, 10% on the
      - 0 without the fence, 1,833 and 2,020 with it
      - 0 (router)
      - die 4,925,016 um2
+   * - `trunk-stages <trunk-stages.rst>`_
+     - 376ae74, tree stage of commit ce9cff6 and a trial copy of it
+     - tree stage trials on release 1.2's placement: relays every 1,000 um, shorter branches, a second mux copy, inverting roots and branches, and a wider pad margin; core insertion 2.977 ns at placement at best (the planned tree), 3.021 to 3.377 ns for the other trunks, none kept
+     - not counted
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - die 4,925,016 um2

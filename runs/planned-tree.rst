@@ -188,6 +188,29 @@ The ECO stage then ran (one round) on the detailed route as it stood before the 
 
 Its detailed route stopped on the same pin without access (``u_lane8/read_pointer[1]``'s ``RESET_B``, with no new diode beside it, so the diodes are not the cause), freed that pin's net (the lane's reset net), and was at 4,946 violations after its fifth iteration when it was stopped to land the work. So the ECO stage's route, antenna rounds and check, the final stage and sign-off did not run on this tree, and its skew miss was not mended.
 
+The pin without access: cause and fix
+-------------------------------------
+
+The pin was never without access points. Read on the detailed route in a session of its own, ``u_lane8/read_pointer[1]``'s ``RESET_B`` holds three preferred access points, and the router's own pin access, run again there, finds every standard-cell pin reachable but the same six as in the first detailed route (and as in every detailed route of release 1.2). Its neighbours are the same cells in the same places in both databases.
+What did differ: the 1,541 violations at which the rerun sat are exactly the count at which the stopped route stood when it stopped (at 70% of its first iteration), and the rerun began its first iteration with them ("Completing 10% with 1541 violations"). A detailed route that stops on ``DRT-1231`` leaves its state in the session, and a second route in the same session starts from it and never clears it.
+So the retry now runs in a new session (commit e2ad2d8): the script frees the named pin's net, writes the database and exits with status 3, and ``flow/route_session.sh`` starts the next session from that database. Run on this detailed route with the flow otherwise as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - antenna rounds after the detailed route
+     - retry in the same session
+     - retry in a new session
+   * - first round
+     - stopped on the pin, then 1,541 violations from the 5th to the 64th iteration
+     - stopped on the pin; the new session converged to 0 violations
+   * - second and third rounds
+     - 1,541 again; stopped by hand in the third
+     - 0 violations each, without a stop
+   * - antenna nets left
+     - not reached
+     - 1, for the ECO stage's rounds
+
 Time of each stage, in a folder of its own at four threads (eight for the detailed route), not a clean build: tree 236 s, repair in the functional mode 146 s and in shift mode 75 s, global route with its repairs and diodes 1,603 s, detailed route 2,881 s.
 
 Next
