@@ -44,25 +44,6 @@ foreach net [$block getNets] {
 }
 puts "clock net rules: $kept_rules kept, $dropped_rules dropped"
 
-# CORE TRUNK RULE
-# The planned tree's trunk nets (mux outputs, roots, branches, relays and
-# taps, 122 nets) take double spacing on met3 and met4, where they run, so
-# that less of their wire's capacitance couples to neighbours: a trunk
-# cell's delay at ss is mostly its load (run trunk-stages: 0.45 to 0.75 ns a
-# stage, the wire's own delay small), and those nets are too few to crowd the
-# router.
-create_ndr -name core_trunk -spacing {met3 *2 met4 *2}
-set trunk_rule_nets 0
-set mux_net_name [[[[$block findInst u_core_clk_mux/u_cell] findITerm X] getNet] getName]
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[regexp {^core_clk_(root|branch|relay|tap|copy)(_[0-9]+)?_net$} $name] || $name eq $mux_net_name} {
-        assign_ndr -ndr core_trunk -net $name
-        incr trunk_rule_nets
-    }
-}
-puts "trunk rule on $trunk_rule_nets nets"
-
 # LANE FENCES
 # The fences have done their work once the tree and its repair are legal.
 # Kept, they filled up with antenna diodes, and legalization after the
