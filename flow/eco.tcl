@@ -50,8 +50,12 @@ set lap_time      $start_time
 
 # Clock slew targets, below the limits: the SDC's 0.75 ns at ss_100C_1v60
 # on every pin, and sign-off's 150 ps at tt_025C_1v80 on clock pins. A
-# split net is timed again only in the next step, so the margin is wide.
-set clock_slew_target [dict create slow 0.60 typical 0.125]
+# split net is timed again only in the next step. At ss the margin is
+# narrow: a repeater on a trunk net adds a stage, which repays itself only
+# where the slew it cures slows the next cell. With 0.60 ns, eight root and
+# branch nets of the planned tree took a repeater, four of them at 0.61 to
+# 0.65 ns (run planned-tree, second ECO round).
+set clock_slew_target [dict create slow 0.70 typical 0.125]
 set clock_split_most  4
 
 proc lap {step} {
