@@ -8,8 +8,8 @@ source [file dirname [info script]]/settings.tcl
 # +0.058 ns of setup at ss and sign-off -0.121 ns).
 #
 #   clock_typical  clock pins over sign-off's clock-pin slew at tt_025C_1v80
-#   clock_slow     clock nets over the slew limit at ss_100C_1v60 (the
-#                  first step of each round, ahead of the clock balance)
+#   clock_slow     clock nets over the slew limit at ss_100C_1v60 (each
+#                  round, after the clock balance)
 #   func_slow      electrical repair, long routed wires, setup, hold
 #   func_typical, func_fast, shift_slow, shift_typical, shift_fast   hold
 #

@@ -2,9 +2,13 @@
 # ECO stage on the routed database: rounds of the ECO steps, each followed by
 # its detailed route, antenna rounds and a check of every mode and corner,
 # until a round checks clean or the last round has run. Each round begins
-# with the clock nets over the slew limit at ss (clock_slow), then the core
-# clock balance on the routed wires (flow/eco_clock_balance.tcl), which pads
-# nothing where the spread is within its target, then the other steps.
+# with the core clock balance (flow/eco_clock_balance.tcl), which pads nothing
+# where the spread is within its target, then the clock nets over the slew
+# limit at ss (clock_slow), then the other steps. The balance must come first,
+# on the routed database: after the clock step, the nets that it changed have
+# no wires, their estimates read a root's subtree 0.7 ns early, and the pads
+# planned on them made that subtree the latest once routed (4.159 ns, run
+# planned-tree, second ECO round).
 set -e
 flow_dir=$(dirname "$0")
 rounds=${ECO_ROUNDS:-3}
@@ -18,12 +22,12 @@ if [ "$round" -gt 1 ]; then
     input=$FLOW_OUT/eco$((round - 1)).odb
 fi
 while [ "$round" -le "$rounds" ]; do
-    ECO_ROUND=$round ECO_STEP=clock_slow ECO_INPUT=$input ECO_OUTPUT=$FLOW_OUT/eco${round}_clock_slow.odb \
-        $openroad_run "$FLOW_OUT/eco${round}_clock_slow.log" "$flow_dir/eco.tcl"
-    input=$FLOW_OUT/eco${round}_clock_slow.odb
     ECO_ROUND=$round ECO_INPUT=$input ECO_OUTPUT=$FLOW_OUT/eco${round}_clock_balance.odb \
         $openroad_run "$FLOW_OUT/eco${round}_clock_balance.log" "$flow_dir/eco_clock_balance.tcl"
     input=$FLOW_OUT/eco${round}_clock_balance.odb
+    ECO_ROUND=$round ECO_STEP=clock_slow ECO_INPUT=$input ECO_OUTPUT=$FLOW_OUT/eco${round}_clock_slow.odb \
+        $openroad_run "$FLOW_OUT/eco${round}_clock_slow.log" "$flow_dir/eco.tcl"
+    input=$FLOW_OUT/eco${round}_clock_slow.odb
     for step in $steps; do
         ECO_ROUND=$round ECO_STEP=$step ECO_INPUT=$input ECO_OUTPUT=$FLOW_OUT/eco${round}_$step.odb \
             $openroad_run "$FLOW_OUT/eco${round}_$step.log" "$flow_dir/eco.tcl"
