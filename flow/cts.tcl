@@ -28,7 +28,7 @@ set branch_span       [tree_knob branch_span 900.0]
 set root_fanout       [tree_knob root_fanout 2]      ;# branches under one root
 set root_span         [tree_knob root_span 700.0]
 set mux_fanout        [tree_knob mux_fanout 20]      ;# roots on the mux
-set mux_copy          [tree_knob mux_copy 1]         ;# copies of the mux beside it
+set mux_copy          [tree_knob mux_copy 0]         ;# copies of the mux beside it (see MUX COPIES)
 set stage_length      [tree_knob stage_length 1400.0] ;# um of met3 and met4 that one clkbuf_16 drives within the budget
 set relay             [tree_knob relay 0]            ;# 1: a far branch sits at its loads, behind relays
 set skew_target       [tree_knob skew_target 0.40]   ;# ns at placement, below the 0.6 ns limit to leave room for routing
@@ -372,9 +372,12 @@ if {[llength $roots] > $mux_fanout} {
 }
 
 # MUX COPIES
-# A copy of the mux beside it, on the same inputs, takes the roots of the
+# A copy of the mux beside it, on the same inputs, can take the roots of the
 # east half, since one mux2_8 took 0.59 ns and passed a slew of 0.44 ns into
-# 17 roots.
+# 17 roots. None by default: the copy puts a second cell on the core_clk
+# port's net, and sign-off requires a buffer or pad at every port (its
+# electrical check failed on core_clk, run planned-tree), while the one mux
+# alone at the pin passes as release 1.2's did.
 set mux_copies {}
 if {$mux_copy && ![llength $feeds]} {
     set parts [split_by_place [lmap root $roots {$root findITerm A}] [expr {([llength $roots] + $mux_copy) / ($mux_copy + 1)}]]
