@@ -239,7 +239,7 @@ Timing at placement is at ss_100C_1v60 with ideal clocks, 5% derates, 10% on the
      - as in ``clock-balance``
    * - `planned-tree <planned-tree.rst>`_
      - 376ae74, flow of commit 66fad9b (tree stage variants up to commit b99aac1)
-     - planned tree: tree stage variants on placement parasitics, global routes with and without a tag queue fence, and one tree routed (detailed route, no violations) on release 1.2's placement: core insertion 3.355 ns routed and extracted (2.977 ns at placement, 3.182 ns on the global routes), skew 0.681 ns in the sign-off view
+     - planned tree: tree stage variants on placement parasitics, global routes with and without a tag queue fence, and one tree routed (detailed route, no violations) on release 1.2's placement: core insertion 3.355 ns routed and extracted (2.977 ns at placement, 3.182 ns on the global routes), skew 0.681 ns in the sign-off view; antenna rounds in new sessions (commit e2ad2d8) converged; first ECO round with the routed balance (commit ce9cff6): 3.338 ns, skew 0.518 ns, SIGNOFF FAIL (clock slew at ss, one antenna net, the core_clk port, the endpoint record, rtl under load); second round stopped (4.159 ns)
      - not counted
      - +0.18 on the global routes
      - 0.00
@@ -249,7 +249,7 @@ Timing at placement is at ss_100C_1v60 with ideal clocks, 5% derates, 10% on the
      - die 4,925,016 um2
    * - `trunk-stages <trunk-stages.rst>`_
      - 376ae74, tree stage of commit ce9cff6 and a trial copy of it
-     - tree stage trials on release 1.2's placement: relays every 1,000 um, shorter branches, a second mux copy, inverting roots and branches, and a wider pad margin; core insertion 2.977 ns at placement at best (the planned tree), 3.021 to 3.377 ns for the other trunks, none kept
+     - tree stage trials on release 1.2's placement: relays every 1,000 um, shorter branches, a second mux copy, inverting roots and branches, and a wider pad margin; core insertion 2.977 ns at placement at best (the planned tree), 3.021 to 3.377 ns for the other trunks, none kept; double spacing on the trunk: GRT-0183 in repair on the global routes, and 3.300 ns against 3.355 ns when given to the detailed route alone
      - not counted
      - not timed
      - not timed

@@ -211,6 +211,60 @@ So the retry now runs in a new session (commit e2ad2d8): the script frees the na
      - not reached
      - 1, for the ECO stage's rounds
 
+The ECO stage on the routed tree
+-------------------------------
+
+With the routes converging, the ECO stage ran on the antenna rounds' database in the same folder, with the clock balance of commit ce9cff6 at the head of each round (restored from release 1.2: pads planned on the routed database's own extraction at ss, to a spread of 0.52 ns in the sign-off view).
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - clock steps
+     - ECO's own check after the round's route (worst setup and hold; electrical misses at ss)
+   * - 1 (flow of commit ce9cff6)
+     - balance: 44 pads, spread 0.689 to 0.520 ns in the sign-off view
+     - setup +0.424 ns at ss; hold +0.297, +0.135, +0.078 ns (func ss, tt, ff) and +0.087, +0.062, +0.058 ns (shift); 53 misses at ss, clock-pin slew 124 ps at tt: ``core_clk_branch_1`` and ``_2`` (1.05 and 1.09 ns behind the shared root), the tag queue's gate clones (0.80 ns behind ``core_clk_branch_13``), seven antenna diodes and signal pins up to 0.85 ns on nets that the route had changed
+   * - 2 (clock step at ss added ahead of the balance, commit 8a5c9da)
+     - clock step: repeaters on eight root and branch nets over 0.60 ns, four of them at 0.61 to 0.65 ns; then balance: 83 pads, two of them (0.7 ns) ahead of ``core_clk_root_1``
+     - setup -0.313 ns at ss, hold -0.23 to -0.50 ns at every corner in both modes; the latest core sink at 4.159 ns, behind the two pads ahead of ``core_clk_root_1``
+
+The second round's cause: the balance read the nets that the clock step had changed without their wires, on placement estimates, which gave ``core_clk_root_1``'s subtree (its wire of 2.6 mm now cut by a repeater) as 0.7 ns early. Padded by that much, it became the latest once routed, and every hold path between it and the rest of the tree missed. The stage was stopped there. Fixes, both in the flow from commit 6c5f286: the balance runs first in each round, on the routed database, and the clock step after it; and the clock step's target at ss is 0.70 ns instead of 0.60 ns, so that a repeater, which adds a stage, goes only where the slew it cures slows the next cell (commit 8c050ec).
+
+Sign-off on the first round's layout
+------------------------------------
+
+The first round's database went through the final stage (fill, GDS) and the sign-off command (version 1.6d) in a folder of its own, to learn what else the new flow leaves open; it is no release. The project's clock report read it with sign-off's parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - planned tree, first ECO round
+     - release 1.2
+   * - core insertion at ss, from the pin driven by a ``clkbuf_16``, no derate
+     - 2.842 to 3.338 ns
+     - 3.595 ns latest
+   * - sign-off view at ss: latest, skew
+     - 3.959 ns, 0.518 ns (0.327 ns at tt, 0.215 ns at ff)
+     - 4.152 ns, 0.537 ns
+   * - sign-off's checks
+     - SIGNOFF FAIL: 25 passed; failed ``rtl``, ``antenna``, ``electrical``, ``record``
+     - SIGNOFF PASS
+
+.. image:: planned-tree-eco.png
+   :alt: The planned tree's layout after the first ECO round, drawn by the final stage: red is the core clock trunk from the mux and its copy through the roots, branches and pads, orange the taps, gates, leaves and the balance's pads, grey the cell density, dark blocks the SRAMs, blue boxes the lane tiles
+
+What sign-off failed, and what the flow now does about each:
+
+- ``electrical``, slew at ss (53 pins, the worst ``core_clk_branch_2/A`` at 1.099 ns and ``core_clk_branch_1/A`` at 1.051 ns; at tt one pin at 0.752 ns): the clock step at ss now runs in each round, after the balance, with its target at 0.70 ns.
+- ``electrical``, port buffers: ``core_clk`` met two cells, the mux and its copy. Sign-off requires a buffer or pad at every port, and the one mux alone at the pin passed on release 1.2, so the tree stage builds no copy by default (commit 32e9d0f). That costs the copy's gain: the same placement reads 3.243 ns at placement with one mux against 2.977 ns with two, since the one mux drives all 19 roots.
+- ``antenna``: one net (``u_decoder1/stage1_symbols[7]``, ratio 464 against 400) that the round's three antenna rounds left; later rounds would take it up.
+- ``record``: the count of excepted endpoints, 39,214 against the 39,202 recorded for release 1.2; a new layout records its own.
+- ``rtl``: "2 of 678 outputs differ from the RTL" (``sch_scrub_cmd[36]`` and ``[39]``), "1441 of 13431 registers' next states differ", "22 of 405 macro inputs differ", with 184 registers of the RTL and 113 of the final netlist without a partner, in 3,508 s (834 s on release 1.2, where every point was proved or passed 64 random runs). On the same layout ``equiv`` (the synthesis netlist against the final one) and ``gatesim`` (the bench's 24 runs on the final netlist) passed. Run again alone with ``--only rtl`` (no other sign-off check beside it), the same final database passed, 7 of 7 items in 328 s, and so did the ECO round's databases after the clock balance, after the repair at ss, after all the round's edits and after its route (321 to 325 s each), the routed tree before the ECO stage and release 1.2's layout. The full run had shared the machine with a clean build, a trial route and the CI run, and took ten times as long. No change of the design or the flow follows from it; the failed run stands as this layout's result, and a sign-off run of a release must run on an idle machine.
+
+Time of each step in a round, at eight threads: balance 169 s, each of the seven ECO steps 99 to 163 s, scan-input hold 80 to 92 s a corner, detailed route 1,121 s, antenna rounds 1,536 s (three rounds, one net left), checks about 40 s each.
+
 Time of each stage, in a folder of its own at four threads (eight for the detailed route), not a clean build: tree 236 s, repair in the functional mode 146 s and in shift mode 75 s, global route with its repairs and diodes 1,603 s, detailed route 2,881 s.
 
 Next

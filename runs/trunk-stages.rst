@@ -77,6 +77,42 @@ An inverter is the faster cell by the Liberty (a ``clkinv_16`` takes 0.26 ns int
 None of these trunks was kept, so this attempt ends at placement: the relays stay in the tree stage as an option, off by default.
 The margin of the last row is kept: from placement to extraction the planned tree's taps moved by 0.23 to 0.40 ns, not alike, so a pad planned within 0.05 ns of the latest passed it once routed; with the wider margin the tree stage leaves a wider spread, and the ECO stage now pads the rest on the routed wires (``flow/eco_clock_balance.tcl``, restored from release 1.2, at ss).
 
+Trunk wire spacing
+------------------
+
+A trunk cell's delay is mostly its load, so the trunk's 122 nets (mux outputs, roots, branches and taps) were given double spacing on met3 and met4 (``create_ndr``, ``assign_ndr``), on run ``planned-tree``'s database after timing repair, in a folder of its own at four threads (commit 4fa3b52, since reverted).
+
+- The global route converged with the rule: no overflow, 6.77 m of wire against 6.70 m without it.
+- Repair on the global routes then stopped: the router dropped the rule from four trunk nets to relieve congestion (``GRT-0273`` on ``core_clk_tap_31_net``, ``core_clk_tap_27_net``, ``core_clk_branch_6_net`` and ``core_clk_root_2_net``), and then ``[ERROR GRT-0183] Net core_clk_root_12_net: heap underflow during 3D maze routing``. The clean build of the same flow met the same ``GRT-0273`` messages and was stopped before it reached the error.
+
+So every clock net keeps the default rule (commit 2a4bc37). The rule given to the detailed route alone, after the global route's repairs, is measured below.
+
+The same rule given to the detailed route alone (in a trial copy of the detailed-route script), on run ``planned-tree``'s global routes, routed to 0 violations (8,921 s at three threads, beside other runs). Read with the kit's maximum extraction at ss, against the same database routed without the rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - default rule (run ``planned-tree``)
+     - double spacing on the trunk at the detailed route
+   * - roots
+     - 1.072 to 1.282
+     - 1.063 to 1.245
+   * - branches
+     - 1.514 to 2.251
+     - 1.494 to 2.210
+   * - taps
+     - 2.478 to 2.970
+     - 2.411 to 2.953
+   * - leaves
+     - 2.706 to 3.346
+     - 2.648 to 3.297
+   * - latest sink
+     - 3.355
+     - 3.300
+
+The rule takes 0.04 to 0.06 ns off each level, 0.055 ns in all at the latest sink: worth having, but a fraction of the 0.3 ns that the limit needs, and the ECO stage's incremental global routes would meet the same ``GRT-0183`` risk on the trunk's nets. It is not in the flow.
+
 Next
 ----
 

@@ -15,7 +15,11 @@ Runs and their records are in [runs/](runs/README.rst).
 The current release is **release 1.2**, the layout that `make signoff` builds from commit cf68248. It passes sign-off (SIGNOFF PASS, 29 checks passed, sign-off version 1.6d), and one limit of the specification is missed: the core clock tree's insertion, 3.595 ns against 3.0 ns at ss_100C_1v60 (the specification counts it from the `core_clk` pin driven by a `clkbuf_16`, without derates; 4.152 ns in the sign-off view, with a `buf_2` at the pin and 5% derates).
 The figures in the table come from run `clock-balance` (runs/clock-balance.rst), eighth ECO round, on that layout.
 
-Release 2.0 is the redesign of the core clock tree, and it is not done. From commit 66fad9b on, the flow builds a planned five-stage tree (plan, section Core clock tree) in place of the tree builder, and folds the eight ECO rounds of release 1.2 into one ECO stage. Its first attempt, run `planned-tree` (runs/planned-tree.rst, flow of commit 66fad9b on release 1.2's placement), reads 2.977 ns at placement, 3.182 ns on the global routes and 3.355 ns routed and extracted, against 3.595 ns for release 1.2, and its skew, 0.681 ns in the sign-off view, misses the 0.6 ns that release 1.2 meets, so it is no release. One shared root's 2.6 mm wire and pads sized on placement arrivals set its latest paths. Sharing roots only within a 1.4 mm reach was worse (3.093 ns at placement, 3.670 ns on the global routes) and was not kept. The routes after that tree's first detailed route did not converge, because one lane flop's reset pin loses its access point (1,541 violations in the antenna rounds, 4,946 when the ECO stage's route was stopped), so the ECO stage has not run to its end, sign-off has not run on the new flow, and `make signoff` on a clean checkout of it has not been run; release 1.2 is built from commit cf68248. A fence that moved the tag queue next to the tree's root gained 0.18 ns at placement and stopped global routing, and was dropped.
+Release 2.0, the redesign of the core clock tree, is not done, and no layout of it has passed sign-off. From commit 66fad9b on, the flow builds a planned five-stage tree (plan, section Core clock tree) in place of the tree builder, and one ECO stage replaces the eight ECO rounds of release 1.2; release 1.2 is built from commit cf68248. What the redesign has given so far (runs `planned-tree` and `trunk-stages`):
+
+- The planned tree on release 1.2's placement read 2.977 ns at placement, 3.355 ns routed and extracted, and 3.338 ns after the first ECO round with the clock balance on the routed wires (skew 0.518 ns in the sign-off view, against 0.537 ns for release 1.2). Sign-off on that layout failed (SIGNOFF FAIL, 25 checks passed): clock slew at ss (53 pins, up to 1.099 ns), one antenna net, the `core_clk` port, which met the mux and a copy of it instead of one cell, the count of excepted endpoints against release 1.2's record, and `rtl`, which then passed on the same database run alone. The flow now meets each of these (a clock step at ss in each ECO round, no mux copy), but without the copy the same placement reads 3.243 ns at placement instead of 2.977 ns; if routing adds what it added to this tree before (0.38 ns), that is about release 1.2's 3.595 ns, an estimate that no routed run has checked. A clean build of the current flow had not finished when this was written.
+- Trunks with relays every 1,000 um, shorter branches, and inverting roots and branches read later at placement (3.021 to 3.377 ns). Double spacing on the trunk's wires stopped the global route's repair (GRT-0183), and given to the detailed route alone it gained 0.055 ns (3.300 ns routed). None is in the flow. A fence that moved the tag queue beside the root gained 0.18 ns at placement and stopped global routing.
+- The routes after the first detailed route now converge: a route that stops on a pin without access continues in a new session (`flow/route_session.sh`), since the stopped route's state stayed in its session.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -43,9 +47,9 @@ Release 2.0 is the redesign of the core clock tree, and it is not done. From com
 
 ![Routed ckd_top, layout of run `clock-balance`, eighth round: grey shading is the cell density, dark blocks are the seven SRAMs, blue boxes are the ten lane tiles along the south edge; red is the core clock trunk, orange the rest of the core clock tree, and pale blue the other routing](runs/final.png)
 
-Closed: specification and review tables, reference model, RTL of every unit (frozen at commit 376ae74), self-checking testbench with a test for every mutant it can reach and proofs for the ones it cannot, constraints for both modes, the flow from synthesis to GDS and the hand-off views, scan chains with lockup latches and the shift simulation, and the project's own checks (each seen to fail on a bad input under `tests/cases/`).
+Closed: specification and review tables, reference model, RTL of every unit (frozen at commit 376ae74), self-checking testbench with a test for every mutant it can reach and proofs for the ones it cannot, constraints for both modes, release 1.2's flow from synthesis to GDS and the hand-off views (commit cf68248), scan chains with lockup latches and the shift simulation, and the project's own checks (each seen to fail on a bad input under `tests/cases/`).
 
-Open: the core tree's insertion, in `signoff/pending` with every attempt and what limits it. Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst), in the integration notes and in the run records: among them, the scrub sequencer counts probe reads taken and not yet returned in ten bits (the scheduler must not hold more than 511), density fill is not checked by the deck, and the SRAMs have a typical-only view.
+Open: the core tree's insertion, in `signoff/pending` with every attempt and what limits it, and a clean build of the current flow through sign-off, which has not been run to its end. Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst), in the integration notes and in the run records: among them, the scrub sequencer counts probe reads taken and not yet returned in ten bits (the scheduler must not hold more than 511), density fill is not checked by the deck, and the SRAMs have a typical-only view.
 
 ## Earlier releases
 
