@@ -67,6 +67,18 @@ Trials
      - as the first row
      - 3.115 (3.631)
      - the mux at 1.150 ns (slew 0.54 ns); the root and branch no faster than the buffers
+   * - one mux, no copy (the tree stage of commit 32e9d0f, which the clean build runs)
+     - 1 mux, 19 roots, 38 branches
+     - 3.243 (3.726)
+     - the mux over 19 roots: 1.056 ns in the sign-off view against 0.924 ns with the copy, slew 0.48 ns
+   * - one mux, roots over up to three branches within 900 um
+     - 1 mux, 13 roots, 38 branches
+     - 3.139 (3.618)
+     - the mux at 0.951 ns; not routed, and a shared root's wire was the routed tree's slowest stage (run ``planned-tree``)
+   * - one mux, branches over up to 14 taps and gates within 1,200 um
+     - 1 mux, 14 roots, 26 branches
+     - 3.217 (3.700)
+     - branch slews up to 0.62 ns
    * - planned tree, pads kept 0.25 ns below the latest instead of 0.05 ns
      - as the first row
      - 2.977 (3.487); 411 pads, spread 0.465 ns in the sign-off view after six rounds (0.399 ns with the old margin)
