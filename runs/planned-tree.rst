@@ -267,11 +267,16 @@ Time of each step in a round, at eight threads: balance 169 s, each of the seven
 
 Time of each stage, in a folder of its own at four threads (eight for the detailed route), not a clean build: tree 236 s, repair in the functional mode 146 s and in shift mode 75 s, global route with its repairs and diodes 1,603 s, detailed route 2,881 s.
 
+The clean build, as far as it went
+----------------------------------
+
+``make signoff`` on a clean clone of commit 32e9d0f (one mux, no copy; the ECO stage as above) was started with an empty build folder and HOME. Its placement is release 1.2's, byte for byte. It read 3.243 ns at the tree stage and reached the detailed route (0 violations) before this record was written. Read there with the kit's maximum extraction at ss, its latest core sink is 4.025 ns: ``core_clk_root_1``'s output at 1.282 ns, ``core_clk_branch_2``'s at 3.001 ns. That root's wire is 2,690 um, 51% of it on met1 and 17% on met2, where run ``planned-tree`` routed the same root over 2,555 um with 25% on met1 and met2.
+The global route already put it there: its guides hold 1,594 um on met1 and 621 um on met2 (517 um and 469 um in run ``planned-tree``), although the flow sets the clock layers to met3 and met4 (``set_routing_layers -clock``) and the router found 2,683 clock nets. Other root nets show the same, less: ``core_clk_root_14`` has 849 um of met1 guides. The clock layer range does not bind the trunk's nets, and that, more than the stage count, is what the routed trunk loses.
+
 Next
 ----
 
-- The stage length: a ``clkbuf_16`` over 1.4 mm of routed wire took 1.1 to 1.2 ns. Trunk stages must be shorter, about 1 mm, and the far sinks then need their own stage, or must come nearer the root.
-- The trunk must stay on met3 and met4: 18% of the root and branch wire went on met1 and met2 although the clock layers are met3 to met4.
-- The pads must be planned on routed parasitics, and at ss, tt and ff.
-- The pin of ``u_lane8/read_pointer[1]`` that loses its access point on every detailed route after the first must be mended at its cause (its neighbours or the pin access itself); freeing its net, the lane's reset net, left the router far from converging.
-- Removing the clock gates of the far groups (the tag queue slots, 2.4 to 2.8 mm out) is an RTL change that this run did not try.
+- Find why the global route's clock layer range does not bind the trunk nets, and keep them on met3 and met4: a root wire half on met1 took 1.7 ns to its branch.
+- A root shared by two branches in different directions makes the longest trunk wire: share a root only where its whole wire stays short.
+- The one mux over 19 roots costs 0.27 ns at placement against the mux and its copy, which the port rule forbids; fewer roots (three branches a root read 3.139 ns) or a lighter root cell may take some of it back.
+- Removing the clock gates of the far groups (the tag queue slots, 2.4 to 2.8 mm out) is an RTL change that no run has tried.

@@ -17,7 +17,7 @@ The figures in the table come from run `clock-balance` (runs/clock-balance.rst),
 
 Release 2.0, the redesign of the core clock tree, is not done, and no layout of it has passed sign-off. From commit 66fad9b on, the flow builds a planned five-stage tree (plan, section Core clock tree) in place of the tree builder, and one ECO stage replaces the eight ECO rounds of release 1.2; release 1.2 is built from commit cf68248. What the redesign has given so far (runs `planned-tree` and `trunk-stages`):
 
-- The planned tree on release 1.2's placement read 2.977 ns at placement, 3.355 ns routed and extracted, and 3.338 ns after the first ECO round with the clock balance on the routed wires (skew 0.518 ns in the sign-off view, against 0.537 ns for release 1.2). Sign-off on that layout failed (SIGNOFF FAIL, 25 checks passed): clock slew at ss (53 pins, up to 1.099 ns), one antenna net, the `core_clk` port, which met the mux and a copy of it instead of one cell, the count of excepted endpoints against release 1.2's record, and `rtl`, which then passed on the same database run alone. The flow now meets each of these (a clock step at ss in each ECO round, no mux copy), but without the copy the same placement reads 3.243 ns at placement instead of 2.977 ns; if routing adds what it added to this tree before (0.38 ns), that is about release 1.2's 3.595 ns, an estimate that no routed run has checked. A clean build of the current flow had not finished when this was written.
+- The planned tree on release 1.2's placement read 2.977 ns at placement, 3.355 ns routed and extracted, and 3.338 ns after the first ECO round with the clock balance on the routed wires (skew 0.518 ns in the sign-off view, against 0.537 ns for release 1.2). Sign-off on that layout failed (SIGNOFF FAIL, 25 checks passed): clock slew at ss (53 pins, up to 1.099 ns), one antenna net, the `core_clk` port, which met the mux and a copy of it instead of one cell, the count of excepted endpoints against release 1.2's record, and `rtl`, which then passed on the same database run alone. The flow now meets each of these (a clock step at ss in each ECO round, no mux copy), but without the copy the same placement reads 3.243 ns at placement instead of 2.977 ns; if routing adds what it added to this tree before (0.38 ns), that is about release 1.2's 3.595 ns, an estimate that no routed run has checked. A clean build of the current flow (commit 32e9d0f) had reached its detailed route when this was written, at 4.025 ns: the global route put half of one root's 2.7 mm wire on met1, although the clock layers are met3 and met4, and finding why is the next step.
 - Trunks with relays every 1,000 um, shorter branches, and inverting roots and branches read later at placement (3.021 to 3.377 ns). Double spacing on the trunk's wires stopped the global route's repair (GRT-0183), and given to the detailed route alone it gained 0.055 ns (3.300 ns routed). None is in the flow. A fence that moved the tag queue beside the root gained 0.18 ns at placement and stopped global routing.
 - The routes after the first detailed route now converge: a route that stops on a pin without access continues in a new session (`flow/route_session.sh`), since the stopped route's state stayed in its session.
 
