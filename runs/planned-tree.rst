@@ -271,7 +271,7 @@ The clean build, as far as it went
 ----------------------------------
 
 ``make signoff`` on a clean clone of commit 32e9d0f (one mux, no copy; the ECO stage as above) was started with an empty build folder and HOME. Its placement is release 1.2's, byte for byte. It read 3.243 ns at the tree stage and reached the detailed route (0 violations) before this record was written. Read there with the kit's maximum extraction at ss, its latest core sink is 4.025 ns: ``core_clk_root_1``'s output at 1.282 ns, ``core_clk_branch_2``'s at 3.001 ns. That root's wire is 2,690 um, 51% of it on met1 and 17% on met2, where run ``planned-tree`` routed the same root over 2,555 um with 25% on met1 and met2.
-The global route already put it there: its guides hold 1,594 um on met1 and 621 um on met2 (517 um and 469 um in run ``planned-tree``), although the flow sets the clock layers to met3 and met4 (``set_routing_layers -clock``) and the router found 2,683 clock nets. Other root nets show the same, less: ``core_clk_root_14`` has 849 um of met1 guides. The clock layer range does not bind the trunk's nets, and that, more than the stage count, is what the routed trunk loses.
+The global route already put it there: its guides hold 1,594 um on met1 and 621 um on met2 (517 um and 469 um in run ``planned-tree``), although the flow sets the clock layers to met3 and met4 (``set_routing_layers -clock``) and the router found 2,683 clock nets. Other root nets show the same, less: ``core_clk_root_14`` has 849 um of met1 guides. The clock layer range does not bind the trunk's nets, and that, more than the stage count, is what the routed trunk loses. It is the global route itself: in a trial copy of the global-route stage on run ``planned-tree``'s repaired database, ``core_clk_root_1``'s guides held 498 um on met1 and 452 um on met2 right after the first ``global_route``, before any incremental repair or antenna step (``core_clk_root_14``: 291 and 784 um; ``core_clk_root_5``: 218 and 439 um).
 
 Next
 ----
