@@ -1,5 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/antenna.tcl
+source [file dirname [info script]]/trunk_route.tcl
 
 # DETAILED ROUTE AND ANTENNA ROUNDS AFTER THE ECO STEPS
 # Two steps of a round, each with its database: 'droute' routes the nets that
@@ -24,6 +25,10 @@ set route_args [list -droute_end_iter $route_end_iteration -verbose 1 \
     -output_drc $flow_out/${prefix}_${step}_drc.rpt -output_maze $flow_out/${prefix}_${step}_maze.log]
 
 if {$step eq "droute"} {
+    if {![route_resumed]} {
+        set unrouted [lmap net [[ord::get_db_block] getNets] {expr {[core_trunk_net $net] && [$net getWire] eq "NULL" ? $net : [continue]}}]
+        route_apart [route_input $flow_out/${prefix}_edit.odb] $unrouted "${prefix} core trunk nets without wires"
+    }
     route_retrying_access 0
     puts "detailed route: [drt::detailed_route_num_drvs] violations, [expr {[clock seconds] - $start_time}] s"
     write_db $flow_out/${prefix}_droute.odb
