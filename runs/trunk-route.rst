@@ -1,0 +1,73 @@
+Run trunk-route: the core trunk routed on the clock layers
+==========================================================
+
+RTL commit 376ae74. Flow of commit 08163b5 from the global route on; the stages before it are those of the clean build of commit 32e9d0f (run ``planned-tree``, section The clean build), whose inputs the later commits leave unchanged, so ``make`` reused them.
+
+Why the trunk sat on met1
+-------------------------
+
+In the clean build of commit 32e9d0f, ``core_clk_root_1_net`` had 1,594 um of met1 guides and its detailed route put 51% of 2,690 um on met1; its latest core sink read 4.025 ns at the detailed route (run ``planned-tree``). The flow sets the clock layers to met3 and met4 (``set_routing_layers -clock``).
+
+Two trials, each one ``global_route -verbose`` on run ``planned-tree``'s repaired database, at four threads (515 and 589 s), differ only in the clock layer range:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - guides with the clock layers met3-met4 (met1, met2, met3, met4 in um)
+     - guides with the clock layers met1-met4
+   * - ``core_clk_root_1_net``
+     - 1,249, 517, 593, 711
+     - 738, 614, 1,090, 607
+   * - ``core_clk_root_18_net``
+     - 876, 1,208, 738, 373
+     - 876, 1,125, 773, 421
+   * - ``core_clk_branch_3_net``
+     - 69, 987, 973, 290
+     - 483, 752, 573, 317
+
+The range changes the routes, so the router reads it, but it does not bind them. The final congestion report had no overflow on any layer. The met1 guides of ``core_clk_root_1_net`` run 931 um along the die's south edge, in the second row of global-route cells (y = 6.9 to 13.8 um). The net runs from the root bank beside the mux at (1,368, 245) um to branches at (246, 321) and (411, 764) um, so the straight path lies just above the lane band. A map of the guides per global-route cell (6.9 um) showed the cause. On met3, the rows from y = 207 to 250 um across the whole width and the centre column up to y = 1,035 um hold 10 to 13 guides a cell, where met3 has 10 tracks (9 after the flow's adjustment of 0.1). Met4 there holds 7 to 10, against about 7 tracks less the supply straps. Both clock layers are full where the trunk leaves the mux, so the router puts the trunk where there is room, on met1 and met2, and the range gives way.
+
+Routed alone, with every other net set special for the pass, the same nets took met3 and met4 only, with met1 and met2 left at the pin stacks. The route took 6 s. ``core_clk_root_1_net`` had 2,940 um of guides before and 2,230 um after; ``core_clk_root_18_net`` 2,249 um before and 1,463 um after. The other nets' 632,583 guides were left as they were.
+
+The fix (commit 08163b5)
+------------------------
+
+At the end of the global-route stage, after its repairs and diodes, the nets of the core tree above the leaves get a route of their own. These are the nets driven by the mux, the roots, branches, relays, feeds, pads and taps: 606 nets in this build. Every other net is set special for that one ``global_route`` and then cleared. The stage fails if the other nets' guide count changes. The detailed router then makes room for the trunk among the signal wires.
+
+The stage's reports read the full route before that pass, so its clock figures count the old trunk.
+
+Trial: the detailed route of the roots and branches on the clock layers
+-----------------------------------------------------------------------
+
+The clean build's global-route database got the pass on its 57 root and branch nets only. It then went through the flow's detailed route, at eight threads, on a machine shared with another build. It was extracted with the kit's maximum rules, as sign-off extracts ss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean build of 32e9d0f
+     - with the pass
+   * - detailed route
+     - 0 violations
+     - 0 violations, 3,922 s (50,966 violations after the first iteration, 20,088 after the second; the clean build had 50,279 and 20,683)
+   * - ``core_clk_root_1_net``
+     - 2,690 um, 51% met1, 17% met2
+     - 2,035 um, 98% met3 and met4
+   * - the 57 root and branch nets
+     - not measured
+     - 50,310 um, 1% met1, 2% met2
+   * - core insertion at ss, from the pin driven by a ``clkbuf_16``, no derate
+     - 4.025 ns latest
+     - 2.799 to 3.454 ns
+
+The latest sink is now in the tag queue (``u_read_return/g_queue[9]``). Its path: the mux at 0.714 ns, ``core_clk_root_7`` at 1.466 ns (slew 0.541 ns, 1,539 um of wire), ``core_clk_branch_13`` at 2.308 ns (slew 0.595 ns, 1,498 um), the gate clone at 3.041 ns and the leaf at 3.443 ns. The roots' outputs arrive from 1.260 to 1.552 ns, the branches' from 1.667 to 2.351 ns, and the taps' from 2.503 to 2.982 ns.
+
+The clean build's own route
+---------------------------
+
+``make signoff`` in the clean build's folder, on commit 08163b5, found only the global-route stage's inputs changed and reran from there. The earlier stages are those of the clean build of commit 32e9d0f.
+
+- Global route: 2,014 s, with the same figures as before up to the trunk's pass. On the full route, the core insertion from the pin driven by a ``clkbuf_16`` read 2.801 to 3.584 ns, with the old trunk. The pass then took the 606 trunk nets. Their guides went from 14,983 um on met1 and 19,665 um on met2 to 9,894 um and 9,150 um. About 8,500 um of each is the pin stacks: li1 holds 8,538 um. Met3 and met4 went from 48,963 and 39,148 um to 46,866 and 43,938 um.
+- Detailed route: 0 violations, 3,597 s at eight threads.
+- Extracted with the kit's maximum rules: the core insertion at ss, from the pin driven by a ``clkbuf_16`` without derates, is 2.787 to 3.440 ns. ``core_clk_root_1_net`` is 2,033 um, 1% on met1 and met2, and the 57 root and branch nets hold 50,419 um, 1% on met1 and 2% on met2. The latest path is the same as in the trial: the mux at 0.712 ns, ``core_clk_root_7`` at 1.469 ns, ``core_clk_branch_13`` at 2.311 ns, the tag queue's gate clone at 3.029 ns, the leaf at 3.429 ns and the register at 3.440 ns.
