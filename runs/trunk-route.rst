@@ -71,3 +71,72 @@ The clean build's own route
 - Global route: 2,014 s, with the same figures as before up to the trunk's pass. On the full route, the core insertion from the pin driven by a ``clkbuf_16`` read 2.801 to 3.584 ns, with the old trunk. The pass then took the 606 trunk nets. Their guides went from 14,983 um on met1 and 19,665 um on met2 to 9,894 um and 9,150 um. About 8,500 um of each is the pin stacks: li1 holds 8,538 um. Met3 and met4 went from 48,963 and 39,148 um to 46,866 and 43,938 um.
 - Detailed route: 0 violations, 3,597 s at eight threads.
 - Extracted with the kit's maximum rules: the core insertion at ss, from the pin driven by a ``clkbuf_16`` without derates, is 2.787 to 3.440 ns. ``core_clk_root_1_net`` is 2,033 um, 1% on met1 and met2, and the 57 root and branch nets hold 50,419 um, 1% on met1 and 2% on met2. The latest path is the same as in the trial: the mux at 0.712 ns, ``core_clk_root_7`` at 1.469 ns, ``core_clk_branch_13`` at 2.311 ns, the tag queue's gate clone at 3.029 ns, the leaf at 3.429 ns and the register at 3.440 ns.
+
+The ECO stage's first round
+---------------------------
+
+The ECO stage ran on commit 63c0208. The clean build's ``make`` was stopped when the stage began on commit 08163b5, and started again. Before its detailed route, the round's own pass took the 48 trunk nets that the steps had left without wires. They went from 4,511 um of met1 and 4,711 um of met2 guides, the steps' incremental routes, to 1,314 and 1,278 um, the pin stacks. Met3 and met4 went to 7,642 and 5,690 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what it did
+   * - clock balance (188 s)
+     - latest sink 4.068 ns in the sign-off view (``buf_2`` at the pin, 5% derates) on the routed database, spread 0.769 ns; 84 pads, spread 0.518 ns
+   * - clock step at ss (114 s)
+     - one repeater, on ``core_clk_root_1_net``: 2,033 um to two branches in different directions
+   * - functional mode at ss (176 s)
+     - before: setup -0.276 ns, 508 slew and capacitance misses; after, on the estimates of the changed nets: setup +0.201 ns, none
+   * - shift mode at ff (95 s)
+     - among its hold repairs, ``hold31646`` (``dlygate4sd3_1``) on ``fe_rd_ready``'s net, ahead of the read return's clock gate clones
+   * - detailed route and antenna rounds
+     - 0 violations in 1,352 s; two antenna rounds, 0 nets left, 1,059 s
+
+The round's check on parasitics extracted as sign-off extracts them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup
+     - hold
+     - electrical misses
+   * - func ss
+     - **-1.073 ns**
+     - +0.300 ns
+     - 36
+   * - func tt, ff
+     - +2.434, +3.817 ns
+     - +0.041, **-0.018 ns**
+     - 3, 2
+   * - shift ss, tt, ff
+     - +15.736, +17.836, +18.395 ns
+     - +0.056, **-0.117**, **-0.116 ns**
+     - 36, 3, 2
+
+.. image:: trunk-route-eco1.png
+   :alt: The clean build's layout after the first ECO round: red is the core clock trunk from the mux through the roots, branches, pads and taps, orange the rest of the core clock tree, grey the cell density, dark blocks the SRAMs, blue boxes the lane tiles
+
+What the check found, read on the round's database with its extraction at ss:
+
+- **Setup at ss, -1.073 ns**, at the clock-gating checks of the read return's buffer and output gate clones (26 endpoints, -7.80 ns in all). The worst path runs from ``fe_rd_ready`` (input delay 6.6 ns), through ``hold31646`` (1.260 ns at ss) and a buffer chain of 6 cells, to ``u_read_return/g_buffer[0].u_gate/u_cell_clone_13/GATE``. The clone's clock arrives at 2.47 ns, high in the tree.
+  - The shift-mode step at ff put that delay cell there. It reads only its own mode and corner. The functional step at ss keeps the nets of paths within 0.2 ns of a setup miss out of the other steps' hold repair, and that path had 0.201 ns on the steps' estimates.
+  - A delay cell costs up to 1.26 ns at ss, and the crossing paths already get a guard of 1.5 ns for that reason. The guard for other paths is 0.2 ns, too small for that delay cell.
+- **Electrical misses at ss.**
+  - ``u_lane1/net20218``: 3.98 ns of slew and 0.69 pF, against 0.75 ns and 0.35 pF. This buffered lane net has pins 550 um apart, and the global route gave it 3,874 um of wire. The route stage's database already holds that route, so it comes from before the ECO stage.
+  - The step that puts lane cells outside their tile back on their old masters is a likely reason why the ECO leaves the net unmended. No run has shown it.
+  - The other misses are antenna diodes and pins up to 0.97 ns on nets near the ``u_event_select`` and lane buffers.
+- **Hold at tt and ff**, down to -0.117 ns in shift mode.
+- **The clock step made the latest sink later.** The repeater on ``core_clk_root_1_net`` added a stage on the way to ``core_clk_branch_2``. The second round's balance read the latest sink at 4.267 ns in the sign-off view, 0.199 ns later than the first round's 4.068 ns. The spread was 0.767 ns, and the balance added another 83 pads.
+
+The second round was still running when this record was written. The clean build has not reached the final database, sign-off or the hand-off views.
+
+Next
+----
+
+- **ECO hold steps.** The ECO's hold steps must not lengthen a path that a delay cell would make miss setup at ss. The guard of the crossing paths, 1.5 ns, is the delay cell's cost at ss. The same guard on the other paths would keep more nets out of hold repair, and a run must show that hold still closes with it.
+- **ECO clock step.** Its repeater on a trunk net adds a whole stage. The shared root with two branches in different directions (``core_clk_root_1``, 2,033 um) should not be built; the tree stage should give such branches a root each.
+- **The lane net with a 3,874 um route.** Find why the global route sends ``u_lane1/net20218`` that way. Find also why the ECO steps leave it, with its buffer outside the lane tile.
+- **Duplicated code.** The global-route stage keeps its own copy of the trunk procedures of ``flow/trunk_route.tcl``, since changing it would have rerun the clean build's global route. The ``duplicates`` tool reports the pair. It should source that file.
+- **A clean build through sign-off**, then the release bars, once the ECO stage converges.
