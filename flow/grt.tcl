@@ -1,5 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/antenna.tcl
+source [file dirname [info script]]/trunk_route.tcl
 
 set diode_master  sky130_fd_sc_hd__diode_2
 set antenna_margin 10
@@ -138,52 +139,12 @@ foreach stage [clock_stages $latest_pin] {
 # the trunk nets leave the mux there, so the router sent them down to met1 and
 # met2: in the clean build of commit 32e9d0f one root's net had 1,594 um of
 # met1 guides, whose detailed route put 51% of its 2,690 um on met1, and the
-# latest sink read 4.025 ns (run planned-tree). Routed alone, with every other
+# latest sink read 4.025 ns (run trunk-route). Routed alone, with every other
 # net set aside, the trunk nets take met3 and met4 only, on their shortest
 # paths (that root's net 2,230 um in all). Those guides replace the trunk's,
 # and the detailed router makes room for them among the signal wires, whose
 # guides are kept.
-proc core_trunk_net {net} {
-    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
-        return 0
-    }
-    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [[$iterm getInst] getName] : [continue]}}]
-    if {[llength $drivers] != 1} {
-        return 0
-    }
-    return [regexp {^(core_clk_(root|branch|relay|feed|pad|tap)_\d+|u_core_clk_mux/u_cell.*)$} [lindex $drivers 0]]
-}
-proc guide_lengths {nets} {
-    set lengths [dict create]
-    foreach net $nets {
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            dict incr lengths [[$guide getLayer] getName] [expr {max([$box dx], [$box dy]) / [[ord::get_db_block] getDefUnits]}]
-        }
-    }
-    return [lsort -stride 2 -index 0 $lengths]
-}
-set trunk_nets {}
-set set_aside {}
-foreach net [$block getNets] {
-    if {[core_trunk_net $net]} {
-        lappend trunk_nets $net
-    } elseif {![$net isSpecial]} {
-        $net setSpecial
-        lappend set_aside $net
-    }
-}
-set kept_guides [tcl::mathop::+ 0 {*}[lmap net $set_aside {llength [$net getGuides]}]]
-puts "core trunk: [llength $trunk_nets] nets, guides by layer (um) before its own route: [guide_lengths $trunk_nets]"
-global_route -verbose
-foreach net $set_aside {
-    $net clearSpecial
-}
-puts "core trunk: guides by layer (um) after its own route: [guide_lengths $trunk_nets]"
-set after_guides [tcl::mathop::+ 0 {*}[lmap net $set_aside {llength [$net getGuides]}]]
-if {$after_guides != $kept_guides} {
-    error "the trunk's route changed the other nets' guides: $kept_guides before, $after_guides after"
-}
+route_alone [lmap net [$block getNets] {expr {[core_trunk_net $net] ? $net : [continue]}}] "core trunk"
 
 write_db $flow_out/grt.odb
 puts "grt: [expr {[clock seconds] - $start_time}] s"

@@ -11,7 +11,7 @@ eco: $(FLOW_OUT)/eco.odb
 final: $(FLOW_OUT)/final.gds
 handoff: $(HANDOFF_DIR)/ckd_shift.sdc
 
-$(eval $(call stage_inputs,grt,$(FLOW_OUT)/repair.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/antenna.tcl,$(FLOW_OUT)/repair.odb))
+$(eval $(call stage_inputs,grt,$(FLOW_OUT)/repair.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/trunk_route.tcl,$(FLOW_OUT)/repair.odb))
 $(eval $(call stage_inputs,droute,$(FLOW_OUT)/grt.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/route.tcl,$(FLOW_OUT)/grt.odb))
 $(eval $(call stage_inputs,route,$(FLOW_OUT)/droute.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/route_antenna.tcl $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/route_session.sh,$(FLOW_OUT)/droute.odb))
 $(eval $(call stage_inputs,eco,$(FLOW_OUT)/route.odb $(FLOW_OUT)/floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/eco_stage.sh $(FLOW_DIR)/eco_clock_balance.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_scan_hold.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/trunk_route.tcl $(FLOW_DIR)/eco_check.tcl $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/route_session.sh,$(FLOW_OUT)/route.odb))

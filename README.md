@@ -50,7 +50,7 @@ Release 2.0, the redesign of the core clock tree, is not done, and no layout of 
 
 Closed: specification and review tables, reference model, RTL of every unit (frozen at commit 376ae74), self-checking testbench with a test for every mutant it can reach and proofs for the ones it cannot, constraints for both modes, release 1.2's flow from synthesis to GDS and the hand-off views (commit cf68248), scan chains with lockup latches and the shift simulation, and the project's own checks (each seen to fail on a bad input under `tests/cases/`).
 
-Open: the core tree's insertion, in `signoff/pending` with every attempt and what limits it, and a clean build of the current flow through sign-off, which has not been run to its end (its ECO stage did not check clean in its first round, run `trunk-route`). The global-route stage keeps a copy of the trunk procedures of `flow/trunk_route.tcl`, which the `duplicates` tool reports. Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst), in the integration notes and in the run records: among them, the scrub sequencer counts probe reads taken and not yet returned in ten bits (the scheduler must not hold more than 511), density fill is not checked by the deck, and the SRAMs have a typical-only view.
+Open: the core tree's insertion, in `signoff/pending` with every attempt and what limits it, and a clean build of the current flow through sign-off, which has not been run to its end (its ECO stage did not check clean in its first round, run `trunk-route`). Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst), in the integration notes and in the run records: among them, the scrub sequencer counts probe reads taken and not yet returned in ten bits (the scheduler must not hold more than 511), density fill is not checked by the deck, and the SRAMs have a typical-only view.
 
 ## Earlier releases
 
