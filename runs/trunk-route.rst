@@ -138,5 +138,5 @@ Next
 - **ECO hold steps.** The ECO's hold steps must not lengthen a path that a delay cell would make miss setup at ss. The guard of the crossing paths, 1.5 ns, is the delay cell's cost at ss. The same guard on the other paths would keep more nets out of hold repair, and a run must show that hold still closes with it.
 - **ECO clock step.** Its repeater on a trunk net adds a whole stage. The shared root with two branches in different directions (``core_clk_root_1``, 2,033 um) should not be built; the tree stage should give such branches a root each.
 - **The lane net with a 3,874 um route.** Find why the global route sends ``u_lane1/net20218`` that way. Find also why the ECO steps leave it, with its buffer outside the lane tile.
-- **Duplicated code**, done in commit after e8ab47e: the global-route stage had kept its own copy of the trunk procedures of ``flow/trunk_route.tcl``, since changing it would have rerun the clean build's global route. It now sources that file. On the trial's database (roots and branches routed alone), the stage's pass with the shared procedures left the 606 trunk nets with the same guides by layer as the clean build's own pass: 9,894 um on met1, 9,150 um on met2, 46,866 um on met3 and 43,938 um on met4.
+- **Duplicated code**, done in commit 0d69a3e: the global-route stage had kept its own copy of the trunk procedures of ``flow/trunk_route.tcl``, since changing it would have rerun the clean build's global route. It now sources that file. On the trial's database (roots and branches routed alone), the stage's pass with the shared procedures left the 606 trunk nets with the same guides by layer as the clean build's own pass: 9,894 um on met1, 9,150 um on met2, 46,866 um on met3 and 43,938 um on met4.
 - **A clean build through sign-off**, then the release bars, once the ECO stage converges.
