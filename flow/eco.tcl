@@ -515,18 +515,19 @@ if {$task eq "repair"} {
 #
 # Steps at other corners cannot see setup at ss, so the nets of paths within
 # setup_guard of missing setup at ss are listed by func_slow and kept out of
-# their hold repair too.
+# their hold repair too. The guard is the delay of a delay cell at ss, with a
+# margin. In release 1.2's third round, a delay cell that hold repair at tt
+# put on the core reset synchronizer's output cost 1.25 ns at ss on the
+# crossing to the APB domain, which then missed by 0.94 ns. On run
+# trunk-route, the shift-mode step at ff put a dlygate4sd3_1 (1.26 ns at ss)
+# on fe_rd_ready's net, ahead of the read return's gate clones. Their path
+# had 0.201 ns at ss, just outside the guard of 0.2 ns that other paths had
+# then. Routed, it missed setup by 1.073 ns. With 1.5 ns the steps kept 334
+# nets out, and each step still closed hold on its own reading.
 # Nets of more than guard_fanout loads (resets, enables) are left free, since
 # hold repair mends their far loads with buffers of their own.
-set setup_guard 0.2
+set setup_guard 1.5
 set guard_fanout 8
-# The nets of crossing paths (set_max_delay, timed without
-# clock latency) are kept out of hold repair at other corners when they are
-# within crossing_guard of a miss at ss: in the third round a delay cell that
-# hold repair at tt put on the core reset synchronizer's output cost 1.25 ns
-# at ss on the crossing to the APB domain, which then missed by 0.94 ns.
-# The guard is the delay of a delay cell at ss, with a margin.
-set crossing_guard 1.5
 # A delay cell that hold repair adds and whose net spans more
 # than hold_reach (the half-perimeter of its pins' box) gets a buffer beside
 # it that drives the net. A delay cell drives like the smallest buffer: in the
@@ -630,24 +631,6 @@ if {$task in {repair hold}} {
             }
         }
         puts "nets on paths within $setup_guard ns of a setup miss at ss: [dict size $names]"
-        set crossing_nets 0
-        foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 10000 \
-                -endpoint_path_count 10 -slack_max $crossing_guard] {
-            if {![$path_end is_path_delay]} {
-                continue
-            }
-            foreach pin [[$path_end path] pins] {
-                if {![$pin is_top_level_port]} {
-                    set net [get_nets -quiet -of_objects $pin]
-                    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] <= $guard_fanout
-                            && ![dict exists $names [get_full_name $net]]} {
-                        dict set names [get_full_name $net] 1
-                        incr crossing_nets
-                    }
-                }
-            }
-        }
-        puts "nets on crossing paths within $crossing_guard ns of a setup miss at ss, added: $crossing_nets"
         set stream [open $guard_file w]
         puts $stream [join [dict keys $names] \n]
         close $stream

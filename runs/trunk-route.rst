@@ -125,7 +125,7 @@ What the check found, read on the round's database with its extraction at ss:
   - A delay cell costs up to 1.26 ns at ss, and the crossing paths already get a guard of 1.5 ns for that reason. The guard for other paths is 0.2 ns, too small for that delay cell.
 - **Electrical misses at ss.**
   - ``u_lane1/net20218``: 3.98 ns of slew and 0.69 pF, against 0.75 ns and 0.35 pF. This buffered lane net has pins 550 um apart, and the global route gave it 3,874 um of wire. The route stage's database already holds that route, so it comes from before the ECO stage.
-  - The step that puts lane cells outside their tile back on their old masters is a likely reason why the ECO leaves the net unmended. No run has shown it.
+  - The functional step at ss read 3.88 ns on the net before its repair and no miss after it, on the estimate that a changed net gets (placement parasitics, the pins' 550 um). The net kept its two pins. The round's route sent it the same way again (3,931 um), so the miss came back. Its driver, a lane cell outside its tile, may keep only its old master, and a buffer that the repair adds in a lane is moved into the tile. So a cure has to come from the global route's path, not from the ECO's repair.
   - The other misses are antenna diodes and pins up to 0.97 ns on nets near the ``u_event_select`` and lane buffers.
 - **Hold at tt and ff**, down to -0.117 ns in shift mode.
 - **The clock step made the latest sink later.** The repeater on ``core_clk_root_1_net`` added a stage on the way to ``core_clk_branch_2``. The second round's balance read the latest sink at 4.267 ns in the sign-off view, 0.199 ns later than the first round's 4.068 ns. The spread was 0.767 ns, and the balance added another 83 pads.
@@ -135,7 +135,11 @@ The second round was still running when this record was written. The clean build
 Next
 ----
 
-- **ECO hold steps.** The ECO's hold steps must not lengthen a path that a delay cell would make miss setup at ss. The guard of the crossing paths, 1.5 ns, is the delay cell's cost at ss. The same guard on the other paths would keep more nets out of hold repair, and a run must show that hold still closes with it.
+- **ECO hold steps**, changed in commit GUARD_COMMIT: the guard of 1.5 ns that the crossing paths had, the delay cell's cost at ss, now keeps every path within it out of the other steps' hold repair. A trial reran the round's functional step at ss and the five hold steps after it, on the round's own database after its clock steps (four threads each).
+  - The guard took 334 nets, against 18.
+  - Each step still closed hold on its own reading, with the same figures as in the round: +0.081, +0.083, +0.089, +0.081 and +0.080 ns at func tt and ff, and shift ss, tt and ff.
+  - ``fe_rd_ready``'s net got no delay cell. The design still holds 1,469 delay and hold cells, as in the round.
+  - No routed run has tested the change yet.
 - **ECO clock step.** Its repeater on a trunk net adds a whole stage. The shared root with two branches in different directions (``core_clk_root_1``, 2,033 um) should not be built; the tree stage should give such branches a root each.
 - **The lane net with a 3,874 um route.** Find why the global route sends ``u_lane1/net20218`` that way. Find also why the ECO steps leave it, with its buffer outside the lane tile.
 - **Duplicated code**, done in commit 0d69a3e: the global-route stage had kept its own copy of the trunk procedures of ``flow/trunk_route.tcl``, since changing it would have rerun the clean build's global route. It now sources that file. On the trial's database (roots and branches routed alone), the stage's pass with the shared procedures left the 606 trunk nets with the same guides by layer as the clean build's own pass: 9,894 um on met1, 9,150 um on met2, 46,866 um on met3 and 43,938 um on met4.
