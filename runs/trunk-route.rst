@@ -135,7 +135,7 @@ The second round was still running when this record was written. The clean build
 Next
 ----
 
-- **ECO hold steps**, changed in commit GUARD_COMMIT: the guard of 1.5 ns that the crossing paths had, the delay cell's cost at ss, now keeps every path within it out of the other steps' hold repair. A trial reran the round's functional step at ss and the five hold steps after it, on the round's own database after its clock steps (four threads each).
+- **ECO hold steps**, changed in commit 8d3c616: the guard of 1.5 ns that the crossing paths had, the delay cell's cost at ss, now keeps every path within it out of the other steps' hold repair. A trial reran the round's functional step at ss and the five hold steps after it, on the round's own database after its clock steps (four threads each).
   - The guard took 334 nets, against 18.
   - Each step still closed hold on its own reading, with the same figures as in the round: +0.081, +0.083, +0.089, +0.081 and +0.080 ns at func tt and ff, and shift ss, tt and ff.
   - ``fe_rd_ready``'s net got no delay cell. The design still holds 1,469 delay and hold cells, as in the round.
