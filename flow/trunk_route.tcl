@@ -73,15 +73,19 @@ proc route_alone {nets label} {
     }
 }
 
-# The guides of the given nets, one line each: net, layer, via layer, box
-# and the congestion flag.
+# The guides of the given nets, one line each: net, layer, via layer, box,
+# and the flags for congestion, for a pin's guide and for a jumper. The pin
+# flag must come back with the guide: without it, a later incremental global
+# route finds no segment at the pin and stops (GRT-0703, second ECO round of
+# run trunk-route).
 proc write_guides_of {nets path} {
     set file [open $path w]
     foreach net $nets {
         foreach guide [$net getGuides] {
             set box [$guide getBox]
             puts $file [list [$net getName] [[$guide getLayer] getName] [[$guide getViaLayer] getName] \
-                [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] \
+                [$guide isConnectedToTerm] [$guide isJumper]]
         }
     }
     close $file
@@ -125,10 +129,12 @@ proc route_apart {db nets label} {
     close $file
     set routed [dict create]
     foreach line $lines {
-        lassign $line name layer via_layer x0 y0 x1 y1 congested
+        lassign $line name layer via_layer x0 y0 x1 y1 congested at_pin jumper
         dict set routed $name 1
-        odb::dbGuide_create [$block findNet $name] [$tech findLayer $layer] [$tech findLayer $via_layer] \
-            [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+        set guide [odb::dbGuide_create [$block findNet $name] [$tech findLayer $layer] [$tech findLayer $via_layer] \
+            [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+        $guide setIsConnectedToTerm $at_pin
+        $guide setIsJumper $jumper
     }
     if {[dict size $routed] != [llength $nets]} {
         error "$label: the scratch session gave guides for [dict size $routed] of [llength $nets] nets ($::flow_out/$tag.log)"
