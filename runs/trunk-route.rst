@@ -130,7 +130,14 @@ What the check found, read on the round's database with its extraction at ss:
 - **Hold at tt and ff**, down to -0.117 ns in shift mode.
 - **The clock step made the latest sink later.** The repeater on ``core_clk_root_1_net`` added a stage on the way to ``core_clk_branch_2``. The second round's balance read the latest sink at 4.267 ns in the sign-off view, 0.199 ns later than the first round's 4.068 ns. The spread was 0.767 ns, and the balance added another 83 pads.
 
-The second round was still running when this record was written. The clean build has not reached the final database, sign-off or the hand-off views.
+The second round
+----------------
+
+The second round's balance read the latest sink at 4.267 ns in the sign-off view, with a spread of 0.767 ns, and added 83 pads. Its clock steps ran. Its functional step at ss then stopped in ``repair_timing`` with ``[ERROR GRT-0703] No segment was found in the routing that connects to the pin position.`` The stage ended there, 76 minutes after the first round had begun.
+
+A copy of the step on the same database stopped at the same point. With the router's debug output on, the timing repair's first move sat on the worst path, which runs through ``hold29928`` and ``hold31646`` (1.04 ns intrinsic) on ``fe_rd_ready``'s net, and the error followed that move. These are signal nets at the north pins, not trunk nets. The guides that the first round's trunk pass had copied back had also lost their pin flags. A second copy of the step, with those flags set again on the 48 nets' 114 pin guides, stopped in the same place. So the copied guides do not cause the stop, though the pass now keeps the flags (commit 9bbdc58). Which net the router could not follow is not known, and nothing in the flow stops the repair from taking that move.
+
+The clean build has not reached the final database, sign-off or the hand-off views.
 
 Next
 ----
