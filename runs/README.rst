@@ -259,7 +259,7 @@ Timing at placement is at ss_100C_1v60 with ideal clocks, 5% derates, 10% on the
      - die 4,925,016 um2
    * - `trunk-route <trunk-route.rst>`_
      - 376ae74, flow of commits 08163b5 (global route on) and 63c0208 (ECO stage); earlier stages from the clean build of 32e9d0f
-     - the trunk nets routed alone on met3 and met4: detailed route with 0 violations, core insertion 2.787 to 3.440 ns routed and extracted (4.025 ns before); first ECO round: setup -1.073 ns at ss, hold -0.117 ns, 36 electrical misses at ss, latest sink 4.267 ns in the sign-off view after the clock step; second round stopped with GRT-0703 in the timing repair; not signed off
+     - the trunk nets routed alone on met3 and met4: detailed route with 0 violations, core insertion 2.787 to 3.440 ns routed and extracted (4.025 ns before); first ECO round: setup -1.073 ns at ss, hold -0.117 ns, 36 electrical misses at ss, latest sink 4.267 ns in the sign-off view after the clock step; second round stopped with GRT-0703 in the timing repair; first round again with the hold guard of 1.5 ns (commit 9bbdc58): setup +0.123 ns at ss, hold -0.117 ns, 43 electrical misses at ss; not signed off
      - not counted
      - -1.073 after the first ECO round
      - -7.80

@@ -137,6 +137,32 @@ The second round's balance read the latest sink at 4.267 ns in the sign-off view
 
 A copy of the step on the same database stopped at the same point. With the router's debug output on, the timing repair's first move sat on the worst path, which runs through ``hold29928`` and ``hold31646`` (1.04 ns intrinsic) on ``fe_rd_ready``'s net, and the error followed that move. These are signal nets at the north pins, not trunk nets. The guides that the first round's trunk pass had copied back had also lost their pin flags. A second copy of the step, with those flags set again on the 48 nets' 114 pin guides, stopped in the same place. So the copied guides do not cause the stop, though the pass now keeps the flags (commit 9bbdc58). Which net the router could not follow is not known, and nothing in the flow stops the repair from taking that move.
 
+The first round again, with the guard of 1.5 ns
+------------------------------------------------
+
+The ECO stage's script ran once more on the clean build's antenna-round database, with the flow of commit 9bbdc58 (guard of 1.5 ns, trunk guides with their flags) and one round (``ECO_ROUNDS=1``). It was started by hand, not by ``make``. Its clock steps did as before (84 pads, one repeater on ``core_clk_root_1_net``). The functional step at ss kept 334 nets out of the later hold repair, and ``fe_rd_ready``'s net got no delay cell. The trunk pass took the same 48 nets. The detailed route had 0 violations (1,157 s), and one antenna round left 0 nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check after the round
+     - guard 0.2 ns
+     - guard 1.5 ns
+   * - setup, func ss, tt, ff
+     - -1.073, +2.434, +3.817 ns
+     - **+0.123**, +2.996, +3.989 ns
+   * - hold, func ss, tt, ff
+     - +0.300, +0.041, -0.018 ns
+     - +0.300, +0.041, -0.018 ns
+   * - hold, shift ss, tt, ff
+     - +0.056, -0.117, -0.116 ns
+     - +0.056, -0.117, -0.116 ns
+   * - electrical misses at ss, tt, ff
+     - 36, 3, 2
+     - 43, 3, 2
+
+The guard cures the setup miss. The hold misses at tt and ff and the electrical misses at ss stay, and they are what a second round would have to mend. The second round's stop, GRT-0703, lies on the way there.
+
 The clean build has not reached the final database, sign-off or the hand-off views.
 
 Next
@@ -146,7 +172,7 @@ Next
   - The guard took 334 nets, against 18.
   - Each step still closed hold on its own reading, with the same figures as in the round: +0.081, +0.083, +0.089, +0.081 and +0.080 ns at func tt and ff, and shift ss, tt and ff.
   - ``fe_rd_ready``'s net got no delay cell. The design still holds 1,469 delay and hold cells, as in the round.
-  - No routed run has tested the change yet.
+  - Routed, the round's setup at ss came to +0.123 ns, against -1.073 ns with the old guard (section The first round again).
 - **ECO clock step.** Its repeater on a trunk net adds a whole stage. The shared root with two branches in different directions (``core_clk_root_1``, 2,033 um) should not be built; the tree stage should give such branches a root each.
 - **The lane net with a 3,874 um route.** Find why the global route sends ``u_lane1/net20218`` that way. Find also why the ECO steps leave it, with its buffer outside the lane tile.
 - **Duplicated code**, done in commit 0d69a3e: the global-route stage had kept its own copy of the trunk procedures of ``flow/trunk_route.tcl``, since changing it would have rerun the clean build's global route. It now sources that file. On the trial's database (roots and branches routed alone), the stage's pass with the shared procedures left the 606 trunk nets with the same guides by layer as the clean build's own pass: 9,894 um on met1, 9,150 um on met2, 46,866 um on met3 and 43,938 um on met4.
