@@ -346,8 +346,50 @@ foreach cluster [split_by_place [lmap cell $tap_level {clock_input $cell}] $bran
     }
     lappend entries $entry
 }
+# Branches share a root only while the root's wire, from the mux to the
+# branches' middle and across them, stays within stage_length. Otherwise the
+# pair with the longest wire is split first, a root for each branch, for as
+# long as the mux keeps at most mux_fanout roots: more would put a feed stage
+# ahead of every root. On run trunk-route, core_clk_root_1 drove two branches
+# 1,084 um from the bank and about 600 um apart over 2,033 um of routed wire,
+# and passed a slew of 0.80 ns into them at ss against the 0.75 ns limit; the
+# ECO's clock step then put a repeater on it, a stage more on that subtree,
+# which made the latest sink 0.2 ns later.
+proc root_wire {cluster} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set xs [lmap iterm $cluster {lindex [centre_of [$iterm getInst]] 0}]
+    set ys [lmap iterm $cluster {lindex [centre_of [$iterm getInst]] 1}]
+    lassign [centroid $cluster] x y
+    return [expr {(abs($x - $::mux_x) + abs($y - $::mux_y)
+        + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+
+proc root_clusters {pins} {
+    set clusters [split_by_place $pins $::root_fanout $::root_span]
+    set long {}
+    foreach cluster $clusters {
+        if {[llength $cluster] > 1 && [set wire [root_wire $cluster]] > $::stage_length} {
+            lappend long [list $wire $cluster]
+        }
+    }
+    set count [llength $clusters]
+    foreach entry [lsort -real -decreasing -index 0 $long] {
+        lassign $entry wire cluster
+        set names [lmap iterm $cluster {[$iterm getInst] getName}]
+        if {$count + [llength $cluster] - 1 > $::mux_fanout} {
+            puts [format "root wire of %.0f um over %s: kept, the mux has %d roots" $wire $names $count]
+            continue
+        }
+        puts [format "root wire of %.0f um over %s: a root for each" $wire $names]
+        set index [lsearch -exact $clusters $cluster]
+        set clusters [lreplace $clusters $index $index {*}[lmap iterm $cluster {list $iterm}]]
+        incr count [expr {[llength $cluster] - 1}]
+    }
+    return $clusters
+}
 set roots {}
-foreach cluster [split_by_place [lmap entry $entries {$entry findITerm A}] $root_fanout $root_span] {
+foreach cluster [root_clusters [lmap entry $entries {$entry findITerm A}]] {
     set root [add_buffer core_clk_root_[expr {[llength $roots] + 1}] $bank_x $bank_y]
     set bank_x [expr {$bank_x + [[$root getMaster] getWidth]}]
     hang $cluster [[$root findITerm X] getNet]
