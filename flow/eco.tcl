@@ -411,6 +411,178 @@ if {$task eq "clock"} {
     lap "clock slew"
 }
 
+# DETOURED NETS
+# A net whose global route runs far around its pins keeps its slew miss
+# through repair, which estimates the net from its pins' places. On run
+# trunk-route, u_lane1/net20218 joined two buffers 550 um apart over 3,874 um
+# of route, around the histogram SRAMs, with 3.98 ns of slew at ss; repair
+# mended it on its estimate, and the round routed it the same way again. Such
+# a net, with one driver and one load and a slew or capacitance miss on its
+# route, gets repeaters along its route's path through its guides, one for
+# each detour_step of it, so that each part is short wherever it is routed.
+set detour_step   1000.0   ;# um of route a repeater drives
+set detour_ratio  2.0      ;# route length over the pins' half-perimeter
+
+# The index of the point nearest to a point
+proc nearest {points point} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach p $points {
+        set d [expr {abs([lindex $p 0] - [lindex $point 0]) + abs([lindex $p 1] - [lindex $point 1])}]
+        if {$best_distance < 0 || $d < $best_distance} {
+            set best $index
+            set best_distance $d
+        }
+        incr index
+    }
+    return $best
+}
+
+proc guide_path {net from to} {
+    set boxes {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getRoutingLevel]]
+    }
+    set count [llength $boxes]
+    if {$count == 0} {
+        return {}
+    }
+    set centres [lmap box $boxes {list [expr {([lindex $box 0] + [lindex $box 2]) / 2}] [expr {([lindex $box 1] + [lindex $box 3]) / 2}]}]
+    set source [nearest $centres $from]
+    set target [nearest $centres $to]
+    # Shortest path over touching guides on the same or neighbouring layers
+    set distance [lrepeat $count -1]
+    set previous [lrepeat $count -1]
+    set done [lrepeat $count 0]
+    lset distance $source 0
+    while 1 {
+        set current -1
+        for {set i 0} {$i < $count} {incr i} {
+            if {![lindex $done $i] && [lindex $distance $i] >= 0
+                    && ($current < 0 || [lindex $distance $i] < [lindex $distance $current])} {
+                set current $i
+            }
+        }
+        if {$current < 0 || $current == $target} {
+            break
+        }
+        lset done $current 1
+        lassign [lindex $boxes $current] ax0 ay0 ax1 ay1 al
+        lassign [lindex $centres $current] acx acy
+        for {set i 0} {$i < $count} {incr i} {
+            if {[lindex $done $i]} {
+                continue
+            }
+            lassign [lindex $boxes $i] bx0 by0 bx1 by1 bl
+            if {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1 && abs($al - $bl) <= 1} {
+                lassign [lindex $centres $i] bcx bcy
+                set d [expr {[lindex $distance $current] + abs($acx - $bcx) + abs($acy - $bcy)}]
+                if {[lindex $distance $i] < 0 || $d < [lindex $distance $i]} {
+                    lset distance $i $d
+                    lset previous $i $current
+                }
+            }
+        }
+    }
+    if {[lindex $distance $target] < 0} {
+        return {}
+    }
+    set path [list $to]
+    for {set i $target} {$i >= 0} {set i [lindex $previous $i]} {
+        set path [linsert $path 0 [lindex $centres $i]]
+    }
+    return [linsert $path 0 $from]
+}
+
+# The point at a given length along a path of points
+proc point_along {path length} {
+    set walked 0.0
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+        set step [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+        if {$step > 0 && $walked + $step >= $length} {
+            set f [expr {($length - $walked) / double($step)}]
+            return [list [expr {[lindex $a 0] + $f * ([lindex $b 0] - [lindex $a 0])}] \
+                [expr {[lindex $a 1] + $f * ([lindex $b 1] - [lindex $a 1])}]]
+        }
+        set walked [expr {$walked + $step}]
+    }
+    return [lindex $path end]
+}
+
+proc path_length {path} {
+    set total 0.0
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+        set total [expr {$total + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    }
+    return $total
+}
+
+proc repeat_detoured_nets {report} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set nets {}
+    set stream [open $report]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^(\S+)\s.*VIOLATED} $line -> pin_name] && [set pin [get_pins -quiet $pin_name]] ne ""} {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ne ""} {
+                dict set nets [get_full_name $net] $net
+            }
+        }
+    }
+    close $stream
+    set chained 0
+    set repeaters 0
+    dict for {name net} $nets {
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+        if {[llength $driver] != 1 || [llength $loads] != 1 || [llength [get_property [lindex $loads 0] clocks]]} {
+            continue
+        }
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net isSpecial] || [$db_net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set from [iterm_point [sta::sta_to_db_pin [lindex $driver 0]]]
+        set to [iterm_point [sta::sta_to_db_pin [lindex $loads 0]]]
+        set half_perimeter [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+        set path [guide_path $db_net $from $to]
+        if {![llength $path]} {
+            continue
+        }
+        set route [path_length $path]
+        if {$route <= $::detour_ratio * $half_perimeter || $route <= $::detour_step * $dbu} {
+            continue
+        }
+        set parts [expr {int(ceil($route / ($::detour_step * $dbu)))}]
+        incr chained
+        puts [format "detoured net %s: route %.0f um through its guides, pins %.0f um apart, %d repeaters" \
+            $name [expr {$route / $dbu}] [expr {$half_perimeter / $dbu}] [expr {$parts - 1}]]
+        # insert_buffer puts the buffer after the driver, on a new net, and
+        # the buffer drives the old net, so the chain is built from the load
+        # back to the driver. The buffer takes the driver's hierarchy and a
+        # number; it is renamed, since a lane cell that moves is kept in its
+        # tile and this one must stay on the route.
+        set driver_pin [lindex $driver 0]
+        for {set part [expr {$parts - 1}]} {$part >= 1} {incr part -1} {
+            lassign [point_along $path [expr {$route * $part / $parts}]] x y
+            incr repeaters
+            set before [get_full_name [get_nets -of_objects $driver_pin]]
+            insert_buffer -buffer_cell $::repeater_master -net [get_nets -of_objects $driver_pin] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name eco_${::tag}_detour_$repeaters -net_name eco_${::tag}_detour_net_$repeaters
+            set buffer [lindex [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $driver_pin] -filter "direction==input"]] 0]
+            if {[get_full_name [get_nets -of_objects $driver_pin]] eq $before || $buffer eq ""} {
+                error "no repeater went onto $before"
+            }
+            [sta::sta_to_db_inst $buffer] rename eco_${::tag}_detour_$repeaters
+        }
+    }
+    puts "detoured nets given repeaters along their route: $chained, repeaters: $repeaters"
+}
+
 # ELECTRICAL REPAIR
 # Repair leaves nets under case analysis alone, so scan_en and scan_mode are
 # freed for it: their trees reach every scan cell and clock gate.
@@ -422,6 +594,7 @@ set delay_cells [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__dly*"]
 if {$task eq "repair"} {
     puts "delay cells held in electrical repair: [llength $delay_cells]"
     set_dont_touch $delay_cells
+    repeat_detoured_nets $flow_out/eco_${tag}_before_slew.rpt
     unset_case_analysis [get_ports {scan_en scan_mode}]
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     set_case_analysis $case_value [get_ports {scan_en scan_mode}]
@@ -640,21 +813,25 @@ if {$task in {repair hold}} {
 }
 
 # LANE CELLS OUTSIDE THEIR TILE
-# Earlier repair left some lane cells outside their tile (1,424 on the first
-# routed layout, most of them buffers toward the classifier). One that is
-# resized here must move, and would have to go back into its tile, so it
-# gets its old master again. Held as dont_touch instead, such a cell stopped
-# repair_design (RSZ-3006) where it was the load of a net to be buffered.
-set restored 0
+# Earlier repair left some lane cells outside their tile (1,146 in the clean
+# build of run trunk-route, most of them buffers toward the classifier and
+# the write path). One that is resized here keeps its new master and is
+# legalized where it stands, outside its tile as before; only lane cells
+# that were inside their tile are kept inside it. Giving such cells their
+# old master again, as the stage did before, undid the repair of their nets:
+# on run trunk-route, 7 of them in the functional step at ss, whose nets then
+# missed the slew limit once routed (u_lane4/place20252, 0.81 ns).
+set kept_outside [dict create]
 foreach inst $held_outside {
-    set master [lindex [dict get $original [$inst getName]] 0]
-    if {[[$inst getMaster] getName] ne $master} {
-        $inst swapMaster [[ord::get_db] findMaster $master]
-        incr restored
+    dict set kept_outside [$inst getName] 1
+}
+set resized_outside 0
+foreach inst $held_outside {
+    if {[[$inst getMaster] getName] ne [lindex [dict get $original [$inst getName]] 0]} {
+        incr resized_outside
     }
 }
-puts "lane cells outside their tile given their old master again: $restored"
-report_figures restored
+puts "lane cells outside their tile resized where they stand: $resized_outside"
 
 # LEGALIZATION
 # Every unchanged cell is locked, so that only new and resized cells move.
@@ -693,7 +870,7 @@ foreach inst [$block getInsts] {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
-    } elseif {[regexp {^u_lane\d+/} $name]} {
+    } elseif {[regexp {^u_lane\d+/} $name] && ![dict exists $kept_outside $name]} {
         lappend free_lane_cells $inst
     }
 }
@@ -734,12 +911,19 @@ puts "cells added: [llength $new_cells] ($delay_cells delay cells), resized: $re
 
 # LANE CHECK
 set outside 0
+set moved_outside 0.0
 foreach inst $changed {
     if {![regexp {^u_lane(\d+)/} [$inst getName] -> lane]} {
         continue
     }
     set name [$inst getName]
     if {[dict exists $original $name] && [lrange [dict get $original $name] 1 2] eq [$inst getLocation]} {
+        continue
+    }
+    if {[dict exists $kept_outside $name]} {
+        lassign [dict get $original $name] master x y
+        lassign [$inst getLocation] new_x new_y
+        set moved_outside [expr {max($moved_outside, (abs($new_x - $x) + abs($new_y - $y)) / double($dbu))}]
         continue
     }
     lassign [dict get $lane_boxes $lane] x0 y0 x1 y1
@@ -750,6 +934,7 @@ foreach inst $changed {
     }
 }
 puts "new or moved lane cells outside their tile: $outside"
+puts [format "lane cells already outside their tile moved by legalization: up to %.1f um" $moved_outside]
 if {$outside > 0} {
     error "$outside new or moved lane cells lie outside their tile"
 }
