@@ -519,20 +519,31 @@ proc path_length {path} {
     return $total
 }
 
-proc repeat_detoured_nets {report} {
+# The nets of the pins and ports that a slew and capacitance report lists
+proc violating_nets {report} {
     set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
     set nets {}
     set stream [open $report]
     foreach line [split [read $stream] \n] {
-        if {[regexp {^(\S+)\s.*VIOLATED} $line -> pin_name] && [set pin [get_pins -quiet $pin_name]] ne ""} {
-            set net [get_nets -quiet -of_objects $pin]
-            if {$net ne ""} {
+        if {[regexp {^(\S+)\s.*VIOLATED} $line -> pin_name]} {
+            set pin [get_pins -quiet $pin_name]
+            if {$pin ne ""} {
+                set net [get_nets -of_objects $pin]
+                dict set nets [get_full_name $net] $net
+            } elseif {[set bterm [$block findBTerm $pin_name]] ne "NULL"} {
+                set net [get_nets [[$bterm getNet] getName]]
                 dict set nets [get_full_name $net] $net
             }
         }
     }
     close $stream
+    return $nets
+}
+
+proc repeat_detoured_nets {report} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set nets [violating_nets $report]
     set chained 0
     set repeaters 0
     dict for {name net} $nets {
@@ -607,21 +618,7 @@ if {$task eq "repair"} {
     # far longer than its Steiner tree keeps its miss (0.5 pF behind a buf_16
     # toward an SRAM address pin). Each such signal net gets a buffer halfway
     # from its driver to the middle of its loads.
-    set slew_nets {}
-    set stream [open $flow_out/eco_${tag}_repair_design_slew.rpt]
-    foreach line [split [read $stream] \n] {
-        if {[regexp {^(\S+)\s.*VIOLATED} $line -> pin_name]} {
-            set pin [get_pins -quiet $pin_name]
-            if {$pin ne ""} {
-                set net [get_nets -of_objects $pin]
-                dict set slew_nets [get_full_name $net] $net
-            } elseif {[set bterm [$block findBTerm $pin_name]] ne "NULL"} {
-                set net [get_nets [[$bterm getNet] getName]]
-                dict set slew_nets [get_full_name $net] $net
-            }
-        }
-    }
-    close $stream
+    set slew_nets [violating_nets $flow_out/eco_${tag}_repair_design_slew.rpt]
     set repeaters 0
     set port_buffers 0
     dict for {net_name net} $slew_nets {

@@ -14,6 +14,8 @@ flow_dir=$(dirname "$0")
 rounds=${ECO_ROUNDS:-3}
 steps="clock_typical func_slow func_typical func_fast shift_slow shift_typical shift_fast"
 openroad_run="/usr/bin/time -f %e_s_elapsed,_%M_kB_peak openroad -exit -no_init -threads $ROUTE_THREADS -log"
+check_threads=4
+check_run="/usr/bin/time -f %e_s_elapsed,_%M_kB_peak openroad -exit -no_init -threads $check_threads -log"
 
 # ECO_FIRST_ROUND resumes a stopped stage after its last whole round.
 round=${ECO_FIRST_ROUND:-1}
@@ -43,15 +45,28 @@ while [ "$round" -le "$rounds" ]; do
     ECO_ROUND=$round ECO_ROUTE_STEP=antenna "$flow_dir/route_session.sh" "$FLOW_OUT/eco${round}_antenna.log" "$flow_dir/eco_route.tcl"
     input=$FLOW_OUT/eco$round.odb
 
+    # The three corners are checked side by side, each in sessions of
+    # check_threads threads: extraction, then each mode.
+    pids=""
+    for corner in slow typical fast; do
+        (
+            spef=$FLOW_OUT/eco${round}_check_$corner.spef
+            rm -f "$spef"
+            ECO_INPUT=$input ECO_MODE=func ECO_CORNER=$corner ECO_SPEF=$spef \
+                $check_run "$FLOW_OUT/eco${round}_extract_$corner.log" "$flow_dir/eco_check.tcl"
+            for mode in func shift; do
+                ECO_INPUT=$input ECO_MODE=$mode ECO_CORNER=$corner ECO_SPEF=$spef \
+                    $check_run "$FLOW_OUT/eco${round}_check_${mode}_$corner.log" "$flow_dir/eco_check.tcl"
+            done
+        ) &
+        pids="$pids $!"
+    done
+    for pid in $pids; do
+        wait "$pid"
+    done
     clean=yes
     for corner in slow typical fast; do
-        spef=$FLOW_OUT/eco${round}_check_$corner.spef
-        rm -f "$spef"
-        ECO_INPUT=$input ECO_MODE=func ECO_CORNER=$corner ECO_SPEF=$spef \
-            $openroad_run "$FLOW_OUT/eco${round}_extract_$corner.log" "$flow_dir/eco_check.tcl"
         for mode in func shift; do
-            ECO_INPUT=$input ECO_MODE=$mode ECO_CORNER=$corner ECO_SPEF=$spef \
-                $openroad_run "$FLOW_OUT/eco${round}_check_${mode}_$corner.log" "$flow_dir/eco_check.tcl"
             line=$(grep '^eco check ' "$FLOW_OUT/eco${round}_check_${mode}_$corner.log")
             echo "round $round: $line"
             case "$line" in
