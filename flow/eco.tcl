@@ -172,6 +172,23 @@ set ::clock_tree_built 1
 set flow_sdc [file join [file dirname $flow_sdc] ckd_$mode.sdc]
 read_constraints
 set_propagated_clock [all_clocks]
+# A net that a step changes is timed on its placement estimate until the
+# next round routes it, and routed wires are heavier than that estimate: on
+# run trunk-route's first-round database, the routed slew at ss over the
+# estimate, for the 26,799 signal nets whose estimate passed 0.2 ns, was 1.06
+# at the median, 1.28 at the 90th and 1.59 at the 99th percentile. Repairs of
+# estimated nets that reached the limit then missed it once routed (0.76 to
+# 0.90 ns at ss). So the estimate of a changed net takes the signal layer's
+# resistance and capacitance raised by estimate_factor each.
+set estimate_factor 1.15
+# est:: gives the present values in ohm/m and F/m; set_wire_rc takes
+# kohm/um and pF/um.
+set scene [sta::cmd_scene]
+set_wire_rc -signal \
+    -resistance [expr {[est::wire_signal_resistance $scene] * 1e-9 * $estimate_factor}] \
+    -capacitance [expr {[est::wire_signal_capacitance $scene] * 1e6 * $estimate_factor}]
+puts [format "signal wire estimate: %.4g kohm/um, %.4g pF/um" \
+    [expr {[est::wire_signal_resistance $scene] * 1e-9}] [expr {[est::wire_signal_capacitance $scene] * 1e6}]]
 report_figures before
 lap "parasitics"
 
@@ -603,12 +620,19 @@ set case_value [expr {$mode eq "func" ? 0 : 1}]
 # closure layout), where a buffer after the delay cell mends the slew.
 set delay_cells [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__dly*"]
 if {$task eq "repair"} {
-    puts "delay cells held in electrical repair: [llength $delay_cells]"
-    set_dont_touch $delay_cells
     repeat_detoured_nets $flow_out/eco_${tag}_before_slew.rpt
+    # Repair cannot put a buffer ahead of a held cell, and stopped there
+    # (RSZ-3006 on phy_rd3_data[6], whose load is a hold delay cell, once
+    # the estimates were raised), so the nets into the delay cells are held
+    # too. A miss on one of them is left to the long-wire step below.
+    set delay_nets [get_nets -quiet -of_objects [get_pins -quiet -of_objects $delay_cells -filter "direction==input"]]
+    puts "delay cells held in electrical repair: [llength $delay_cells], with the [llength $delay_nets] nets into them"
+    set_dont_touch $delay_cells
+    set_dont_touch $delay_nets
     unset_case_analysis [get_ports {scan_en scan_mode}]
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     set_case_analysis $case_value [get_ports {scan_en scan_mode}]
+    unset_dont_touch $delay_nets
     unset_dont_touch $delay_cells
     report_figures repair_design
     lap "repair_design"
