@@ -1,4 +1,5 @@
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/eco_parasitics.tcl
 
 # ECO ON THE ROUTED DATABASE: ONE STEP, ONE CORNER
 # Each step is a session with one corner loaded, as sign-off times one mode
@@ -160,35 +161,18 @@ lap "read"
 # parasitics, as sign-off reads it. Read before them, it took a register
 # 0.24 ns early and read +0.113 ns of setup where sign-off read -0.121 ns.
 remove_fillers
-source $platform_dir/setRC.tcl
+raise_signal_estimate
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-estimate_parasitics -placement
-read_spef $spef_input
+read_routed_parasitics $spef_input $flow_out/eco_${tag}_estimate.spef
 set ::clock_tree_built 1
 set flow_sdc [file join [file dirname $flow_sdc] ckd_$mode.sdc]
 read_constraints
 set_propagated_clock [all_clocks]
-# A net that a step changes is timed on its placement estimate until the
-# next round routes it, and routed wires are heavier than that estimate: on
-# run trunk-route's first-round database, the routed slew at ss over the
-# estimate, for the 26,799 signal nets whose estimate passed 0.2 ns, was 1.06
-# at the median, 1.28 at the 90th and 1.59 at the 99th percentile. Repairs of
-# estimated nets that reached the limit then missed it once routed (0.76 to
-# 0.90 ns at ss). So the estimate of a changed net takes the signal layer's
-# resistance and capacitance raised by estimate_factor each.
-set estimate_factor 1.15
-# est:: gives the present values in ohm/m and F/m; set_wire_rc takes
-# kohm/um and pF/um.
-set scene [sta::cmd_scene]
-set_wire_rc -signal \
-    -resistance [expr {[est::wire_signal_resistance $scene] * 1e-9 * $estimate_factor}] \
-    -capacitance [expr {[est::wire_signal_capacitance $scene] * 1e6 * $estimate_factor}]
-puts [format "signal wire estimate: %.4g kohm/um, %.4g pF/um" \
-    [expr {[est::wire_signal_resistance $scene] * 1e-9}] [expr {[est::wire_signal_capacitance $scene] * 1e6}]]
+raise_signal_estimate
 report_figures before
 lap "parasitics"
 

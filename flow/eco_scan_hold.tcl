@@ -1,4 +1,5 @@
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/eco_parasitics.tcl
 
 # ECO STEP: HOLD AT SCAN INPUTS, IN SHIFT MODE, ONE CORNER
 # The hold steps of eco.tcl keep some nets out of hold repair: the Gray
@@ -45,17 +46,17 @@ read_db $input_db
 read_timing_views
 set_placement_padding -masters $tie_master -left 1 -right 1
 remove_fillers
-source $platform_dir/setRC.tcl
+raise_signal_estimate
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-estimate_parasitics -placement
-read_spef $spef_input
+read_routed_parasitics $spef_input $flow_out/eco_${tag}_estimate.spef
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+raise_signal_estimate
 puts [format "%s before: hold %.3f ns" $tag [expr {[sta::worst_slack_cmd min] * 1e9}]]
 
 set block [ord::get_db_block]

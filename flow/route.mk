@@ -14,7 +14,7 @@ handoff: $(HANDOFF_DIR)/ckd_shift.sdc
 $(eval $(call stage_inputs,grt,$(FLOW_OUT)/repair.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/trunk_route.tcl,$(FLOW_OUT)/repair.odb))
 $(eval $(call stage_inputs,droute,$(FLOW_OUT)/grt.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/route.tcl,$(FLOW_OUT)/grt.odb))
 $(eval $(call stage_inputs,route,$(FLOW_OUT)/droute.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/route_antenna.tcl $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/route_session.sh,$(FLOW_OUT)/droute.odb))
-$(eval $(call stage_inputs,eco,$(FLOW_OUT)/route.odb $(FLOW_OUT)/floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/eco_stage.sh $(FLOW_DIR)/eco_clock_balance.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_scan_hold.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/trunk_route.tcl $(FLOW_DIR)/eco_check.tcl $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/route_session.sh,$(FLOW_OUT)/route.odb))
+$(eval $(call stage_inputs,eco,$(FLOW_OUT)/route.odb $(FLOW_OUT)/floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/eco_stage.sh $(FLOW_DIR)/eco_clock_balance.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_parasitics.tcl $(FLOW_DIR)/eco_scan_hold.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/trunk_route.tcl $(FLOW_DIR)/eco_check.tcl $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/route_session.sh,$(FLOW_OUT)/route.odb))
 $(eval $(call stage_inputs,final,$(FLOW_OUT)/eco.odb $(SETTINGS) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/gds.py $(FLOW_DIR)/route_picture.py $(FLOW_OUT)/place.def,$(FLOW_OUT)/eco.odb))
 $(eval $(call stage_inputs,handoff,$(FLOW_OUT)/final.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/handoff_sdc.tcl,$(FLOW_OUT)/final.gds))
 
