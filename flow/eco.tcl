@@ -39,8 +39,13 @@ if {$mode ni {func shift} || $corner ni {slow fast typical}} {
 set delay_master  sky130_fd_sc_hd__dlygate4sd3_1
 set repeater_master sky130_fd_sc_hd__buf_8
 set clock_buffer  sky130_fd_sc_hd__clkbuf_16
-set slew_margin   5
-set cap_margin    5
+# Routed nets near the limit lose some of their room to the round's new
+# wires beside them: in run root-split's trial round, unchanged nets at 0.685
+# to 0.736 ns at ss came back at 0.76 to 0.84 ns once the round was routed
+# (u_decoder2/place25988/A, 0.694 to 0.84 ns). Repair therefore aims 10%
+# under the limits; 175 routed nets lay between that and the limit.
+set slew_margin   10
+set cap_margin    10
 # Hold mended to 0.04 ns left -0.05 ns at tt and ff once the edits were
 # routed, and setup repaired to 0.05 ns at ss lost 0.13 ns to the new routes
 # and antenna diodes (release 1.1), hence the margins.

@@ -20,7 +20,11 @@ set tag       scan_hold_${corner}_r$eco_round
 set flow_sdc  [file join [file dirname $flow_sdc] ckd_shift.sdc]
 set timing_corners [list $corner]
 set delay_master sky130_fd_sc_hd__dlygate4sd3_1
-set hold_margin  0.08      ;# ns, as in eco.tcl from round 3
+# A scan input's delay cell changes no functional path, so its margin is
+# wider than the other steps': in run root-split's trial round, scan inputs
+# that this step read at more than 0.08 ns at ff missed by 0.005 ns once the
+# round was routed (u_read_return/stage2_address[3]/SCD).
+set hold_margin  0.15      ;# ns
 set start_time   [clock seconds]
 if {$corner ni {slow typical fast}} {
     error "ECO_CORNER is slow, typical or fast, not '$corner'"
