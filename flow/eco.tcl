@@ -845,9 +845,14 @@ puts "lane cells outside their tile resized where they stand: $resized_outside"
 
 # LEGALIZATION
 # Every unchanged cell is locked, so that only new and resized cells move.
-# Those of a lane start lane_insets inside its tile, which keeps the
-# legalizer from pushing them across its edge. One that it still pushes out
-# starts deeper inside on the next pass.
+# Resized or moved cells of a lane start lane_insets inside its tile, which
+# keeps the legalizer from pushing them across its edge. One that it still
+# pushes out starts deeper inside on the next pass. A new cell (a repair
+# buffer, a delay cell, a repeater) takes the lane prefix of its net but is
+# no part of the lane's logic, and it is legalized where the step put it:
+# kept in the tile, u_lane7/wire31242, which repair put on a net from the
+# write path to lane 7, went 1,084 um from its driver, which then passed
+# 2.2 ns of slew at ss once routed (run root-split, first round).
 proc clamp_lane_cells {cells margin inset} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set margin [expr {round($margin * $dbu)}]
@@ -880,7 +885,7 @@ foreach inst [$block getInsts] {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
-    } elseif {[regexp {^u_lane\d+/} $name] && ![dict exists $kept_outside $name]} {
+    } elseif {[regexp {^u_lane\d+/} $name] && [dict exists $original $name] && ![dict exists $kept_outside $name]} {
         lappend free_lane_cells $inst
     }
 }
@@ -927,7 +932,10 @@ foreach inst $changed {
         continue
     }
     set name [$inst getName]
-    if {[dict exists $original $name] && [lrange [dict get $original $name] 1 2] eq [$inst getLocation]} {
+    if {![dict exists $original $name]} {
+        continue
+    }
+    if {[lrange [dict get $original $name] 1 2] eq [$inst getLocation]} {
         continue
     }
     if {[dict exists $kept_outside $name]} {
@@ -943,10 +951,10 @@ foreach inst $changed {
         incr outside
     }
 }
-puts "new or moved lane cells outside their tile: $outside"
+puts "moved lane cells outside their tile: $outside"
 puts [format "lane cells already outside their tile moved by legalization: up to %.1f um" $moved_outside]
 if {$outside > 0} {
-    error "$outside new or moved lane cells lie outside their tile"
+    error "$outside moved lane cells lie outside their tile"
 }
 
 # OLD WIRES
