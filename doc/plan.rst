@@ -387,7 +387,7 @@ leaf         ``clkbuf_16``    up to 20 registers within 250 um, 0.091 pF        
 - Slew. The leaf's output, 0.17 ns at ss, keeps every register's clock pin under sign-off's 150 ps at tt. A gate over its registers directly would need clusters of at most nine registers in 90 um for that, and 1,109 gates.
 - Reach. A root drives at most 1.4 mm and a branch, tap and leaf add up to about 0.9 mm, so the tree reaches about 2.3 mm (Manhattan) from the mux without a further stage. A branch further out stands 1.4 mm from the mux toward its taps, and its own wires take the rest, which costs less than a repeater (0.14 ns against 0.5 ns).
 - Mux. One mux at the pin drives the whole root bank. A copy of it on the same three inputs, driving the east half of the bank, read 0.16 ns earlier at placement (one mux over 17 roots took 0.67 ns with a slew of 0.44 ns), but it puts a second cell on the ``core_clk`` port, and sign-off requires a buffer or pad at every port: with the copy, its electrical check failed on ``core_clk`` (run ``planned-tree``). A feed stage stands only where the roots would be more than 20 on the mux.
-- Roots. Two neighbouring branches (within 700 um of each other) share a root, whose wire runs past the nearer to the other. Once routed, one shared root had 2.6 mm of wire, 1.1 ns and a slew of 0.75 ns. Sharing a root only within a 1.4 mm reach read 3.093 ns at placement and 3.670 ns on the global routes, where a single root wire of 1.4 mm to the rebuild queue's branch took 1.2 ns, so it was not kept: a root wire of 1.4 mm is too long once routed, whoever shares it.
+- Roots. Two neighbouring branches (within 700 um of each other) share a root, whose wire runs past the nearer to the other. Once routed, one shared root had 2.6 mm of wire, 1.1 ns and a slew of 0.75 ns. Sharing a root only within a 1.4 mm reach read 3.093 ns at placement and 3.670 ns on the global routes, where a single root wire of 1.4 mm to the rebuild queue's branch took 1.2 ns, so it was not kept: a root wire of 1.4 mm is too long once routed, whoever shares it. What is kept is narrower: where a pair's root wire (from the mux to the pair's middle, and across the pair) would pass 1,400 um, the pair with the longest such wire gets a root for each branch, for as long as the mux keeps at most 20 roots, since a 21st would put a feed stage ahead of every root. In the clean build of commit 32e9d0f, the root of the two west branches (1,084 um from the bank, 2,033 um of routed wire) passed 0.80 ns of slew into them at ss, over the 0.75 ns limit, and the ECO's repeater on it made the latest sink 0.2 ns later. With the split (commit 1ed6513), the mux has 20 roots, the latest sink reads 0.03 ns later at placement, and routed no root passes 0.60 ns of slew at its branches (run ``root-split``).
 - Clusters are cut across the longer side of their box into the fewest parts of nearly equal size within the count and span limits above. Each buffer and gate stands at the centre of what it drives. A gated group gets a clone of its gate for each further pair of leaves, with the same enable and test enable.
 - Pads. A tap or gate whose earliest sink lies more than 0.4 ns before the latest core sink gets a ``clkbuf_4`` ahead of it, one a round for three rounds, and then single leaves likewise, while the padded cell's own latest sink stays a measured pad delay and 0.25 ns ahead of the latest. The pad delay is measured after each round, never assumed. With a margin of 0.05 ns, two padded paths became the latest once routed (run ``planned-tree``), since from placement to extraction the taps moved by 0.23 to 0.40 ns, not alike; the margin is that spread. The rest of the balance is planned where it is judged: each round of the ECO stage begins by padding the early part of the tree on the routed database's own extraction at ss, to a spread of 0.52 ns in the sign-off view, without moving the latest sink, and then puts a repeater on any clock net over 0.70 ns of slew at ss. The order matters: planned after the repeaters, on their unrouted nets, the pads made a root's subtree the latest (4.159 ns, run ``planned-tree``).
 - Routed trunk. The clock layers are met3 and met4, but the router keeps a clock net there only where those layers have room. The lane band's top rows and the centre column, where the trunk leaves the mux, are full on both, and in a clean build half of one root's 2.7 mm wire went to met1 (4.025 ns at the detailed route, run ``trunk-route``). The global-route stage therefore routes the trunk nets (those of the mux, roots, branches, relays, feeds, pads and taps) once more at its end, alone, with every other net set aside, and the detailed router makes room for them. Each ECO round does the same for the trunk nets that its steps left without wires, in a scratch session without any wires, since the routed signal wires fill the same tracks. The same clean build then read 3.440 ns routed and extracted, with 1% of the root and branch wire on met1 and 2% on met2 (run ``trunk-route``).

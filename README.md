@@ -18,7 +18,8 @@ The figures in the table come from run `clock-balance` (runs/clock-balance.rst),
 Release 2.0, the redesign of the core clock tree, is not done, and no layout of it has passed sign-off. From commit 66fad9b on, the flow builds a planned five-stage tree (plan, section Core clock tree) in place of the tree builder, and one ECO stage replaces the eight ECO rounds of release 1.2; release 1.2 is built from commit cf68248. What the redesign has given so far (runs `planned-tree`, `trunk-stages` and `trunk-route`):
 
 - The planned tree on release 1.2's placement read 2.977 ns at placement, 3.355 ns routed and extracted, and 3.338 ns after the first ECO round with the clock balance on the routed wires (skew 0.518 ns in the sign-off view, against 0.537 ns for release 1.2). Sign-off on that layout failed (SIGNOFF FAIL, 25 checks passed): clock slew at ss (53 pins, up to 1.099 ns), one antenna net, the `core_clk` port, which met the mux and a copy of it instead of one cell, the count of excepted endpoints against release 1.2's record, and `rtl`, which then passed on the same database run alone. The flow now answers each of these (a clock step at ss in each ECO round, no mux copy), but without the copy the same placement reads 3.243 ns at placement instead of 2.977 ns; if routing adds what it added to this tree before (0.38 ns), that is about release 1.2's 3.595 ns, an estimate that the next item's routed run replaces.
-- The trunk on the clock layers (run `trunk-route`, commits 08163b5 and 63c0208): the global route had put half of one root's 2.7 mm wire on met1, since met3 and met4 are full where the trunk leaves the mux and the clock layer range gives way there (4.025 ns at the detailed route of a clean build of commit 32e9d0f). The trunk nets are now routed alone at the end of the global route, and again before each ECO round's detailed route, and the same clean build read **3.440 ns** routed and extracted, with one mux as the port rule requires: the best routed figure with one mux, 0.155 ns under release 1.2, still 0.44 ns over the limit. Its first ECO round did not check clean: setup at ss -1.073 ns (a delay cell that the shift-mode hold step at ff put ahead of clock gate enables), hold down to -0.117 ns, 36 electrical misses at ss, and the clock step's repeater on a shared root made the latest sink 0.2 ns later. The second round stopped in the timing repair with GRT-0703 on a signal net, so that layout has not reached sign-off. The flow now keeps every path within 1.5 ns of a setup miss at ss out of the other steps' hold repair: the first round run again so checked +0.123 ns of setup at ss, with hold down to -0.117 ns at tt and ff and 43 electrical misses at ss still open; the record lists what else follows.
+- The trunk on the clock layers (run `trunk-route`, commits 08163b5 and 63c0208): the global route had put half of one root's 2.7 mm wire on met1, since met3 and met4 are full where the trunk leaves the mux. The trunk nets are now routed alone at the end of the global route, and again before each ECO round's detailed route, and a clean build read **3.440 ns** routed and extracted, with one mux as the port rule requires: the best routed figure with one mux, 0.155 ns under release 1.2, still 0.44 ns over the limit. Its ECO stage did not converge.
+- A root for each far branch and an ECO stage that reads its changed nets (run `root-split`, commits 1ed6513 to 481d1e1, then d4dfc46): the one root whose wire passed 1,400 um (0.80 ns of slew at ss) now drives one branch, and its neighbour has a root of its own. The ECO steps read unrouted nets on their placement estimates, raised by 1.15 for the routes' extra load, where they had read bare pins; a detoured net gets repeaters along its route; lane cells already outside their tile keep their repair. A clean build from synthesis read 3.440 ns routed and extracted again (the same latest path), needed no clock repeater, and closed setup and hold in both modes at every corner in its first ECO round (setup +0.187 ns at ss, hold at least +0.068 ns). After the second round one net still missed slew and capacitance (2.47 ns at ss): the step had kept a repair buffer in a lane tile, 1.2 mm from its driver. Commit d4dfc46 keeps new cells where the step puts them; that layout has not been built, so no layout of the redesign has reached sign-off yet. The balance put the latest sink at 3.984 ns in the sign-off view, against 4.152 ns for release 1.2.
 - Trunks with relays every 1,000 um, shorter branches, and inverting roots and branches read later at placement (3.021 to 3.377 ns). Double spacing on the trunk's wires stopped the global route's repair (GRT-0183), and given to the detailed route alone it gained 0.055 ns (3.300 ns routed). None is in the flow. A fence that moved the tag queue beside the root gained 0.18 ns at placement and stopped global routing.
 - The routes after the first detailed route now converge: a route that stops on a pin without access continues in a new session (`flow/route_session.sh`), since the stopped route's state stayed in its session.
 
@@ -50,7 +51,7 @@ Release 2.0, the redesign of the core clock tree, is not done, and no layout of 
 
 Closed: specification and review tables, reference model, RTL of every unit (frozen at commit 376ae74), self-checking testbench with a test for every mutant it can reach and proofs for the ones it cannot, constraints for both modes, release 1.2's flow from synthesis to GDS and the hand-off views (commit cf68248), scan chains with lockup latches and the shift simulation, and the project's own checks (each seen to fail on a bad input under `tests/cases/`).
 
-Open: the core tree's insertion, in `signoff/pending` with every attempt and what limits it, and a clean build of the current flow through sign-off, which has not been run to its end (its ECO stage did not check clean in its first round, run `trunk-route`). Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst), in the integration notes and in the run records: among them, the scrub sequencer counts probe reads taken and not yet returned in ten bits (the scheduler must not hold more than 511), density fill is not checked by the deck, and the SRAMs have a typical-only view.
+Open: the core tree's insertion, in `signoff/pending` with every attempt and what limits it, and a clean build of the current flow through sign-off: the last clean build (run `root-split`) closed timing in its ECO stage and stopped with one electrical miss, which the flow's next commit answers, so its ECO stage, final database and sign-off are still to run. Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst), in the integration notes and in the run records: among them, the scrub sequencer counts probe reads taken and not yet returned in ten bits (the scheduler must not hold more than 511), density fill is not checked by the deck, and the SRAMs have a typical-only view.
 
 ## Earlier releases
 
