@@ -186,3 +186,47 @@ The second round: 8 balance pads (skew 0.534 to 0.514 ns in the sign-off view, l
      - 3, 2, 2
 
 Every miss left is the one net from ``u_write_path/_1649_/Y`` (2.47 ns at ss, 0.97 ns at ff): repair put another buffer on it, ``u_lane7/wire31453``, and the step kept that in lane 7's tile too, 1,193 um of wire from its driver. Every other net, and setup and hold in both modes at every corner, checked clean. The third round would have run the same scripts on the same net, so the stage was stopped at the start of it, and this build has no final database.
+
+A third round by hand, with the fix
+-----------------------------------
+
+To see whether the fix of commit d4dfc46 closes the last net, the ECO stage's script ran one more round by hand on the second round's database (``ECO_FIRST_ROUND=3``, eight threads), with the flow of commit d4dfc46. It is a trial: its database comes from two rounds of one flow and a third of another, so ``make`` does not build it, and it is no release candidate.
+
+- The balance read 3.469 to 3.984 ns in the sign-off view (skew 0.514 ns) and added no pad; no clock repeater.
+- The functional step at ss added 7 cells and resized 2. The new repair buffer on ``u_write_path/_1649_``'s net, ``u_lane7/wire31473``, stayed 40 um from its driver.
+- Detailed route: 0 violations in 495 s; one antenna round, 0 nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup ss, tt, ff (ns)
+     - hold ss, tt, ff (ns)
+     - electrical misses ss, tt, ff
+   * - func
+     - +0.182, +2.995, +4.034
+     - +0.142, +0.155, +0.081
+     - 0, 0, 0
+   * - shift
+     - +16.353, +17.828, +18.392
+     - +0.333, +0.140, +0.080
+     - 0, 0, 0
+
+The round checked clean in every mode at every corner, with a clock-pin slew of 124 ps at tt. The flow's final stage then ran on it by hand (fill, database, netlists, picture and GDS, 38 s).
+
+.. image:: root-split-eco3.png
+   :alt: The trial layout after the third ECO round: red is the core clock trunk from the mux through the roots, branches, pads and taps, orange the rest of the core clock tree, grey the cell density, dark blocks the SRAMs, blue boxes the lane tiles
+
+Next
+----
+
+- **A clean build through sign-off.** The stages up to the route are unchanged since commit 1ed6513, so ``make`` in this build's folder reuses them by content and reruns the ECO stage (about 63, 42 and 35 minutes for three rounds at eight threads, if it takes three), then the final database, the hand-off views, sign-off with ``--record`` (new figures and excepted endpoints) and ``--release`` on an idle machine, the project's checks, the clock record and the integration notes from that layout.
+- **Insertion.** This build reads 3.440 ns routed and extracted, the same as run ``trunk-route``: the split changed the tree only where its slew was over the limit. The latest path is the tag queue's (mux 0.72, root 0.75, branch 0.83, gate clone 0.73, leaf 0.40 ns). The levers left are those of the pending row: no gate on the tag queue (finding R9 of the design review), and lighter stages above the leaves.
+
+Weaknesses
+----------
+
+- The raised estimate (1.15 on resistance and capacitance) applies to every unrouted net alike, from one measurement on one database; it is not tuned by layer or length.
+- The detour step takes only nets with one load. A net with several loads and a long route (``net24558`` in the first round) gets the long-wire step's single repeater, or waits for the next round.
+- The clock balance still reads its own new pads' nets as bare pins after its second read of the extraction, as its comment says; the pads are small and sit beside their drivers.
+- The third round that checked clean ran by hand on a database of an earlier flow, so no layout that ``make`` builds has yet checked clean or been signed off.
