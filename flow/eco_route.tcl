@@ -25,6 +25,29 @@ set route_args [list -droute_end_iter $route_end_iteration -verbose 1 \
     -output_drc $flow_out/${prefix}_${step}_drc.rpt -output_maze $flow_out/${prefix}_${step}_maze.log]
 
 if {$step eq "droute"} {
+    # A net whose wire the extraction of the round before found starting at
+    # no pin is open: in run root-split's trial third round, the detailed
+    # route left phy_rd3_data[3] with 12.6 of its 361 um of wire, apart from
+    # hold29385/A, and reported no violation. Its wire is removed, and this
+    # route routes it again on its guides.
+    set open_list $flow_out/eco[expr {$eco_round - 1}]_open_nets.txt
+    if {![route_resumed] && [file exists $open_list]} {
+        set stream [open $open_list]
+        set names [split [string trim [read $stream]] \n]
+        close $stream
+        set cleared 0
+        foreach name $names {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net eq "NULL"} {
+                error "$open_list names $name, which the database does not hold"
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+        puts "open nets of the round before, wires removed: $cleared of [llength $names]"
+    }
     if {![route_resumed]} {
         set unrouted [lmap net [[ord::get_db_block] getNets] {expr {[core_trunk_net $net] && [$net getWire] eq "NULL" ? $net : [continue]}}]
         route_apart [route_input $flow_out/${prefix}_edit.odb] $unrouted "${prefix} core trunk nets without wires"

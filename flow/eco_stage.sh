@@ -75,6 +75,16 @@ while [ "$round" -le "$rounds" ]; do
             esac
         done
     done
+    # A net whose wire starts at no pin is open (RCX-0114 in the round's
+    # extractions); the next round's detailed route routes it again.
+    open_nets=$FLOW_OUT/eco${round}_open_nets.txt
+    cat "$FLOW_OUT"/eco${round}_extract_*.log | sed -n 's/.*RCX-0114\] Net [0-9]* \([^ ]*\) does not start.*/\1/p' | sort -u > "$open_nets"
+    if [ -s "$open_nets" ]; then
+        echo "round $round: $(wc -l < "$open_nets") nets whose wire starts at no pin: $(tr '\n' ' ' < "$open_nets")"
+        clean=no
+    else
+        rm -f "$open_nets"
+    fi
     if [ "$clean" = yes ]; then
         break
     fi
