@@ -269,7 +269,7 @@ Timing at placement is at ss_100C_1v60 with ideal clocks, 5% derates, 10% on the
      - die 4,925,016 um2
    * - `root-split <root-split.rst>`_
      - 376ae74, clean build from synthesis of commit 1ed6513, ECO stage of commit 481d1e1
-     - a root for each branch of the one shared root over 1,400 um (20 roots); ECO steps read changed nets on raised estimates, detoured nets get repeaters along their route, lane cells outside their tile keep their repair; core insertion 2.807 to 3.440 ns routed and extracted; first ECO round: timing closed in both modes at every corner, 32 electrical misses at ss; second round: 3 at ss, 2 at tt and ff, all on one net whose repair buffer the step kept in a lane tile (fixed in commit d4dfc46); the stage stopped at its third round; a third round by hand with commit d4dfc46 on that database (a trial) checked clean in every mode at every corner; not signed off
+     - a root for each branch of the one shared root over 1,400 um (20 roots); ECO steps read changed nets on raised estimates, detoured nets get repeaters along their route, lane cells outside their tile keep their repair; core insertion 2.807 to 3.440 ns routed and extracted; first ECO round: timing closed in both modes at every corner, 32 electrical misses at ss; second round: 3 at ss, 2 at tt and ff, all on one net whose repair buffer the step kept in a lane tile (fixed in commit d4dfc46); the stage stopped at its third round; a third round by hand with commit d4dfc46 on that database (a trial) checked clean in every mode at every corner; sign-off on that trial: SIGNOFF FAIL, 25 passed, routing, parasitics and lvs failed on one open net (fixed in commit 2b92db5) and record on the excepted endpoints
      - not counted
      - +0.182 at ss after the second ECO round
      - 0.00

@@ -214,6 +214,14 @@ To see whether the fix of commit d4dfc46 closes the last net, the ECO stage's sc
 
 The round checked clean in every mode at every corner, with a clock-pin slew of 124 ps at tt. The flow's final stage then ran on it by hand (fill, database, netlists, picture and GDS, 38 s).
 
+Sign-off on that trial database, in a clone of commit 420b85b (the same flow and sign-off configuration as d4dfc46) whose build folder held this build's synthesis netlist and SRAM views and the trial's final files (``signoff run signoff/ckd_top.toml -j 14``, 1,311 s; a trial route ran beside it for its last ten minutes): **SIGNOFF FAIL**, 25 checks passed, four failed.
+
+- ``routing``, ``parasitics`` (at all three corners) and ``lvs`` failed on one net: ``phy_rd3_data[3]`` is open, "in 2 pieces, the smallest with the port". The third round's detailed route had left it 12.6 um of its 361 um of wire, apart from ``hold29385/A``, and reported 0 violations; its pins had not changed, so no step had touched it. The ECO check did not see it: the port's net read as a short net. Its extraction warned "RCX-0114 Net 43219 phy_rd3_data[3] does not start from an iterm or a bterm" at each corner, and no other net drew that warning.
+- ``record`` failed on ``excepted_endpoints``: 39,172 against release 1.2's 39,202, as any new layout does until a run with ``--record``.
+- Everything else passed: slack in both modes at every corner (setup +0.180 ns, hold +0.078 ns), electrical, clocks, exceptions, sdc, constrained, antenna, DRC, IR drop, power (161.08 mW), placement, grid, macros, structure, crossings, equiv, rtl, gatesim, bench, coverage and mutants. ``lock`` was not applicable in that clone, which has no locked folder beside it.
+
+Commit 2b92db5 answers the open net: the ECO stage lists every net that a round's extraction finds starting at no pin, the round is then not clean, and the next round's detailed route removes those nets' wires and routes them again. On the trial's database, the list from its third round's extraction logs held ``phy_rd3_data[3]`` alone, and a route with that wire removed (260 s, 0 violations) gave the net back its 361 um, connected to ``hold29385/A``. That route was a check of the step; its database was not signed off.
+
 .. image:: root-split-eco3.png
    :alt: The trial layout after the third ECO round: red is the core clock trunk from the mux through the roots, branches, pads and taps, orange the rest of the core clock tree, grey the cell density, dark blocks the SRAMs, blue boxes the lane tiles
 
@@ -230,3 +238,4 @@ Weaknesses
 - The detour step takes only nets with one load. A net with several loads and a long route (``net24558`` in the first round) gets the long-wire step's single repeater, or waits for the next round.
 - The clock balance still reads its own new pads' nets as bare pins after its second read of the extraction, as its comment says; the pads are small and sit beside their drivers.
 - The third round that checked clean ran by hand on a database of an earlier flow, so no layout that ``make`` builds has yet checked clean or been signed off.
+- The detailed route can leave a net open without reporting a violation. The ECO stage now catches the case that the extraction warns about (a wire that starts at no pin); an open whose wire starts at a pin and stops short of another would pass the stage's check, and only sign-off's routing and lvs checks would find it.

@@ -19,7 +19,7 @@ Release 2.0, the redesign of the core clock tree, is not done, and no layout of 
 
 - The planned tree on release 1.2's placement read 2.977 ns at placement, 3.355 ns routed and extracted, and 3.338 ns after the first ECO round with the clock balance on the routed wires (skew 0.518 ns in the sign-off view, against 0.537 ns for release 1.2). Sign-off on that layout failed (SIGNOFF FAIL, 25 checks passed): clock slew at ss (53 pins, up to 1.099 ns), one antenna net, the `core_clk` port, which met the mux and a copy of it instead of one cell, the count of excepted endpoints against release 1.2's record, and `rtl`, which then passed on the same database run alone. The flow now answers each of these (a clock step at ss in each ECO round, no mux copy), but without the copy the same placement reads 3.243 ns at placement instead of 2.977 ns; if routing adds what it added to this tree before (0.38 ns), that is about release 1.2's 3.595 ns, an estimate that the next item's routed run replaces.
 - The trunk on the clock layers (run `trunk-route`, commits 08163b5 and 63c0208): the global route had put half of one root's 2.7 mm wire on met1, since met3 and met4 are full where the trunk leaves the mux. The trunk nets are now routed alone at the end of the global route, and again before each ECO round's detailed route, and a clean build read **3.440 ns** routed and extracted, with one mux as the port rule requires: the best routed figure with one mux, 0.155 ns under release 1.2, still 0.44 ns over the limit. Its ECO stage did not converge.
-- A root for each far branch and an ECO stage that reads its changed nets (run `root-split`, commits 1ed6513 to 481d1e1, then d4dfc46): the one root whose wire passed 1,400 um (0.80 ns of slew at ss) now drives one branch, and its neighbour has a root of its own. The ECO steps read unrouted nets on their placement estimates, raised by 1.15 for the routes' extra load, where they had read bare pins; a detoured net gets repeaters along its route; lane cells already outside their tile keep their repair. A clean build from synthesis read 3.440 ns routed and extracted again (the same latest path), needed no clock repeater, and closed setup and hold in both modes at every corner in its first ECO round (setup +0.187 ns at ss, hold at least +0.068 ns). After the second round one net still missed slew and capacitance (2.47 ns at ss): the step had kept a repair buffer in a lane tile, 1.2 mm from its driver. Commit d4dfc46 keeps new cells where the step puts them, and a third round run by hand with it on that build's database (a trial, which `make` does not build) checked clean in every mode at every corner. No layout that `make` builds from the current flow has been through its ECO stage and sign-off yet. The balance put the latest sink at 3.984 ns in the sign-off view, against 4.152 ns for release 1.2.
+- A root for each far branch and an ECO stage that reads its changed nets (run `root-split`, commits 1ed6513 to 481d1e1, then d4dfc46): the one root whose wire passed 1,400 um (0.80 ns of slew at ss) now drives one branch, and its neighbour has a root of its own. The ECO steps read unrouted nets on their placement estimates, raised by 1.15 for the routes' extra load, where they had read bare pins; a detoured net gets repeaters along its route; lane cells already outside their tile keep their repair. A clean build from synthesis read 3.440 ns routed and extracted again (the same latest path), needed no clock repeater, and closed setup and hold in both modes at every corner in its first ECO round (setup +0.187 ns at ss, hold at least +0.068 ns). After the second round one net still missed slew and capacitance (2.47 ns at ss): the step had kept a repair buffer in a lane tile, 1.2 mm from its driver. Commit d4dfc46 keeps new cells where the step puts them, and a third round run by hand with it on that build's database (a trial, which `make` does not build) checked clean in every mode at every corner. Sign-off on that trial's final database gave SIGNOFF FAIL with 25 checks passed (setup +0.180 ns, hold +0.078 ns, DRC, antenna, IR drop and the rest): `routing`, `parasitics` and `lvs` failed on one net that the trial round's detailed route had left open without reporting it, and `record` on the count of excepted endpoints, which a new layout records. Commit 2b92db5 makes the ECO stage find such nets in its extraction and route them again. No layout that `make` builds from the current flow has been through its ECO stage and sign-off yet. The balance put the latest sink at 3.984 ns in the sign-off view, against 4.152 ns for release 1.2.
 - Trunks with relays every 1,000 um, shorter branches, and inverting roots and branches read later at placement (3.021 to 3.377 ns). Double spacing on the trunk's wires stopped the global route's repair (GRT-0183), and given to the detailed route alone it gained 0.055 ns (3.300 ns routed). None is in the flow. A fence that moved the tag queue beside the root gained 0.18 ns at placement and stopped global routing.
 - The routes after the first detailed route now converge: a route that stops on a pin without access continues in a new session (`flow/route_session.sh`), since the stopped route's state stayed in its session.
 
