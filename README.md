@@ -15,7 +15,7 @@ Runs and their records are in [runs/](runs/README.rst).
 The current release is **release 1.2**, the layout that `make signoff` builds from commit cf68248. It passes sign-off (SIGNOFF PASS, 29 checks passed, sign-off version 1.6d), and one limit of the specification is missed: the core clock tree's insertion, 3.595 ns against 3.0 ns at ss_100C_1v60 (the specification counts it from the `core_clk` pin driven by a `clkbuf_16`, without derates; 4.152 ns in the sign-off view, with a `buf_2` at the pin and 5% derates).
 The figures in the table come from run `clock-balance` (runs/clock-balance.rst), eighth ECO round, on that layout.
 
-Release 2.0, the redesign of the core clock tree, is not done, and no layout of it has passed sign-off. From commit 66fad9b on, the flow builds a planned five-stage tree (plan, section Core clock tree) in place of the tree builder, and one ECO stage replaces the eight ECO rounds of release 1.2; release 1.2 is built from commit cf68248. What the redesign has given so far (runs `planned-tree`, `trunk-stages` and `trunk-route`):
+Release 2.0, the redesign of the core clock tree, is not done, and no layout of it has passed sign-off. From commit 66fad9b on, the flow builds a planned five-stage tree (plan, section Core clock tree) in place of the tree builder, and one ECO stage replaces the eight ECO rounds of release 1.2; release 1.2 is built from commit cf68248. What the redesign has given so far (runs `planned-tree`, `trunk-stages`, `trunk-route` and `root-split`):
 
 - The planned tree on release 1.2's placement read 2.977 ns at placement, 3.355 ns routed and extracted, and 3.338 ns after the first ECO round with the clock balance on the routed wires (skew 0.518 ns in the sign-off view, against 0.537 ns for release 1.2). Sign-off on that layout failed (SIGNOFF FAIL, 25 checks passed): clock slew at ss (53 pins, up to 1.099 ns), one antenna net, the `core_clk` port, which met the mux and a copy of it instead of one cell, the count of excepted endpoints against release 1.2's record, and `rtl`, which then passed on the same database run alone. The flow now answers each of these (a clock step at ss in each ECO round, no mux copy), but without the copy the same placement reads 3.243 ns at placement instead of 2.977 ns; if routing adds what it added to this tree before (0.38 ns), that is about release 1.2's 3.595 ns, an estimate that the next item's routed run replaces.
 - The trunk on the clock layers (run `trunk-route`, commits 08163b5 and 63c0208): the global route had put half of one root's 2.7 mm wire on met1, since met3 and met4 are full where the trunk leaves the mux. The trunk nets are now routed alone at the end of the global route, and again before each ECO round's detailed route, and a clean build read **3.440 ns** routed and extracted, with one mux as the port rule requires: the best routed figure with one mux, 0.155 ns under release 1.2, still 0.44 ns over the limit. Its ECO stage did not converge.
