@@ -277,3 +277,13 @@ Timing at placement is at ss_100C_1v60 with ideal clocks, 5% derates, 10% on the
      - 0
      - 0 (router)
      - die 4,925,016 um2
+   * - `clean-signoff <clean-signoff.rst>`_
+     - 376ae74, stages to the route from the clean build of commit 1ed6513 (run root-split), ECO stage, final database and hand-off views of commit cdaa0f7
+     - sign-off, release 2.0: three ECO rounds, the third clean in every mode at every corner (the first two each left port nets open, found by the extraction and routed again in the next round); SIGNOFF PASS with --record (29 passed) and with --release (30 passed); project checks pass except the clock report's insertion, 2.978 to 3.471 ns from the pin driven by a ``clkbuf_16`` without derates (4.020 ns in the sign-off view, skew 0.518 ns)
+     - 63,545 placed
+     - +0.176 (func, ss)
+     - 0.00
+     - +0.082 ns (shift, ff)
+     - 0
+     - 0
+     - die 4,925,016 um2, 52.9% with the macros

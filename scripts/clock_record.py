@@ -5,8 +5,10 @@ Reads the clock report logs that `make clock-report` writes
 (CHECKS/clock_MODE_CORNER.log, for func and shift at slow, typical and fast)
 and prints a reStructuredText table with one row for each clock and corner:
 the earliest and latest arrival at its sinks, the skew, and the worst slew.
-A missing log, a log without its clock rows, or a row that does not parse is
-an error.
+The core_clk rows of functional mode also give the insertion as the
+specification counts it, from the report's own line. A missing log, a log
+without its clock rows or that insertion line, or a row that does not parse
+is an error.
 
     scripts/clock_record.py CHECKS
 """
@@ -19,6 +21,10 @@ CLOCKS = {
     "func": ["core_clk"] + [f"phy_rd{d}_clk" for d in range(10)] + ["apb_pclk"],
     "shift": ["scan_clk"],
 }
+# The core tree's insertion as the specification counts it (from the pin
+# driven by a clkbuf_16, without derates), on its own line in each
+# functional-mode log.
+INSERTION = re.compile(r"^core_clk insertion from the pin driven by (\S+), no derate: ([\d.]+) ns earliest, ([\d.]+) ns latest, (.*)$")
 ROW = re.compile(r"^(\S+)\s+(\d+)\s+(\d+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+\S+\s+(.*)$")
 
 
@@ -39,6 +45,12 @@ def read_log(path, clocks):
     missing = [name for name in clocks if name not in found]
     if missing:
         raise SystemExit(f"{path}: no row for {', '.join(missing)}")
+    if "core_clk" in clocks:
+        lines = [line for line in path.read_text().splitlines() if line.startswith("core_clk insertion")]
+        if len(lines) != 1 or not INSERTION.match(lines[0]):
+            raise SystemExit(f"{path}: no single parsed line with the core_clk insertion")
+        cell, early, late, result = INSERTION.match(lines[0]).groups()
+        found["core_clk_insertion"] = (cell.replace("sky130_fd_sc_hd__", ""), early, late, result.strip())
     return found
 
 
@@ -56,8 +68,13 @@ def main():
             rows = read_log(checks / f"clock_{mode}_{corner}.log", clocks)
             for name in clocks:
                 _, sinks, _, early, late, skew, slew, result = rows[name]
+                result = result.strip()
+                if name == "core_clk":
+                    cell, first, last, verdict = rows["core_clk_insertion"]
+                    result = (f"{result} in the sign-off view; insertion from the pin driven by a ``{cell}``, "
+                              f"without derates, {first} to {last} ns: {verdict}")
                 print(f"   * - ``{name}``")
-                for cell in (mode, corner_name, sinks, f"{early} to {late}", skew, slew, result.strip()):
+                for cell in (mode, corner_name, sinks, f"{early} to {late}", skew, slew, result):
                     print(f"     - {cell}")
 
 
