@@ -16,7 +16,14 @@ set antenna_rounds 3
 set antenna_margin 10
 set start_time    [clock seconds]
 
-read_db [route_input $flow_out/${prefix}_[expr {$step eq "droute" ? "edit" : "droute"}].odb]
+# ECO_ROUTE_INPUT names the database that a detailed route starts from when
+# it routes again the nets that the round's own route left open (the round's
+# routed database); by default it is the round's edited database.
+set input $flow_out/${prefix}_[expr {$step eq "droute" ? "edit" : "droute"}].odb
+if {$step eq "droute" && [info exists ::env(ECO_ROUTE_INPUT)]} {
+    set input $::env(ECO_ROUTE_INPUT)
+}
+read_db [route_input $input]
 read_timing_views
 set ::clock_tree_built 1
 read_constraints
@@ -25,12 +32,17 @@ set route_args [list -droute_end_iter $route_end_iteration -verbose 1 \
     -output_drc $flow_out/${prefix}_${step}_drc.rpt -output_maze $flow_out/${prefix}_${step}_maze.log]
 
 if {$step eq "droute"} {
-    # A net whose wire the extraction of the round before found starting at
-    # no pin is open: in run root-split's trial third round, the detailed
-    # route left phy_rd3_data[3] with 12.6 of its 361 um of wire, apart from
-    # hold29385/A, and reported no violation. Its wire is removed, and this
-    # route routes it again on its guides.
+    # A net that a route left open: in run root-split's trial third round,
+    # the detailed route left phy_rd3_data[3] with 12.6 of its 361 um of
+    # wire, apart from hold29385/A, and reported no violation. Its wire is
+    # removed, and this route routes it again on its guides. The list is
+    # ECO_OPEN_NETS (the nets that this round's route left open, from
+    # flow/open_nets.py), or else the nets whose wire the extraction of the
+    # round before found starting at no pin.
     set open_list $flow_out/eco[expr {$eco_round - 1}]_open_nets.txt
+    if {[info exists ::env(ECO_OPEN_NETS)]} {
+        set open_list $::env(ECO_OPEN_NETS)
+    }
     if {![route_resumed] && [file exists $open_list]} {
         set stream [open $open_list]
         set names [split [string trim [read $stream]] \n]
@@ -50,7 +62,7 @@ if {$step eq "droute"} {
     }
     if {![route_resumed]} {
         set unrouted [lmap net [[ord::get_db_block] getNets] {expr {[core_trunk_net $net] && [$net getWire] eq "NULL" ? $net : [continue]}}]
-        route_apart [route_input $flow_out/${prefix}_edit.odb] $unrouted "${prefix} core trunk nets without wires"
+        route_apart [route_input $input] $unrouted "${prefix} core trunk nets without wires"
     }
     route_retrying_access 0
     puts "detailed route: [drt::detailed_route_num_drvs] violations, [expr {[clock seconds] - $start_time}] s"

@@ -12,6 +12,7 @@
 set -e
 flow_dir=$(dirname "$0")
 rounds=${ECO_ROUNDS:-3}
+reroutes=3
 steps="clock_typical func_slow func_typical func_fast shift_slow shift_typical shift_fast"
 openroad_run="/usr/bin/time -f %e_s_elapsed,_%M_kB_peak openroad -exit -no_init -threads $ROUTE_THREADS -log"
 check_threads=4
@@ -44,6 +45,29 @@ while [ "$round" -le "$rounds" ]; do
     ECO_ROUND=$round ECO_ROUTE_STEP=droute "$flow_dir/route_session.sh" "$FLOW_OUT/eco${round}_droute.log" "$flow_dir/eco_route.tcl"
     ECO_ROUND=$round ECO_ROUTE_STEP=antenna "$flow_dir/route_session.sh" "$FLOW_OUT/eco${round}_antenna.log" "$flow_dir/eco_route.tcl"
     input=$FLOW_OUT/eco$round.odb
+
+    # The detailed route can leave a net in pieces and report no violation
+    # (phy_rd3_data[3] in run root-split's trial third round, three other
+    # port nets in that build's second round). flow/open_nets.py lists the
+    # nets whose pins the wires don't all join; their wires are removed and
+    # routed again, with the antenna rounds, up to reroutes times.
+    open_routed=$FLOW_OUT/eco${round}_open_routed.txt
+    pass=0
+    while :; do
+        rm -f "$open_routed"
+        openroad -python -no_init -exit "$flow_dir/open_nets.py" "$input" "$open_routed" \
+            > "$FLOW_OUT/eco${round}_open_nets_$pass.log" 2>&1
+        echo "round $round, route $pass: $(tail -n 1 "$FLOW_OUT/eco${round}_open_nets_$pass.log")"
+        if [ ! -s "$open_routed" ] || [ "$pass" -ge "$reroutes" ]; then
+            break
+        fi
+        pass=$((pass + 1))
+        cp "$input" "$FLOW_OUT/eco${round}_reroute${pass}_input.odb"
+        ECO_ROUND=$round ECO_ROUTE_STEP=droute ECO_ROUTE_INPUT=$FLOW_OUT/eco${round}_reroute${pass}_input.odb ECO_OPEN_NETS=$open_routed \
+            "$flow_dir/route_session.sh" "$FLOW_OUT/eco${round}_reroute${pass}_droute.log" "$flow_dir/eco_route.tcl"
+        ECO_ROUND=$round ECO_ROUTE_STEP=antenna \
+            "$flow_dir/route_session.sh" "$FLOW_OUT/eco${round}_reroute${pass}_antenna.log" "$flow_dir/eco_route.tcl"
+    done
 
     # The three corners are checked side by side, each in sessions of
     # check_threads threads: extraction, then each mode.
@@ -84,6 +108,10 @@ while [ "$round" -le "$rounds" ]; do
         clean=no
     else
         rm -f "$open_nets"
+    fi
+    if [ -s "$open_routed" ]; then
+        echo "round $round: $(wc -l < "$open_routed") nets still open after $reroutes routes again: $(tr '\n' ' ' < "$open_routed")"
+        clean=no
     fi
     if [ "$clean" = yes ]; then
         break

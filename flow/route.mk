@@ -14,7 +14,7 @@ handoff: $(HANDOFF_DIR)/ckd_shift.sdc
 $(eval $(call stage_inputs,grt,$(FLOW_OUT)/repair.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/trunk_route.tcl,$(FLOW_OUT)/repair.odb))
 $(eval $(call stage_inputs,droute,$(FLOW_OUT)/grt.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/route.tcl,$(FLOW_OUT)/grt.odb))
 $(eval $(call stage_inputs,route,$(FLOW_OUT)/droute.odb $(FLOW_SDC) $(SETTINGS) $(FLOW_DIR)/route_antenna.tcl $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/route_session.sh,$(FLOW_OUT)/droute.odb))
-$(eval $(call stage_inputs,eco,$(FLOW_OUT)/route.odb $(FLOW_OUT)/floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/eco_stage.sh $(FLOW_DIR)/eco_clock_balance.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_parasitics.tcl $(FLOW_DIR)/eco_scan_hold.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/trunk_route.tcl $(FLOW_DIR)/eco_check.tcl $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/route_session.sh,$(FLOW_OUT)/route.odb))
+$(eval $(call stage_inputs,eco,$(FLOW_OUT)/route.odb $(FLOW_OUT)/floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/eco_stage.sh $(FLOW_DIR)/eco_clock_balance.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_parasitics.tcl $(FLOW_DIR)/eco_scan_hold.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/trunk_route.tcl $(FLOW_DIR)/eco_check.tcl $(FLOW_DIR)/open_nets.py $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/route_session.sh,$(FLOW_OUT)/route.odb))
 $(eval $(call stage_inputs,final,$(FLOW_OUT)/eco.odb $(SETTINGS) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/gds.py $(FLOW_DIR)/route_picture.py $(FLOW_OUT)/place.def,$(FLOW_OUT)/eco.odb))
 $(eval $(call stage_inputs,handoff,$(FLOW_OUT)/final.odb $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/handoff_sdc.tcl,$(FLOW_OUT)/final.gds))
 
@@ -34,7 +34,8 @@ $(FLOW_OUT)/route.odb: $(FLOW_OUT)/route.inputs
 # (flow/eco_clock_balance.tcl), then each step a session of one mode and one
 # corner (flow/eco.tcl), then a delay cell at each scan input that misses hold in
 # shift mode (flow/eco_scan_hold.tcl), the detailed route of the changed
-# nets and the antenna rounds (flow/eco_route.tcl), and a check of every mode
+# nets and the antenna rounds (flow/eco_route.tcl), the nets that the route
+# left open (flow/open_nets.py) routed again, and a check of every mode
 # and corner on parasitics extracted as sign-off extracts them
 # (flow/eco_check.tcl). The stage stops after the first round that checks
 # clean, or after three.

@@ -147,9 +147,14 @@ Stage times
 
 Stages up to the route as in run ``root-split``'s record (eight threads where they route): synthesis about 95 s, floorplan and grid 16 s, placement 799 s, scan 100 s, tree 283 s, repair 202 s, global route 1,751 s, detailed route 3,012 s, antenna rounds 1,720 s, about 2 h 12 min in all. Then the ECO stage 6,840 s, the final database and GDS about 60 s, the hand-off views about 4 minutes, sign-off 1,302 s: about 4 h 35 min from synthesis to the end of sign-off, and the project's checks about 8 minutes more.
 
+After this run
+--------------
+
+The opens that each round's detailed route left cost the second and third rounds; had the third round's route left another, the stage would have ended not clean. The commit that follows release 2.0's commit ff8f4da makes each round find opens itself: ``flow/open_nets.py`` joins every signal net's wire shapes and pins by their geometry, and lists each net whose pins they don't all join (22 s on this design); the round removes those nets' wires and routes them again, with its antenna rounds, up to three times, before its check. It was seen on this run's databases: on the second round's detailed route it listed the three nets above and no other, on the first round's database ``phy_rd3_data[3]``, and on the route stage's and the final databases none (0 of 58,024 nets with two pins or more on the final one); a route of the three with their wires removed, at four threads on the second round's database, took 570 s with 0 violations and left none open. No ``make`` build has run with it yet, and it is not in release 2.0's flow.
+
 Weaknesses
 ----------
 
 - The insertion limit is missed (3.471 ns against 3.0 ns), on the same latest path as runs ``trunk-route`` and ``root-split``. The levers left are those of the pending row.
-- The cause of the opens is not known: the router drops a part of a port net that no step touched and counts no violation. The ECO stage finds them only through the extraction's warning, in the round's check, and routes them in the next round; an open whose wire starts at a pin would pass that check.
+- The cause of the opens is not known: the router drops a part of a port net that no step touched and counts no violation. In release 2.0's flow the ECO stage finds them only through the extraction's warning, in the round's check, and routes them in the next round; an open whose wire starts at a pin would pass that check. The geometric search after each route, added after the release, has not yet run in a ``make`` build.
 - The stages up to the route ran from synthesis on commit 1ed6513 and were reused by content here; the whole chain from an empty folder on one commit was not run in one go in this session.

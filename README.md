@@ -12,9 +12,10 @@ Runs and their records are in [runs/](runs/README.rst); the placement picture of
 
 ## Status
 
-The current release is **release 2.0**, the layout that `make signoff` builds from the commit that first declares it in this file, whose flow is that of commit cdaa0f7: a planned five-stage core clock tree (plan, section Core clock tree) in place of the tree builder's, and one ECO stage on the routed database in place of release 1.2's eight ECO rounds. It passes sign-off: `signoff run signoff/ckd_top.toml --release` gave SIGNOFF PASS, 30 checks passed (sign-off version 1.6d). Of the project's own checks, all pass but the clock report, which fails on the insertion below, so `make signoff` ends with that one failure.
+The current release is **release 2.0**, the layout that `make signoff` builds from commit ff8f4da, whose flow is that of commit cdaa0f7: a planned five-stage core clock tree (plan, section Core clock tree) in place of the tree builder's, and one ECO stage on the routed database in place of release 1.2's eight ECO rounds. It passes sign-off: `signoff run signoff/ckd_top.toml --release` gave SIGNOFF PASS, 30 checks passed (sign-off version 1.6d). Of the project's own checks, all pass but the clock report, which fails on the insertion below, so `make signoff` ends with that one failure.
 One limit of the specification is missed: the core clock tree's insertion, **3.471 ns** against 3.0 ns at ss_100C_1v60, counted from the `core_clk` pin driven by a `clkbuf_16`, without derates (4.020 ns in the sign-off view, with a `buf_2` at the pin and 5% derates). Release 1.2 read 3.595 ns. It stands in `signoff/pending` with every attempt and what limits it.
 The figures in the table come from run `clean-signoff` (runs/clean-signoff.rst) on that layout, except where another run is named.
+Later commits change the ECO stage only: each round now also finds the nets that its detailed route left open, by their geometry, and routes them again before its check (`flow/open_nets.py`). That step was run on release 2.0's databases, but no `make` build has run with it, so the figures here are release 2.0's.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -61,7 +62,7 @@ Only `signoff` judges sign-off. Its verdict SIGNOFF PASS is the only one that co
 |---|---|
 | `make ci` | the test command: sign-off's source checks (lock, design, bench, coverage, mutants), the four-state simulation, the project's checks on bad inputs, the mutant proofs, the flow through placement, early sign-off on the placed database, and the floorplan check |
 | `make sources` | sign-off's source checks only |
-| `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make repair`, `make grt`, `make droute`, `make route`, `make eco`, `make final` | flow stages; each saves its database under `build/flow/` and reruns only when the content of its inputs changes (`droute` is the detailed route, `route` its antenna rounds, `eco` the ECO stage on the routed database: rounds of the ECO steps, one mode and one corner a step, each round with its detailed route, antenna rounds and a check of every mode and corner, up to three rounds) |
+| `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make repair`, `make grt`, `make droute`, `make route`, `make eco`, `make final` | flow stages; each saves its database under `build/flow/` and reruns only when the content of its inputs changes (`droute` is the detailed route, `route` its antenna rounds, `eco` the ECO stage on the routed database: rounds of the ECO steps, one mode and one corner a step, each round with its detailed route, antenna rounds, a search for nets left open that routes them again, and a check of every mode and corner, up to three rounds) |
 | `make handoff` | the hand-off views under `build/flow/handoff/`: GDS, abstract LEF, Liberty and SPEF for each corner, netlists, and the SDC of each mode |
 | `make fourstate`, `make scan-shift`, `make check-cases` | the project's own simulations, and its checks on bad inputs |
 | `make mutant-proofs` | k-induction proofs that mutants 3, 90 and 98 change no output, each with a planted break that must fail |
