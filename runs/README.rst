@@ -287,3 +287,13 @@ Timing at placement is at ss_100C_1v60 with ideal clocks, 5% derates, 10% on the
      - 0
      - 0
      - die 4,925,016 um2, 52.9% with the macros
+   * - `ungated-trial <ungated-trial.rst>`_
+     - 376ae74, tree stage of commit ce3fbbe on copies of run root-split's scan database
+     - tree stage trials with clock gates bypassed (finding R9), not functional and not routed: latest core sink 3.275 ns at placement with every gate, 3.162 ns without the tag queue's 16 gates, 3.073 ns without the read return's 24, whose latest path is then an ungated register behind mux, root, branch, tap and leaf
+     - not counted
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - die 4,925,016 um2

@@ -43,7 +43,7 @@ Later commits change the ECO stage only: each round now also finds the nets that
 
 Closed: specification and review tables, reference model, RTL of every unit (frozen at commit 376ae74), self-checking testbench with a test for every mutant it can reach and proofs for the ones it cannot, constraints for both modes, the flow from synthesis to GDS and the hand-off views, scan chains with lockup latches and the shift simulation, the project's own checks (each seen to fail on a bad input under `tests/cases/`), the clock record and the integration notes on release 2.0's layout.
 
-Open: the core tree's insertion (3.471 ns against 3.0 ns). The levers not yet tried are no clock gate on the tag queue (an RTL change, finding R9 of the design review) and lighter stages above the leaves. Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst), in the integration notes and in the run records: among them, the detailed route can leave a net open without reporting it (the ECO stage finds such nets and routes them again), the scrub sequencer counts probe reads taken and not yet returned in ten bits (the scheduler must not hold more than 511), density fill is not checked by the deck, and the SRAMs have a typical-only view.
+Open: the core tree's insertion (3.471 ns against 3.0 ns). The levers left are no clock gate on the read return's registers (an RTL change, finding R9 of the design review), which a tree-stage trial with those gates bypassed puts at 0.20 ns at most on placement parasitics (run `ungated-trial`), and lighter or shorter stages above the taps, which the limit needs as well. Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst), in the integration notes and in the run records: among them, the detailed route can leave a net open without reporting it (the ECO stage finds such nets and routes them again), the scrub sequencer counts probe reads taken and not yet returned in ten bits (the scheduler must not hold more than 511), density fill is not checked by the deck, and the SRAMs have a typical-only view.
 
 ## Earlier releases
 
