@@ -30,10 +30,12 @@ repair: $(FLOW_OUT)/repair.odb
 
 # A stage reruns when the md5 of one of its inputs changes. The .inputs file
 # is rewritten only then, so make's date check follows content alone.
+# Paths in the list count from the checkout's root, so that a build folder
+# serves a checkout laid anew at another path without rerunning a stage.
 define stage_inputs
 $(FLOW_OUT)/$(1).inputs: FORCE $(3)
 	@mkdir -p $(FLOW_OUT)
-	@md5sum $(2) > $$@.new
+	@cd $(CKD_ROOT) && md5sum $(patsubst $(CKD_ROOT)/%,%,$(2)) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
