@@ -15,7 +15,7 @@ Runs and their records are in [runs/](runs/README.rst); the placement picture of
 The current release is **release 2.0**, the layout that `make signoff` builds from commit ff8f4da, whose flow is that of commit cdaa0f7: a planned five-stage core clock tree (plan, section Core clock tree) in place of the tree builder's, and one ECO stage on the routed database in place of release 1.2's eight ECO rounds. It passes sign-off: `signoff run signoff/ckd_top.toml --release` gave SIGNOFF PASS, 30 checks passed (sign-off version 1.6d). Of the project's own checks, all pass but the clock report, which fails on the insertion below, so `make signoff` ends with that one failure.
 One limit of the specification is missed: the core clock tree's insertion, **3.471 ns** against 3.0 ns at ss_100C_1v60, counted from the `core_clk` pin driven by a `clkbuf_16`, without derates (4.020 ns in the sign-off view, with a `buf_2` at the pin and 5% derates). Release 1.2 read 3.595 ns. It stands in `signoff/pending` with every attempt and what limits it.
 The figures in the table come from run `clean-signoff` (runs/clean-signoff.rst) on that layout, except where another run is named.
-Later commits change the ECO stage only: each round now also finds the nets that its detailed route left open, by their geometry, and routes them again before its check (`flow/open_nets.py`). That step was run on release 2.0's databases, but no `make` build has run with it, so the figures here are release 2.0's.
+Later commits change the flow in two places. Each ECO round now also finds the nets that its detailed route left open, by their geometry, and routes them again before its check (`flow/open_nets.py`); that step was run on release 2.0's databases, but no `make` build has run with it to sign-off. And the stages' input lists name paths from the checkout's root, so that a build folder serves a checkout at another path (a build folder made before that reruns each stage once). The figures here are release 2.0's.
 
 | target | limit | measured | run |
 |---|---|---|---|
