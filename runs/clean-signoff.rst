@@ -152,6 +152,16 @@ After this run
 
 The opens that each round's detailed route left cost the second and third rounds; had the third round's route left another, the stage would have ended not clean. The commit that follows release 2.0's commit ff8f4da makes each round find opens itself: ``flow/open_nets.py`` joins every signal net's wire shapes and pins by their geometry, and lists each net whose pins they don't all join (22 s on this design); the round removes those nets' wires and routes them again, with its antenna rounds, up to three times, before its check. It was seen on this run's databases: on the second round's detailed route it listed the three nets above and no other, on the first round's database ``phy_rd3_data[3]``, and on the route stage's and the final databases none (0 of 58,024 nets with two pins or more on the final one); a route of the three with their wires removed, at four threads on the second round's database, took 570 s with 0 violations and left none open. No ``make`` build has run with it yet, and it is not in release 2.0's flow.
 
+The ECO stage of commit ce3fbbe in a make build
+-----------------------------------------------
+
+``make eco final handoff`` on commit ce3fbbe, in a second clean clone whose build folder held copies of this build's files up to the route (the input lists rewritten to the clone's path, their dates kept, so that only the ECO stage reran), from 19:49. Eight threads; CI and the trials of run ``ungated-trial`` ran beside it for part of the time.
+
+- Round 1: the search after the route found ``phy_rd3_data[3]`` open, as the extraction had in this run's first round; a route of it alone took 309 s (0 violations) and its antenna round 24 s, and the search then found none. The check then read as this run's first round did (setup +0.179 ns at ss, hold +0.057 ns at ff, 20 electrical misses at ss), with no open net in the extraction.
+- Round 2: the search after the route found ``phy_rd3_data[28]`` and ``phy_rd4_data[0]`` open, two of the three nets that this run's second round had left open; their route was under way when this record was written.
+
+The stage had not ended when the session's work landed, so that build has no final database, no sign-off, and no figure in the README.
+
 Weaknesses
 ----------
 
