@@ -158,7 +158,7 @@ The ECO stage of commit ce3fbbe in a make build
 ``make eco final handoff`` on commit ce3fbbe, in a second clean clone whose build folder held copies of this build's files up to the route (the input lists rewritten to the clone's path, their dates kept, so that only the ECO stage reran), from 19:49. Eight threads; CI and the trials of run ``ungated-trial`` ran beside it for part of the time.
 
 - Round 1: the search after the route found ``phy_rd3_data[3]`` open, as the extraction had in this run's first round; a route of it alone took 309 s (0 violations) and its antenna round 24 s, and the search then found none. The check then read as this run's first round did (setup +0.179 ns at ss, hold +0.057 ns at ff, 20 electrical misses at ss), with no open net in the extraction.
-- Round 2: the search after the route found ``phy_rd3_data[28]`` and ``phy_rd4_data[0]`` open, two of the three nets that this run's second round had left open; their route was under way when this record was written.
+- Round 2: the search after the route found ``phy_rd3_data[28]`` and ``phy_rd4_data[0]`` open, two of the three nets that this run's second round had left open; after their route it found none. The check: setup +0.181 ns at ss, hold +0.075 ns at ff, and 10 electrical misses at ss on two nets (slew up to 0.85 ns, from ``place25880`` and ``place24504``), where this run's second round had 3; the third round was under way at landing.
 
 The stage had not ended when the session's work landed, so that build has no final database, no sign-off, and no figure in the README.
 
