@@ -297,3 +297,13 @@ Timing at placement is at ss_100C_1v60 with ideal clocks, 5% derates, 10% on the
      - not run
      - not run
      - die 4,925,016 um2
+   * - `feed-trial <feed-trial.rst>`_
+     - 376ae74, release 2.0's final database and sign-off's parasitics; tree stage of commit dd8bcae, with a feed-group figure added in a copy, on copies of run root-split's scan database
+     - readings and tree-stage trials, not routed: 7,093 of 7,514 core sinks read over 3.0 ns on release 2.0 (earliest 2.978 ns); the latest path's root and branch drive 0.35 and 0.37 pF; routed trunk wire 9 to 21% over the tree stage's estimate; two feeds under the mux: latest sink 3.265 ns at placement against 3.275 ns, not kept
+     - not counted
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - die 4,925,016 um2
