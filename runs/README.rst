@@ -307,3 +307,13 @@ Timing at placement is at ss_100C_1v60 with ideal clocks, 5% derates, 10% on the
      - not run
      - not run
      - die 4,925,016 um2
+   * - `queue-fence-trial <queue-fence-trial.rst>`_
+     - 376ae74, flow of commit dd8bcae with trial changes to the floorplan (not committed), from empty folders
+     - the tag queue in an exclusive fence beside the mux and the issue pins at the foot of the west edge, to the tree stage and global route: latest core sink 2.951 ns at placement (3.031 ns with the head multiplexer in the fence) against 3.275 ns, now under the north pins; global route stopped with GRT-0116, 15,775 overflow in the south-west, 8.65 m of wire; not kept
+     - not counted
+     - +0.85 at placement (worst)
+     - 0.00
+     - not timed
+     - 15,775 (GRT-0116)
+     - not run
+     - die 4,925,016 um2
