@@ -317,3 +317,13 @@ Timing at placement is at ss_100C_1v60 with ideal clocks, 5% derates, 10% on the
      - 15,775 (GRT-0116)
      - not run
      - die 4,925,016 um2
+   * - `empty-build <empty-build.rst>`_
+     - 376ae74, commit dd8bcae from an empty folder in one go (``make signoff``)
+     - the ECO stage's three rounds with the open-net search: three nets found open after the first two routes and routed again in their rounds, the third round clean in every mode at every corner; sign-off under way at the first landing of the record
+     - not counted
+     - +0.182 (func, ss) at the ECO check
+     - 0.00
+     - +0.078 ns (shift, ff) at the ECO check
+     - 0
+     - 0 (router)
+     - die 4,925,016 um2
