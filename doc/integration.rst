@@ -5,7 +5,7 @@ Integration notes
 These notes give the owner of the level above what is needed to place, power, clock and scan the block.
 What the ports and registers do is in the interface note (Aquamarine-CKD interface), and how the block works is in the plan (Aquamarine-CKD plan).
 
-This is release 2.0 of the block. Its layout passes sign-off (SIGNOFF PASS, with ``--release``); the miss that stands is the project's own, the core tree's insertion delay, listed at the end. Figures marked ``clean-signoff`` come from that run's record (Run clean-signoff): the layout after the ECO stage's three rounds on the routed database, built by ``make`` with the flow of commit cdaa0f7. Release 1.2's figures (run ``clock-balance``, commit cf68248) are in the history of this file.
+This is release 2.1 of the block. Its layout passes sign-off's command (SIGNOFF PASS, with ``--release``). The miss that stands is the project's own, the core tree's insertion delay, listed at the end, so the design is not signed off. Figures marked ``empty-build`` come from that run's record (Run empty-build): the layout that ``make`` builds from an empty folder on commit dd8bcae, after the ECO stage's three rounds on the routed database. Release 2.0's figures (run ``clean-signoff``, commit ff8f4da) and release 1.2's (run ``clock-balance``, commit cf68248) are in the history of this file.
 
 Outline and layers
 ------------------
@@ -126,7 +126,7 @@ The block's share is its own drop from ideal supplies at the strap pins, and the
    :header-rows: 1
 
    * - figure, on the testbench workload at tt_025C_1v80
-     - ``clean-signoff``
+     - ``empty-build``
    * - static IR drop, VDD
      - 0.048% (0.86 mV)
    * - static IR drop, VSS
@@ -173,7 +173,7 @@ The functional clocks are asynchronous to each other, so the level above needs n
 The PHY read slices are timed against their strobe edge at the pin, so the strobe trees need no balancing at the top either.
 The ports on ``core_clk`` (scheduler, front end and PHY write) and on ``apb_pclk`` meet neighbours that share their edge.
 The specification limits the core tree to 3.0 ns of insertion and 0.6 ns of skew at ss.
-The insertion counts from the ``core_clk`` pin driven by a ``clkbuf_16``, without derates (plan, section Clock ports and insertion). On the ``clean-signoff`` layout it is 3.471 ns, and 4.020 ns in the sign-off view (a ``buf_2`` at the pin and 5% derates), which is how the arrivals below are given. The tree meets the skew (0.518 ns) and misses the insertion.
+The insertion counts from the ``core_clk`` pin driven by a ``clkbuf_16``, without derates (plan, section Clock ports and insertion). On the ``empty-build`` layout it is 3.478 ns, and 4.026 ns in the sign-off view (a ``buf_2`` at the pin and 5% derates), which is how the arrivals below are given. The tree meets the skew (0.518 ns) and misses the insertion.
 
 Each clock pin must be driven as the block's figures assume:
 
@@ -205,23 +205,23 @@ To balance a neighbour's tree to the block's registers, use the arrivals below.
 Arrival at the registers after the clock pin, as routed and extracted:
 
 ================================ ============ ================================ ============================
-clock                            corner       arrival, ``clean-signoff`` (ns)  skew, ``clean-signoff`` (ns)
+clock                            corner       arrival, ``empty-build`` (ns)    skew, ``empty-build`` (ns)
 ================================ ============ ================================ ============================
-``core_clk``                     ss_100C_1v60 3.167 to 4.020                   0.518
-``core_clk``                     tt_025C_1v80 1.718 to 2.209                   0.310
-``core_clk``                     ff_n40C_1v95 1.119 to 1.427                   0.190
+``core_clk``                     ss_100C_1v60 3.173 to 4.026                   0.518
+``core_clk``                     tt_025C_1v80 1.719 to 2.212                   0.312
+``core_clk``                     ff_n40C_1v95 1.117 to 1.430                   0.195
 ``phy_rd{d}_clk``, ten trees     ss_100C_1v60 2.120 to 2.832                   0.298 in the worst lane
 ``phy_rd{d}_clk``, ten trees     tt_025C_1v80 1.161 to 1.522                   0.139 in the worst lane
 ``phy_rd{d}_clk``, ten trees     ff_n40C_1v95 0.773 to 0.990                   0.081 in the worst lane
 ``apb_pclk``                     ss_100C_1v60 1.323 to 1.480                   0.015
 ``apb_pclk``                     tt_025C_1v80 0.724 to 0.811                   0.010
 ``apb_pclk``                     ff_n40C_1v95 0.482 to 0.539                   0.007
-``scan_clk``, shift              ss_100C_1v60 7.447 to 9.374                   1.140
-``scan_clk``, shift              tt_025C_1v80 4.085 to 4.985                   0.470
-``scan_clk``, shift              ff_n40C_1v95 2.667 to 3.194                   0.247
+``scan_clk``, shift              ss_100C_1v60 7.447 to 9.349                   1.115
+``scan_clk``, shift              tt_025C_1v80 4.085 to 4.987                   0.472
+``scan_clk``, shift              ff_n40C_1v95 2.667 to 3.196                   0.248
 ================================ ============ ================================ ============================
 
-These come from the project's clock report on the ``clean-signoff`` layout with sign-off's parasitics of each corner; each range runs from the earliest early arrival to the latest late arrival, and the skew is the spread of the late arrivals. The clock record (runs, Clock record) gives each of the ten strobe trees on its own.
+These come from the project's clock report on the ``empty-build`` layout with sign-off's parasitics of each corner; each range runs from the earliest early arrival to the latest late arrival, and the skew is the spread of the late arrivals. The clock record (runs, Clock record) gives each of the ten strobe trees on its own.
 
 In shift mode ``scan_clk`` passes delay buffers ahead of each port mux, which bring the mean arrivals of the twelve trees within 0.35 ns of each other.
 
@@ -231,7 +231,7 @@ Port budgets
 The budgets are the specification's and stand in ``constraints/ckd_func.sdc`` and ``constraints/ckd_shift.sdc``.
 Each is the delay outside the block, and the block keeps the rest of the period less 0.4 ns of setup uncertainty.
 The SDC assumes that a ``sky130_fd_sc_hd__buf_2`` drives every input and that every output sees 20 fF.
-The slacks are the worst over each interface in the ``clean-signoff`` sign-off timing (the ``--release`` run), at ss for setup and at the worst corner for hold, with the port that gives each (``scripts/port_slack_table.py`` on that run's timing tables).
+The slacks are the worst over each interface in the ``empty-build`` sign-off timing (the ``--release`` run), at ss for setup and at the worst corner for hold, with the port that gives each (``scripts/port_slack_table.py`` on that run's timing tables).
 
 .. list-table::
    :header-rows: 1
@@ -244,33 +244,33 @@ The slacks are the worst over each interface in the ``clean-signoff`` sign-off t
    * - PHY read slices, in
      - own strobe, edge at the pin
      - valid 1.0 to 6.0 after the edge
-     - 4.814 (``phy_rd5_data[12]``)
+     - 4.812 (``phy_rd5_data[12]``)
      - 0.142 at ss (``phy_rd7_data[20]``)
    * - PHY write, out
      - ``core_clk``, mean arrival
      - 5.3
-     - 4.771 (``phy_wr_data[19]``)
+     - 4.777 (``phy_wr_data[19]``)
      - 0.232 at ff (``phy_wr_data[273]``)
    * - front end, in
      - ``core_clk``, mean arrival
      - 6.6
-     - 0.176 (``fe_rd_ready``)
-     - 0.253 at ff (``fe_wr_data[166]``)
+     - 0.179 (``fe_rd_ready``)
+     - 0.251 at ff (``fe_wr_data[166]``)
    * - front end, out
      - ``core_clk``, mean arrival
      - 6.6
-     - 2.814 (``fe_wr_ready``)
-     - 0.182 at ff (``fe_rd_data[88]``)
+     - 2.818 (``fe_wr_ready``)
+     - 0.181 at ff (``fe_rd_data[88]``)
    * - scheduler, in
      - ``core_clk``, mean arrival
      - 7.3
-     - 0.619 (``sch_scrub_ready``)
-     - 0.276 at ff (``sch_issue_addr[17]``)
+     - 0.617 (``sch_scrub_ready``)
+     - 0.250 at ff (``sch_issue_addr[8]``)
    * - scheduler, out
      - ``core_clk``, mean arrival
      - 7.3
-     - 2.202 (``sch_scrub_cmd[11]``)
-     - 0.699 at ff (``sch_scrub_valid``)
+     - 2.209 (``sch_scrub_cmd[11]``)
+     - 0.700 at ff (``sch_scrub_valid``)
    * - APB, in
      - ``apb_pclk``, mean arrival
      - 18.0
@@ -284,16 +284,16 @@ The slacks are the worst over each interface in the ``clean-signoff`` sign-off t
    * - every port in shift mode, in
      - ``scan_clk``, mean arrival
      - 16.0
-     - 16.928 (``fe_rd_ready``)
-     - 0.082 at ff (``fe_wr_data[166]``)
+     - 16.938 (``fe_rd_ready``)
+     - 0.078 at ff (``sch_issue_addr[8]``)
    * - every port in shift mode, out
      - ``scan_clk``, mean arrival
      - 16.0
-     - 19.575 (``scan_out[4]``)
-     - 0.184 at ff (``fe_rd_data[88]``)
+     - 19.595 (``scan_out[4]``)
+     - 0.185 at ff (``fe_rd_data[88]``)
 
 The minimum outside delay is 0 ns for every port timed on ``core_clk``, ``apb_pclk`` or ``scan_clk``.
-The registers on port paths lie within 0.20 ns of the mean arrival at ss (``core_clk``, 0.197 ns from a mean of 3.502 ns, ``clean-signoff``), inside sign-off's 0.5 ns.
+The registers on port paths lie within 0.20 ns of the mean arrival at ss (``core_clk``, 0.194 ns from a mean of 3.507 ns, ``empty-build``), inside sign-off's 0.5 ns.
 
 In functional mode the resets and the scan ports are asynchronous. The resets are bounded to 6.0 ns from the pin to every synchronizer and the scan ports to one core period, with no hold check.
 
@@ -347,7 +347,7 @@ Shift is the only test mode that the constraints time, with ``scan_mode`` and ``
 
 Every one of the 13,550 registers is a scan flop. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and the chains follow the clock trees in the order APB, core, then lanes 9 down to 0.
 Where a chain passes from one tree to the next, a lockup latch (``dlxtn``, named ``scan_lockup_<n>``) on the launching flop's clock net holds the bit for the low phase of that clock, so that skew between the trees cannot cause a hold miss.
-The scan stage ends no tree's segment of a chain on the first stage of a synchronizer, and the crossings check passes on the ``clean-signoff`` layout.
+The scan stage ends no tree's segment of a chain on the first stage of a synchronizer, and the crossings check passes on the ``empty-build`` layout.
 
 ===== ===== ===================== ==============
 chain flops trees, in shift order lockup latches
@@ -362,7 +362,7 @@ chain flops trees, in shift order lockup latches
 7     1,693 lanes 2, 1, 0         2
 ===== ===== ===================== ==============
 
-The scan shift simulation passes on the ``clean-signoff`` layout with these lengths.
+The scan shift simulation passes on the ``empty-build`` layout with these lengths.
 
 Rules the neighbours keep
 -------------------------
@@ -432,7 +432,7 @@ The timing models leave out the SDC's input driving cells, derates and uncertain
 Open misses
 -----------
 
-This stands against the ``clean-signoff`` layout, whose whole sign-off run passed (SIGNOFF PASS, with ``--release``): setup, hold, slew, capacitance, fanout and clock-pin slew pass in both modes at every corner.
+This stands against the ``empty-build`` layout, whose whole sign-off run passed (SIGNOFF PASS, with ``--release``): setup, hold, slew, capacitance, fanout and clock-pin slew pass in both modes at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -441,8 +441,8 @@ This stands against the ``clean-signoff`` layout, whose whole sign-off run passe
      - figure
      - what it means at the boundary
    * - core tree insertion
-     - 3.471 ns against 3.0 ns at ss from the pin driven by a ``clkbuf_16`` without derates (4.020 ns in the sign-off view)
+     - 3.478 ns against 3.0 ns at ss from the pin driven by a ``clkbuf_16`` without derates (4.026 ns in the sign-off view)
      - the scheduler and the PHY write path must be balanced to the arrivals in Clocks (mean 3.50 ns at ss in the sign-off view), not to 3.0 ns
 
-Not done in the ``clean-signoff`` run: density fill (the deck does not check density), and any check inside the SRAMs.
-The hand-off views of the ``clean-signoff`` layout are written by ``make handoff`` with the kit's per-corner extraction rules, one corner a session.
+Not done in the ``empty-build`` run: density fill (the deck does not check density), and any check inside the SRAMs.
+The hand-off views of the ``empty-build`` layout are written by ``make handoff`` with the kit's per-corner extraction rules, one corner a session.

@@ -319,11 +319,11 @@ Timing at placement is at ss_100C_1v60 with ideal clocks, 5% derates, 10% on the
      - die 4,925,016 um2
    * - `empty-build <empty-build.rst>`_
      - 376ae74, commit dd8bcae from an empty folder in one go (``make signoff``)
-     - the ECO stage's three rounds with the open-net search: three nets found open after the first two routes and routed again in their rounds, the third round clean in every mode at every corner; sign-off under way at the first landing of the record
-     - not counted
-     - +0.182 (func, ss) at the ECO check
+     - sign-off, release 2.1: the ECO stage's three rounds with the open-net search (three nets found open after the first two routes and routed again in their rounds, the third round clean in every mode at every corner); SIGNOFF PASS (29 passed) in ``make signoff`` and with --release (29 passed; lock not applicable in the clone, LOCK PASS in the main checkout); project checks pass except the clock report's insertion, 2.984 to 3.478 ns from the pin driven by a ``clkbuf_16`` without derates (4.026 ns in the sign-off view, skew 0.518 ns); ``make signoff`` 6 h 6 min from an empty folder
+     - 63,546 placed
+     - +0.179 (func, ss)
      - 0.00
-     - +0.078 ns (shift, ff) at the ECO check
+     - +0.078 ns (shift, ff)
      - 0
-     - 0 (router)
-     - die 4,925,016 um2
+     - 0
+     - die 4,925,016 um2, 52.9% with the macros

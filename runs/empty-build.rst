@@ -56,4 +56,33 @@ The third round checked clean in every mode at every corner (clock-pin slew 124 
 Sign-off
 --------
 
-``make signoff`` went on to sign-off at eight threads at 03:47. It was still running at this record's first landing.
+``make signoff`` went on to ``signoff run signoff/ckd_top.toml -j 8`` at 03:47 (sign-off 1.6d, 34 minutes): **SIGNOFF PASS**, 29 checks passed; lock, frozen, rebuilt, levels and faults not applicable. Its record check (19 of 19) found every main figure within 2% of ``runs/signoff.csv`` (release 2.0's figures), so the file was not written again. The project's checks then ran in the same target:
+
+- scan-shift: pass, chains of 1,693 to 1,694 flops;
+- fourstate: pass, control outputs known 48 cycles after reset;
+- gray-report: pass, 20 buses at the slow and at the fast corner;
+- clock-report: **fail** in mode func at the slow corner on the insertion, 2.984 to 3.478 ns from the pin driven by a ``clkbuf_16`` without derates (3.173 to 4.026 ns in the sign-off view, skew 0.518 ns); pass in every other mode and corner;
+- floorplan_check: pass.
+
+So ``make signoff`` ended with that one failure after 21,955 s (6 h 6 min) in all. Then ``signoff run signoff/ckd_top.toml -j 14 --release --out build/signoff_release`` ran on the same build, on an idle machine (2,077 s): **SIGNOFF PASS ckd_top: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults**, with the same figures. Lock was not applicable in the clone, which has no locked files beside it. ``signoff lock`` in the main checkout, whose limits file is the same as commit dd8bcae's, gave LOCK PASS (0 of 1 locked files missing or changed). The port-budget slacks in the integration notes come from this run's timing tables.
+
+============================================ ======================= =======================
+figure                                       release 2.0             this build
+============================================ ======================= =======================
+setup, worst (func, ss)                      +0.176 ns               +0.179 ns
+hold, worst (shift, ff)                      +0.082 ns               +0.078 ns
+insertion, from the pin (ss)                 3.471 ns                3.478 ns
+insertion, sign-off view (ss)                4.020 ns                4.026 ns
+core skew at ss, tt, ff                      0.518, 0.310, 0.190 ns  0.518, 0.312, 0.195 ns
+core_clk port registers from their mean      0.197 ns (mean 3.502)   0.194 ns (mean 3.507)
+placed cells                                 63,545                  63,546
+wire                                         5,320.2 mm              5,319.5 mm
+power at tt (clock)                          161.0 mW (27.6)         161.0 mW (27.6)
+IR drop, VDD and VSS                         0.048%, 0.050%          0.048%, 0.050%
+clock-pin slew at tt                         123.7 ps                123.7 ps
+============================================ ======================= =======================
+
+Result
+------
+
+The current flow builds a layout from an empty folder, on one commit and in one command, that passes sign-off's command. It is the same design as release 2.0. It differs in the nets that the open-net search routed again and in what the later rounds did after them, and its figures lie within a few picoseconds of release 2.0's. The project's clock report fails on the insertion as it did on release 2.0. This layout is release 2.1.

@@ -3,50 +3,51 @@
 Aquamarine-CKD is the chipkill data path of a space-grade DDR2 controller, built as one flat block, `ckd_top`, in sky130hd.
 It captures ten x8 devices on their own strobe clocks, aligns them into the 75 MHz core clock, and corrects four RS(10,8) codewords (256 data bits) per core cycle, with one bad symbol or up to two erased devices per codeword.
 Writes pass through four encoders. Beside the codec sit four histogram banks, a probe checker and device classifier, an error log, a rebuild queue with a scrub sequencer, and APB3 registers.
-The design has about 42,000 cells after synthesis (63,545 placed in release 2.0, with buffers, clock tree and diodes) and seven SRAMs.
+The design has about 42,000 cells after synthesis (63,546 placed in release 2.1, with buffers, clock tree and diodes) and seven SRAMs.
 
-![Routed ckd_top, release 2.0 (run `clean-signoff`): grey shading is the cell density, dark blocks are the seven SRAMs (three 2 kbyte in the west column, four 1 kbyte in the east wing), blue boxes are the ten lane tiles along the south edge; red is the core clock trunk from the mux through the roots, branches, pads and taps, orange the rest of the core clock tree, and pale blue the other routing](runs/clean-signoff.png)
+![Routed ckd_top, release 2.1 (run `empty-build`): grey shading is the cell density, dark blocks are the seven SRAMs (three 2 kbyte in the west column, four 1 kbyte in the east wing), blue boxes are the ten lane tiles along the south edge; red is the core clock trunk from the mux through the roots, branches, pads and taps, orange the rest of the core clock tree, and pale blue the other routing](runs/empty-build.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review findings are in [doc/design_review.rst](doc/design_review.rst), and what the level above needs is in [doc/integration.rst](doc/integration.rst).
-Runs and their records are in [runs/](runs/README.rst); the placement picture of release 2.0 is [runs/clean-signoff-place.png](runs/clean-signoff-place.png).
+Runs and their records are in [runs/](runs/README.rst); the placement picture of release 2.1, the same as release 2.0's placement, is [runs/clean-signoff-place.png](runs/clean-signoff-place.png).
 
 ## Status
 
-The current release is **release 2.0**, the layout that `make signoff` builds from commit ff8f4da, whose flow is that of commit cdaa0f7: a planned five-stage core clock tree (plan, section Core clock tree) in place of the tree builder's, and one ECO stage on the routed database in place of release 1.2's eight ECO rounds. It passes sign-off: `signoff run signoff/ckd_top.toml --release` gave SIGNOFF PASS, 30 checks passed (sign-off version 1.6d). Of the project's own checks, all pass but the clock report, which fails on the insertion below, so `make signoff` ends with that one failure.
-One limit of the specification is missed: the core clock tree's insertion, **3.471 ns** against 3.0 ns at ss_100C_1v60, counted from the `core_clk` pin driven by a `clkbuf_16`, without derates (4.020 ns in the sign-off view, with a `buf_2` at the pin and 5% derates). Release 1.2 read 3.595 ns. It stands in `signoff/pending` with every attempt and what limits it.
-The figures in the table come from run `clean-signoff` (runs/clean-signoff.rst) on that layout, except where another run is named.
-Later commits change the flow in two places. Each ECO round now also finds the nets that its detailed route left open, by their geometry, and routes them again before its check (`flow/open_nets.py`); that step was run on release 2.0's databases, but no `make` build has run with it to sign-off. And the stages' input lists name paths from the checkout's root, so that a build folder serves a checkout at another path (a build folder made before that reruns each stage once). The figures here are release 2.0's.
+The current release is **release 2.1**: the layout that `make signoff` builds from an empty build folder on commit dd8bcae, in one go (run `empty-build`, runs/empty-build.rst). Later commits change only records and documents. The design and flow are release 2.0's, with two changes. Each ECO round now finds the nets that its detailed route left open, by their geometry, and routes them again before its check; this build found three and left none. The stages' input lists now name paths from the checkout's root.
+Sign-off's command passes: `signoff run signoff/ckd_top.toml --release` gave SIGNOFF PASS, 29 checks passed (sign-off version 1.6d; lock passes in the main checkout). Of the project's own checks, all pass except the clock report, which fails on the insertion below. So `make signoff` ends with that one failure, and **the design is not signed off**.
+One limit of the specification is missed: the core clock tree's insertion, **3.478 ns** against 3.0 ns at ss_100C_1v60, counted from the `core_clk` pin driven by a `clkbuf_16`, without derates (4.026 ns in the sign-off view, with a `buf_2` at the pin and 5% derates). Release 2.0 read 3.471 ns and release 1.2 3.595 ns. The miss stands in `signoff/pending` with every attempt and what limits it.
+The figures in the table come from run `empty-build` on that layout, except where another run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| read throughput | 256 bits per cycle | 256 | sign-off bench, `clean-signoff` |
-| write throughput | 256 bits per cycle | 256 | sign-off bench, `clean-signoff` |
-| read latency, slice pins to front end | at most 12 cycles | 9 | sign-off bench, `clean-signoff` |
-| bench runs, on RTL and on both netlists | all pass | all pass (bench 27 of 27, gatesim 24 of 24) | `clean-signoff` |
-| mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30 drawn; 15 set aside and redrawn by the tool), 90% (18 of 20); 3, 90 and 98 survive and are proved to change no output (`make mutant-proofs`) | `clean-signoff` |
-| line and branch coverage | 90% | 98.6%, 98.0% | `clean-signoff` |
-| cells after synthesis | about 35,000 (ceiling 105,000) | 41,858 | `clean-signoff` |
-| die outline at 45% starting utilization, aspect | 45%, 1.5:1; die_area_um2 at most 4,925,016 | 2,718 x 1,812 um (4,925,016 um2) | `clean-signoff` |
-| setup at every corner, both modes | no negative slack | +0.176 ns worst (func, ss) | `clean-signoff` |
-| hold at every corner, both modes | no negative slack | +0.082 ns worst (shift, ff) | `clean-signoff` |
-| core clock insertion, from the pin driven by a `clkbuf_16`, without derates | at most 3.0 ns | **3.471 ns** at ss_100C_1v60 (open); 4.020 ns in the sign-off view | clock report, `clean-signoff` |
-| core clock skew | at most 0.6 ns | 0.518 ns at ss_100C_1v60, 0.310 ns at tt, 0.190 ns at ff | clock report, `clean-signoff` |
-| clock-pin slew | sign-off's 150 ps at tt_025C_1v80 | 123.7 ps worst | `clean-signoff` |
-| slew, capacitance, fanout, port buffers | Liberty and the SDC's 0.75 ns | no miss at any corner; every port buffered | `clean-signoff` |
-| Gray bus delay and spread, both corners | 6.0 ns, 1.5 ns | pass at both corners, 20 buses | Gray-bus report, `clean-signoff` |
-| clock-domain crossings | every crossing listed and built to its scheme | pass | `clean-signoff` |
-| static IR drop, 6 mW per SRAM | 3% per rail | 0.050% | `clean-signoff` |
-| power on the workload | reported | 161.0 mW at tt_025C_1v80 (66.0 mW in the SRAMs, an estimate on their typical-only view; 27.6 mW in the clock) | `clean-signoff` |
-| DRC, LVS, routing, antennas | clean | clean | `clean-signoff` |
-| utilization, wire | reported | 52.9% of the core with the macros; 5,320 mm | `clean-signoff` |
-| scan | eight chains within 10%, lockup latches | 8 chains of 1,693 to 1,694 flops, 11 lockup latches, shift simulation passes | `clean-signoff` |
+| read throughput | 256 bits per cycle | 256 | sign-off bench, `empty-build` |
+| write throughput | 256 bits per cycle | 256 | sign-off bench, `empty-build` |
+| read latency, slice pins to front end | at most 12 cycles | 9 | sign-off bench, `empty-build` |
+| bench runs, on RTL and on both netlists | all pass | all pass (bench 27 of 27, gatesim 24 of 24) | `empty-build` |
+| mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30 drawn; 15 set aside and redrawn by the tool), 90% (18 of 20); 3, 90 and 98 survive and are proved to change no output (`make mutant-proofs`) | `empty-build` |
+| line and branch coverage | 90% | 98.6%, 98.0% | `empty-build` |
+| cells after synthesis | about 35,000 (ceiling 105,000) | 41,858 | `empty-build` |
+| die outline at 45% starting utilization, aspect | 45%, 1.5:1; die_area_um2 at most 4,925,016 | 2,718 x 1,812 um (4,925,016 um2) | `empty-build` |
+| setup at every corner, both modes | no negative slack | +0.179 ns worst (func, ss) | `empty-build` |
+| hold at every corner, both modes | no negative slack | +0.078 ns worst (shift, ff) | `empty-build` |
+| core clock insertion, from the pin driven by a `clkbuf_16`, without derates | at most 3.0 ns | **3.478 ns** at ss_100C_1v60 (open); 4.026 ns in the sign-off view | clock report, `empty-build` |
+| core clock skew | at most 0.6 ns | 0.518 ns at ss_100C_1v60, 0.312 ns at tt, 0.195 ns at ff | clock report, `empty-build` |
+| clock-pin slew | sign-off's 150 ps at tt_025C_1v80 | 123.7 ps worst | `empty-build` |
+| slew, capacitance, fanout, port buffers | Liberty and the SDC's 0.75 ns | no miss at any corner; every port buffered | `empty-build` |
+| Gray bus delay and spread, both corners | 6.0 ns, 1.5 ns | pass at both corners, 20 buses | Gray-bus report, `empty-build` |
+| clock-domain crossings | every crossing listed and built to its scheme | pass | `empty-build` |
+| static IR drop, 6 mW per SRAM | 3% per rail | 0.050% | `empty-build` |
+| power on the workload | reported | 161.0 mW at tt_025C_1v80 (66.0 mW in the SRAMs, an estimate on their typical-only view; 27.6 mW in the clock) | `empty-build` |
+| DRC, LVS, routing, antennas | clean | clean | `empty-build` |
+| utilization, wire | reported | 52.9% of the core with the macros; 5,320 mm (5,319.5) | `empty-build` |
+| scan | eight chains within 10%, lockup latches | 8 chains of 1,693 to 1,694 flops, 11 lockup latches, shift simulation passes | `empty-build` |
 
-Closed: specification and review tables, reference model, RTL of every unit (frozen at commit 376ae74), self-checking testbench with a test for every mutant it can reach and proofs for the ones it cannot, constraints for both modes, the flow from synthesis to GDS and the hand-off views, scan chains with lockup latches and the shift simulation, the project's own checks (each seen to fail on a bad input under `tests/cases/`), the clock record and the integration notes on release 2.0's layout.
+Closed: specification and review tables, reference model, RTL of every unit (frozen at commit 376ae74), self-checking testbench with a test for every mutant it can reach and proofs for the ones it cannot, constraints for both modes, the flow from synthesis to GDS and the hand-off views, scan chains with lockup latches and the shift simulation, the project's own checks (each seen to fail on a bad input under `tests/cases/`), the clock record and the integration notes on release 2.1's layout, and a build from an empty folder on one commit through sign-off (run `empty-build`).
 
-Open: the core tree's insertion (3.471 ns against 3.0 ns). The levers left are no clock gate on the read return's registers (an RTL change, finding R9 of the design review), which a tree-stage trial with those gates bypassed puts at 0.20 ns at most on placement parasitics (run `ungated-trial`), and lighter or shorter stages above the taps, which the limit needs as well. Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst), in the integration notes and in the run records: among them, the detailed route can leave a net open without reporting it (the ECO stage finds such nets and routes them again), the scrub sequencer counts probe reads taken and not yet returned in ten bits (the scheduler must not hold more than 511), density fill is not checked by the deck, and the SRAMs have a typical-only view.
+Open: the core tree's insertion (3.478 ns against 3.0 ns), so the design is not signed off. On release 2.0, 7,093 of the 7,514 core sinks read over 3.0 ns. The root and branch on the latest path drive 0.35 and 0.37 pF and cost 0.76 to 0.86 ns each (run `feed-trial`). A feed stage under the mux gained 0.010 ns at placement (the same run). The tag queue fenced beside the mux gained 0.32 ns at placement, but the latest sinks then sat under the north pins at 2.95 ns, and global routing did not converge (run `queue-fence-trial`). Removing the read return's clock gates (finding R9 of the design review) gains 0.20 ns at most at placement (run `ungated-trial`). Meeting the limit needs much lighter trunk stages for every group 1.5 mm or more from the mux, not a change to one group. Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst), in the integration notes and in the run records: among them, the detailed route can leave a net open without reporting it (the ECO stage finds such nets and routes them again), the scrub sequencer counts probe reads taken and not yet returned in ten bits (the scheduler must not hold more than 511), density fill is not checked by the deck, and the SRAMs have a typical-only view.
 
 ## Earlier releases
 
+- Release 2.0, commit ff8f4da (flow of commit cdaa0f7, stages up to the route reused from an earlier build): SIGNOFF PASS with `--release`; insertion 3.471 ns from the pin (4.020 ns in the sign-off view), skew 0.518 ns at ss (run `clean-signoff`).
 - Release 1.2, commit cf68248: SIGNOFF PASS; insertion 3.595 ns from the pin (4.152 ns in the sign-off view), skew 0.537 ns at ss, after eight ECO rounds on the tree builder's tree (run `clock-balance`).
 - Release 1.1, commit a4dd322: SIGNOFF PASS; insertion 4.176 ns and skew 1.051 ns at ss in the sign-off view (run `electrical-eco`).
 - Release 1.0, commit 99799f2: declared with its misses standing (46 slew misses at ss, sign-off open); insertion 4.119 ns and skew 0.717 ns in the sign-off view (run `closure-eco`).
