@@ -18,7 +18,7 @@ module ckd_lane #(
 
     input  wire        pop,               // common pop from ckd_align
     output wire        ready,             // occupancy 1 to DEPTH
-    output wire        overflow,          // occupancy DEPTH-2 to DEPTH
+    output wire        overflow,          // occupancy DEPTH-3 to DEPTH
     output wire        empty,             // occupancy 0 or behind
     output reg  [31:0] group_data,        // entry popped at the last pop edge, beat b in bits 8b+7:8b
 
@@ -73,7 +73,7 @@ module ckd_lane #(
     reg        capture_valid;
     reg [31:0] capture_data;
     reg        held_valid;
-    reg [31:8] held_data;                 // byte 0 is never part of a held group
+    reg [31:0] held_data;
 
     // Both valid flags reset high, so the writer arms only on a slice that was really captured
     always @(posedge rd_clk or negedge lane_rst_n) begin
@@ -88,23 +88,25 @@ module ckd_lane #(
 
     always @(posedge rd_clk) begin
         capture_data <= slice_data;
-        held_data <= capture_data[31:8];
+        held_data <= capture_data;
     end
 
     // BEAT ALIGNMENT
-    // Offset k takes beats from positions k to 3 of the valid slice and 0 to k-1 of the next
+    // Offset k takes beats from positions k to 3 of the valid slice and 0 to k-1 of the next.
+    // Every offset writes its group in the strobe cycle after the next slice is captured,
+    // offset 0 too, so that the lanes' writes lag the slices at the pins alike.
     reg [31:0] aligned_data;
 
     always @* begin
         case (beat_offset)
-            2'd0:    aligned_data = capture_data;
+            2'd0:    aligned_data = held_data;
             2'd1:    aligned_data = {capture_data[7:0], held_data[31:8]};
             2'd2:    aligned_data = {capture_data[15:0], held_data[31:16]};
             default: aligned_data = {capture_data[23:0], held_data[31:24]};
         endcase
     end
 
-    wire group_complete = (beat_offset == 2'd0) ? capture_valid : held_valid;
+    wire group_complete = held_valid;
 
     // WRITER
     wire                     rejoin_seen;
