@@ -2,9 +2,9 @@ FLOW_DIR     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 CKD_ROOT     := $(abspath $(FLOW_DIR)/..)
 FLOW_BUILD   ?= build/flow
 # Each stage runs at a fixed thread count, since results depend on it:
-# four up to global routing, eight for detailed routing and after.
+# four up to global routing, twelve for detailed routing and after.
 PLACE_THREADS := 4
-ROUTE_THREADS := 8
+ROUTE_THREADS := 12
 FLOW_RTL     ?= $(sort $(wildcard $(CKD_ROOT)/rtl/*.v)) $(wildcard $(CKD_ROOT)/rtl/*.vh)
 FLOW_SDC     ?= $(CKD_ROOT)/constraints/ckd_func.sdc
 SHIFT_SDC    ?= $(CKD_ROOT)/constraints/ckd_shift.sdc
