@@ -88,8 +88,10 @@ So a burst has exactly two slices with valid high, and with k > 0 it spans three
 Valid is high only on the first slice of each group.
 
 The first slice of a read reaches the pins 4 to 10 core cycles after the scheduler reports the read on ``sch_issue_valid``.
-Devices may be skewed against each other by up to one core cycle, and their strobe phases drift.
+The valid slices of one burst reach the pins within one core cycle of each other, each 1.0 to 6.0 ns after its own strobe edge, and the strobe phases drift.
+Since a group's first beat sits k beats into its slice, and the launch time varies within that window, the strobe edges of one burst can lie further apart than its slices.
 Reads return in the order in which they were issued.
+The PHY delivers every read on at least one lane that is neither erased nor wedged. A read that no such lane delivers is never answered, and the groups of later reads then return under earlier tags, with a clean status, until a core reset.
 
 PHY write
 ~~~~~~~~~
@@ -159,7 +161,7 @@ Reads with tags 0xF000 to 0xFFFF are the block's own and never appear here.
    * - 2
      - erased: the erasure mask in use for this group was not empty
    * - 3
-     - missing: an active lane was not ready at the pop of this group, and its symbol was treated as an erasure
+     - missing: an active lane was not ready at the pop of this group, or a wedged lane is outside the mask in use; its symbol was treated as an erasure
    * - 4
      - half: 0 for the first group of the burst, 1 for the second
    * - 7:5
@@ -265,7 +267,7 @@ The id is ``{op[1:0], flag, sequence[8:0]}``. For a scrub read the flag is 1 whe
 The scheduler must keep to these rules, which the block relies on:
 
 - Write order: the scheduler issues write commands, rewrites and probe writes to the memory in the order of their data in the PHY write stream (see Scrub and probe commands).
-- Scrub read and rewrite of one burst: between taking a scrub read of burst X and taking the rewrite of X, the scheduler issues no front-end write to X. It takes a scrub read of X only after every front-end write to X that it has taken has been issued. The front end, which hands a write command over in the cycle of its first data transfer, may therefore have to hold a write to X until the rewrite has been taken. The block offers the rewrite as soon as the scrub read's data is back, and waits for no front-end write, so the two cannot block each other.
+- Scrub read and rewrite of one burst: between taking a scrub read of burst X and taking the rewrite of X, the scheduler issues no front-end write to X. It takes a scrub read of X only after every front-end write to X that it has taken has been issued. The front end, which hands a write command over in the cycle of its first data transfer, may therefore have to hold a write to X until after the edge that takes the rewrite. A write to X whose first group is taken on that same edge counts as started at or before it, so it would be issued ahead of the rewrite, which would then put the old data back. The block offers the rewrite as soon as the scrub read's data is back, and waits for no front-end write, so the two cannot block each other.
 
 APB
 ~~~
@@ -283,6 +285,7 @@ No port takes a transfer while the logic behind it is in reset:
 - After a core reset the lanes drop slices until they see a strobe cycle with valid low, so they always start at a group boundary.
 - While ``apb_presetn`` is low, ``apb_pready`` is low.
 - The bus side learns of a core reset through a synchronizer, so for up to three ``apb_pclk`` cycles after ``core_rst_n`` falls an access can still end with OKAY, and a write that ends so may be cleared by the reset. An access that ends after the reset is seen ends with ``pslverr``.
+- The bus side also learns through a synchronizer that the core has left reset. An access that starts before it has seen this ends with ``pslverr`` and has no effect, which can happen up to three ``apb_pclk`` cycles after the core's reset ends.
 
 Reset lengths and effects are in the plan, section Resets.
 
@@ -318,7 +321,7 @@ All registers are 32 bits. Fields not listed read 0. Reset values apply at a cor
      - ERROR
      - W1C
      - 0
-     - sticky: [0] read_drop, [1] tag_overflow, [2] no_record, [3] lane_overflow
+     - sticky: [0] read_drop, [1] tag_overflow, [2] no_record, [3] lane_overflow (an overflow of a lane that is already wedged sets nothing)
    * - 0x010
      - LANE_OFFSET
      - RW
@@ -343,7 +346,7 @@ All registers are 32 bits. Fields not listed read 0. Reset values apply at a cor
      - LANE_REJOIN
      - RW
      - 0
-     - [9:0] write 1 to ask that a wedged lane rejoin, write 0 to withdraw; reads the requests still pending
+     - [9:0] write 1 to ask that a wedged lane rejoin, write 0 to withdraw; reads the requests still pending. A request for a lane that is not wedged is ignored and reads 0, and a request withdrawn after it has reached the lane may still complete
    * - 0x024
      - STUCK_LOW
      - RO
@@ -378,12 +381,12 @@ All registers are 32 bits. Fields not listed read 0. Reset values apply at a cor
      - PATROL_INTERVAL
      - RW
      - 4096
-     - [23:0] core cycles between the end of one patrol scrub and the next; 0 acts as 1
+     - [23:0] patrol wait, N; 0 acts as 1. The next patrol scrub read is offered N+2 edges after the edge that ends the previous patrol scrub (see Scrub and probe commands). The count runs while patrol is disabled
    * - 0x040
      - SCRUB_STATUS
      - RO
      - 0
-     - [0] probe pass running, [1] probe pass done (cleared when a pass starts), [2] rebuild running, [3] scrub in flight, [4] histogram clear running
+     - [0] probe pass running, [1] probe pass done (cleared when a pass starts), [2] rebuild running, from the cycle after the sequencer takes a row off the rebuild queue, [3] scrub in flight, from the offer of a scrub read, [4] histogram clear running
    * - 0x044
      - LOG_COUNT
      - RO
@@ -455,7 +458,7 @@ A counter word is addressed by ``{kind[2:0], half, device[3:0]}``. Counters are 
      - the corrected device
    * - 1
      - erasure filled
-     - the lowest erased device that received a nonzero value
+     - the lowest device in the mask in use or missing that received a nonzero value
    * - 2
      - uncorrectable
      - 15
@@ -509,9 +512,9 @@ Rebuild queue
 
 A front-end read group or a patrol scrub read group with a corrected error (kind 0) pushes its row, ``{bank, row}``, onto the rebuild queue.
 Rebuild scrub reads, probe reads, fills of erased devices and uncorrectable beats push nothing, but a group with a corrected error pushes its row even if another of its beats is uncorrectable.
-A row equal to the last row pushed is not pushed again, until that row has been taken off the queue for its rebuild.
+A row equal to the last row pushed is not pushed again, until a copy of that row has been taken off the queue for its rebuild. Any copy ends this filter, even while a later copy still waits, and a push in the cycle of that take is still a repeat.
 A push that finds 512 rows waiting is lost and counted in ``REBUILD_LOST``. A lost push does not become the last row pushed, so the second group of the same burst is counted as lost too.
-The row handed to the sequencer counts as waiting until the sequencer takes it.
+The row handed to the sequencer counts as waiting until the sequencer takes it, in the cycle before it offers the row's first scrub read.
 
 Scrub and probe commands
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -521,10 +524,12 @@ Patrol and rebuild scrub reads are always followed by a rewrite of the same burs
 The rewrite carries each beat corrected, or exactly as read where the beat was uncorrectable. A cancelled rewrite puts no groups into the write stream and makes no bubble.
 Patrol starts at address 0 after a core reset and skips every burst of a probe row.
 A probe pass writes every burst of the probe region with the probe pattern, then reads each back, in row and then column order.
-A region whose last row is below its first is empty, which it is after reset: patrol and rebuild then skip nothing, and a probe pass ends at once without changing any device state.
+A region whose last row is below its first is empty, which it is after reset: patrol and rebuild then skip nothing, and a probe pass ends without changing any device state, once the sequencer has finished the scrub that it is working on.
 
 When the scheduler takes a rewrite or a probe write, the write path lets a front-end burst whose first group has been taken finish, then holds ``fe_wr_ready`` low for two cycles and puts the two inserted groups into the write stream where that bubble reaches the PHY.
 The inserted burst therefore follows every front-end burst that started at or before the edge on which the command was taken, and comes before every later one.
+
+A patrol scrub ends at the edge that puts its second inserted group on ``phy_wr_en``, or, for a cancelled rewrite, at the edge that takes it. The patrol count restarts there. It runs whether or not patrol is enabled, so the first patrol scrub after an enable comes once the wait since the last patrol scrub, or since reset, has passed.
 
 The probe pattern of burst address A on device d is a PRBS31 sequence (x^31 + x^28 + 1).
 Its 31-bit state starts as ``{1'b1, A[25:0], d[3:0]}`` (state bit 30 first). Each step outputs state bit 30 and shifts in the exclusive-or of bits 30 and 27 at bit 0.

@@ -112,7 +112,7 @@ The reset ends two ``core_clk`` rising edges after ``core_rst_n`` rises, when th
 Read path
 ---------
 
-Read pipeline, in core cycles, for a lane with beat offset 0:
+Read pipeline, in core cycles, for one lane with its strobe in step with the core clock:
 
 .. list-table::
    :header-rows: 1
@@ -121,27 +121,30 @@ Read pipeline, in core cycles, for a lane with beat offset 0:
      - step
      - unit
    * - 0
-     - slice captured on the strobe edge
+     - slice with valid high captured on the strobe edge
      - lane, strobe domain
    * - 1
+     - next slice captured, the valid one moves to the holding register
+     - lane, strobe domain
+   * - 2
      - aligned group written into its buffer entry
      - lane, strobe domain
-   * - 2 to 3
+   * - 3 to 4
      - write pointer through a two-flop synchronizer
      - lane
-   * - 4
+   * - 5
      - occupancy flags registered
      - lane
-   * - 5
+   * - 6
      - all active lanes ready, pop, read mux, register
      - lane, align
-   * - 6
+   * - 7
      - transport to the centre, syndromes and erasure factors
      - decoder stage 1
-   * - 7
+   * - 8
      - correct
      - decoder stage 2
-   * - 8
+   * - 9
      - front-end output register
      - read return
 
@@ -150,8 +153,9 @@ Capture and alignment
 
 Hold repair puts a delay cell ahead of the first flop of each slice input, because the strobe tree is about 1.6 ns at the slow corner and the input window gives only 1.0 ns of hold.
 The lane keeps the previous slice in a holding register.
-With offset 0 a group is the slice that has valid high, written one strobe cycle after capture.
-With offset k the group is completed by the next slice and is written one strobe cycle after that slice.
+With offset k the group takes positions k to 3 of the slice that has valid high and positions 0 to k-1 of the next slice, and with offset 0 it is the valid slice alone.
+Every lane writes its group in the strobe cycle after the next slice is captured, whatever its offset, so the lanes' writes lag each other exactly as their strobe edges do.
+A lane whose strobe stops right after a burst therefore holds that burst's last group in its holding register until the strobe runs again.
 After a reset the writer arms only in a strobe cycle with valid low, so it starts at a group boundary.
 
 Elastic buffer
@@ -169,18 +173,25 @@ The read side of lane d computes its occupancy as the synchronized write pointer
 - DEPTH-3 to DEPTH: also overflow. The lane may have overwritten an unread entry. ``ERROR.lane_overflow`` is set and the lane is declared wedged.
 - DEPTH+1 and more: behind. The read pointer has passed the write pointer, so the lane is late or dead. It is treated as empty.
 
-A lane whose strobe stops while it is erased falls behind, and once the read pointer is 13 to 16 entries past its write pointer it shows overflow and is declared wedged, which is its true state.
+A lane whose strobe stops while it is erased falls behind. Once the read pointer is 16 to 19 entries past its write pointer, the occupancy reads 13 to 16 (32 minus the distance), so the lane shows overflow and is declared wedged, which is its true state.
+
+The lag of the latest lane sets both the pop's wait and the depth:
+
+- The valid slices of one burst reach the pins within one core cycle of each other, and each is launched 1.0 to 6.0 ns after its own strobe edge. The strobe edges can therefore lie up to one core cycle plus 5 ns apart (1.375 cycles).
+- Every lane writes at the same point of its slice stream, so the writes lie at most 1.375 cycles apart, whatever the offsets.
+- A write reaches the first synchronizer flop at the next core edge, up to one cycle later (the phase), and the ready flag two edges after that. The latest ready edge therefore comes less than 2.375 cycles, so at most two whole cycles, after the earliest. The pop waits for it, since it is forced only in the third cycle of waiting, and the margin is 0.625 cycles (8.3 ns).
 
 The least safe depth follows from the worst occupancy of the earliest lane:
 
 - The registered flags lag the writes by up to four groups (two synchronizer flops, the flag register and one cycle of phase).
-- The latest lane becomes ready up to two cycles after the earliest (one cycle of device skew, one of synchronizer phase), and the pop takes one more cycle.
+- The latest lane becomes ready up to two cycles after the earliest, and the pop takes one more cycle.
 - In a continuous stream the earliest lane therefore holds up to seven groups, and shows up to three.
 - A lane timeout holds the pop for three cycles. In a continuous stream the backlog never drains, so every timeout adds three groups. Two erased devices and a third dead lane can each cost one timeout: nine groups.
 
 The worst occupancy is 7 + 9 = 16 groups, and the worst seen occupancy is 3 + 9 = 12, below the overflow threshold of DEPTH - 3.
 DEPTH must be a power of two, because a Gray pointer of another length changes several bits at its wrap.
 So the least safe depth is 16, the only power of two from 4 to 16 that covers it is 16, and DEPTH is 16.
+A fourth timeout in one continuous stream is beyond the failures that the block handles. The backlog then overflows the live lanes, ``ERROR.lane_overflow`` is set, every lane is declared wedged, and no read is answered until a core reset.
 An overflow is flagged from a seen occupancy of 13, because the real occupancy can be four higher. That is above every occupancy that these cases can reach, so a lane that lost nothing is not flagged in them.
 
 Pop, timeout and missing lanes
@@ -214,9 +225,10 @@ Front-end groups enter the return buffer, which holds four groups behind the out
 Latency
 ~~~~~~~
 
-From the strobe edge that captures a slice to the front-end output register, a lane with offset 0 takes one strobe cycle to write, up to three cycles to synchronize, one to register the flags, one to pop and three more through the decoder and the output register: up to nine core cycles.
-An offset above 0 adds one cycle, and one cycle of device skew adds one, since the pop waits for the latest lane.
-The worst case is 11 cycles against the limit of 12, measured from the earliest lane's capture of the group's first slice.
+From the strobe edge that captures a group's valid slice to the front-end output register, a lane takes two strobe cycles to write, whatever its offset, up to two cycles to synchronize (one of phase and the second flop), one to register the flags, one to pop and three more through the decoder and the output register: up to nine core cycles.
+The pop waits for the latest lane, whose capture edge lies up to one core cycle plus 5 ns after the earliest lane's.
+The worst case is therefore 10 cycles plus 5 ns (10.4 cycles) against the limit of 12, measured from the earliest lane's capture of the group's valid slice.
+The figure holds while no lane times out. A timeout holds the pop for three cycles, and in a continuous stream every later group is that much later, until the stream has a gap.
 
 Codec
 -----
@@ -304,9 +316,9 @@ Over a probe pass each lane records, for each of its eight bits, whether it has 
 When the pass's last probe read has left the decoder, the classifier judges each device that is not wedged afresh: wedged if more than half of its probe beats mismatched, else stuck if any bit has not toggled, else good. A device found stuck by one pass is good again after a pass in which every bit toggled.
 The comparison is local to each lane, so an erased lane is compared like any other, and the stuck-bit masks of every lane, wedged ones included, are latched at the end of the pass.
 The stuck-bit masks read over APB are the bits that did not toggle.
-A lane timeout or an overflow declares a device wedged at once. It stays wedged until it rejoins.
+A lane timeout or an overflow declares a device wedged at the next edge, which for a timeout is the edge after the pop at which the lane timed out. The automatic erasure mask takes the device one edge after that. A burst whose first group pops before then keeps the old mask and shows the device as missing (status 0x08, not 0x04). A wedged device stays wedged until it rejoins.
 
-The erasure mask holds up to two devices that are stuck or wedged. Devices enter it in the order in which they fail, the lower device first on a tie, and a place that frees up goes to the lowest-numbered failed device that is waiting.
+The erasure mask holds up to two devices that are stuck or wedged. A device keeps its place until it is good again, and a free place goes to the lowest-numbered failed device outside the mask, a device failing in that cycle included. Devices that fail in different cycles therefore enter in the order in which they fail.
 ``ERASE_OVERRIDE`` with enable set replaces it with its own mask.
 
 Scrub sequencer
@@ -407,7 +419,6 @@ Ports, wires and antennas
 RTL freeze
 ----------
 
-The RTL is frozen at commit 376ae74, the last commit that changed ``rtl/``.
-From then on an RTL change needs a reason from a report, a review finding or a failing test, written in its commit message.
-At the freeze the floorplan that 45% starting utilization gives is a die of 2,718 x 1,812 um (4.925 mm2), with a core of 2,677.2 x 1,768 um.
+The RTL was frozen at commit 376ae74. An RTL change needs a reason from a report, a review finding or a failing test, written in its commit message. Commit 179f351, which changed the lane's write point, is the last commit that changed ``rtl/``.
+The floorplan that 45% starting utilization gives is a die of 2,718 x 1,812 um (4.925 mm2), with a core of 2,677.2 x 1,768 um, at the freeze and after that change alike.
 
