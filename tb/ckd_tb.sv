@@ -271,7 +271,7 @@ module ckd_tb;
   initial begin wait (test_number == 4);  test_log();          test_done = 1'b1; end
   initial begin wait (test_number == 5);  test_scrub();        test_done = 1'b1; end
   initial begin wait (test_number == 6);  test_backpressure(); test_done = 1'b1; end
-  initial begin wait (test_number == 7);  test_lanes();        test_done = 1'b1; end
+  initial begin wait (test_number == 7);  test_lanes(); test_lane_skew(); test_done = 1'b1; end
   initial begin wait (test_number == 8);  test_apb();          test_done = 1'b1; end
   initial begin wait (test_number == 9);  test_reset_core();   test_done = 1'b1; end
   initial begin wait (test_number == 10); test_resets();       test_done = 1'b1; end

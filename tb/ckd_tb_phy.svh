@@ -112,6 +112,7 @@
   real         strobe_delay [10] = '{default: 0.0};
   real         strobe_edge_time [10] = '{default: 0.0};
   real         launch_ns [10] = '{default: 2.0};
+  real         burst_lag_ns [10] = '{default: 0.0};   // later start of every burst on this device
   real         drift_limit_ns = 0.5;
   real         drift_step_ns = 0.004;
   int          pins_start [10] = '{default: -1};
@@ -390,7 +391,7 @@
           logic [63:0] bytes;
           for (int n = 0; n < 8; n++)
             bytes[8*n +: 8] = record.raw[80*n + 8*d +: 8];
-          device_push(d, id, ready, bytes);
+          device_push(d, id, ready + burst_lag_ns[d], bytes);
         end
       end
     end

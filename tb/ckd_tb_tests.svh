@@ -933,6 +933,120 @@
     final_checks(32'h0, "lanes");
   endtask
 
+  // LANE SKEW
+  bit    skew_watch = 1'b0;
+  int    skew_faults = 0;
+  string skew_case = "";
+
+  // Sampled at the falling edge, ahead of the read checker, so that the first bad group is named here
+  always @(negedge core_clk)
+    if (skew_watch && fe_rd_valid === 1'b1 && fe_rd_ready === 1'b1 && (fe_rd_status & 8'hEF) != 8'h00) begin
+      skew_faults++;
+      if (skew_faults == 1)
+        fail($sformatf("%s: read tag %h half %0d returned status %h, expected %h (bit 3 missing lane, bit 2 erased)",
+                       skew_case, fe_rd_tag, fe_rd_status[4], fe_rd_status, fe_rd_status & 8'h10));
+    end
+
+  // Every strobe must keep its place against lane 0's, or the scenario has left the interface
+  function automatic void skew_placement_check(int read);
+    for (int d = 1; d < 10; d++) begin
+      real error;
+      error = strobe_edge_time[d] - strobe_edge_time[0] - (burst_lag_ns[d] - burst_lag_ns[0]);
+      while (error > period_ns / 2.0)
+        error -= period_ns;
+      while (error <= -period_ns / 2.0)
+        error += period_ns;
+      if (error > 0.01 || error < -0.01)
+        fail($sformatf("%s, read %0d: lane %0d strobe is %0.3f ns off its place", skew_case, read, d, error));
+    end
+  endfunction
+
+  // The latest lane's valid slices reach the pins pin_lag cycles after the earliest lane's, and each
+  // group is spread over 0.4 ns. The late lanes launch earlier in the slice window, so their strobe
+  // edges lag by more than one cycle, and the model starts their bursts that much later.
+  task automatic skew_sweep(logic [9:0] late, int late_offset, real pin_lag, real early_launch,
+                            real late_launch, int reads);
+    int          offsets [10];
+    real         phases [10];
+    real         edge_lag;
+    real         start;
+    logic [31:0] state;
+
+    // PLACEMENT
+    edge_lag = pin_lag * period_ns + early_launch - late_launch;
+    skew_case = $sformatf("lane skew, lanes %b at offset %0d, slices %0.2f cycle late, edges %0.3f cycle late",
+                          late, late_offset, pin_lag, edge_lag / period_ns);
+    start = period_ns * $urandom_range(0, 999) / 1000.0;
+    for (int d = 0; d < 10; d++) begin
+      real spread;
+      spread = 0.1 * (d % 5);
+      offsets[d] = late[d] ? late_offset : 0;
+      launch_ns[d] = late[d] ? late_launch : early_launch;
+      burst_lag_ns[d] = late[d] ? edge_lag - 0.4 + spread : spread;
+      phases[d] = start + burst_lag_ns[d];
+      while (phases[d] >= period_ns)
+        phases[d] -= period_ns;
+    end
+    set_offsets(offsets);
+    wait_cycles(3);
+    set_phases(phases);
+
+    // SINGLE READS WHILE THE STROBES WALK
+    // Every read starts on an idle bus, so the pop waits for the latest lane alone. Between reads every
+    // strobe moves later by the same step, and the sweep takes lane 0 once around the core period.
+    for (int i = 0; i < reads; i++) begin
+      real phase;
+
+      // The PHY model picks a burst's first strobe edge against a core edge, and there a picosecond
+      // of rounding could start one lane a strobe cycle off the others, so that phase is stepped over.
+      phase = strobe_phase_now(0);
+      if (phase < 0.02 || phase > period_ns - 0.02) begin
+        for (int d = 0; d < 10; d++)
+          strobe_delay[d] += 0.05;
+        wait_cycles(3);
+      end
+
+      skew_placement_check(i);
+      queue_read(random_address(1), '0);
+      wait_reads_done(200, $sformatf("%s, read %0d", skew_case, i));
+      reg_read(REG_DEVICE_STATE, state);
+      if (state[19:0] != 20'h0)
+        fail($sformatf("%s: DEVICE_STATE %h after read %0d, lane 0 strobe phase %0.2f ns", skew_case,
+                       state[19:0], i, strobe_phase_now(0)));
+      if (fail_count != 0)
+        return;
+      for (int d = 0; d < 10; d++)
+        strobe_delay[d] += period_ns / reads;
+      wait_cycles(3);
+    end
+
+    for (int d = 0; d < 10; d++)
+      burst_lag_ns[d] = 0.0;
+  endtask
+
+  task automatic test_lane_skew();
+    start_up(1'b0);
+    reg_write(REG_CTRL, 32'h0);
+
+    // Random drift is off, because it would move the groups apart and could push a late lane's
+    // burst onto its next strobe edge, beyond the interface's one cycle at the pins.
+    drift_step_ns = 0.0;
+
+    // Each launch time here gives a strobe period that rounds to the same picosecond as core_clk's.
+    // Others do not (5.9 ns gives 1 ps less), and the groups would then drift apart during a sweep.
+    skew_watch = 1'b1;
+    skew_sweep(10'b1111100000, 3, 0.94, 5.0, 2.5, 48);
+    if (fail_count == 0)
+      skew_sweep(10'b0000011111, 1, 0.72, 6.0, 1.0, 48);
+    skew_watch = 1'b0;
+    if (fail_count != 0)
+      return;
+
+    reg_expect(REG_DEVICE_STATE, 32'h0, 32'hFFFFF, "lane skew: DEVICE_STATE");
+    reg_expect(REG_ERASE_MASK, 32'h0, 32'h103FF, "lane skew: ERASE_MASK");
+    final_checks(32'h0, "lane skew");
+  endtask
+
   // REJOIN
   task automatic rejoin_lanes(logic [9:0] lanes, string what);
     logic [31:0] pending;
