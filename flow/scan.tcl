@@ -384,19 +384,7 @@ repair_design -slew_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # DETAILED PLACEMENT
-# A cell that joins a lane by its centre can still straddle the fence edge,
-# and one such buffer made the legalizer reshuffle all of lane 5 (52,000 um
-# of displacement). Every fenced cell is moved inside its fence first.
 adopt_lane_cells
-foreach group [$block getGroups] {
-    set box [lindex [[$group getRegion] getBoundaries] 0]
-    foreach inst [$group getInsts] {
-        set cell_box [$inst getBBox]
-        set x [expr {min(max([$cell_box xMin], [$box xMin]), [$box xMax] - [$cell_box getDX])}]
-        set y [expr {min(max([$cell_box yMin], [$box yMin]), [$box yMax] - [$cell_box getDY])}]
-        $inst setLocation $x $y
-    }
-}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -112,6 +112,11 @@ proc read_constraints {} {
 # inside a lane's hierarchy (u_lane3/...) or a clock buffer whose centre lies
 # in a lane fence joins that lane. Other cells are left to move out: adopting
 # them too made the legalizer pack two lanes toward their fence edges.
+# A cell that joins by its centre can still straddle the fence edge, and the
+# legalizer then gives up on the whole fence and packs it into its corners
+# (lanes 7 and 9 at placement and lane 5 at the tree stage, over 1,100 cells
+# each moved more than 20 um). Every fenced cell is therefore moved inside
+# its fence before legalization.
 proc adopt_lane_cells {} {
     set block [ord::get_db_block]
     set regions {}
@@ -140,5 +145,21 @@ proc adopt_lane_cells {} {
             }
         }
     }
-    puts "adopt_lane_cells: $adopted cells joined a lane fence"
+
+    set moved 0
+    foreach {d box group} $regions {
+        foreach inst [$group getInsts] {
+            if {[$inst isFixed]} {
+                continue
+            }
+            set cell_box [$inst getBBox]
+            set x [expr {min(max([$cell_box xMin], [$box xMin]), [$box xMax] - [$cell_box getDX])}]
+            set y [expr {min(max([$cell_box yMin], [$box yMin]), [$box yMax] - [$cell_box getDY])}]
+            if {$x != [$cell_box xMin] || $y != [$cell_box yMin]} {
+                $inst setLocation $x $y
+                incr moved
+            }
+        }
+    }
+    puts "adopt_lane_cells: $adopted cells joined a lane fence, $moved moved inside their fence"
 }
