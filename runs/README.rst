@@ -327,3 +327,13 @@ Timing at placement is at ss_100C_1v60 with ideal clocks, 5% derates, 10% on the
      - 0
      - 0
      - die 4,925,016 um2, 52.9% with the macros
+   * - `lane-change-build <lane-change-build.rst>`_
+     - 179f351, flow of commits 2aa5918 and 3b1206e from an empty folder
+     - first build: global route stopped with GRT-0116 (3,805 overflow, 7.94 m of wire), after the legalizer packed lanes 7 and 9 (placement) and lane 5 (tree stage) into their fence corners where a cell straddled a fence edge; control build of the earlier RTL converged (6.69 m, no overflow); second build with every fenced cell moved inside its fence: every lane spread evenly, latest core sink 3.267 ns at the tree stage
+     - 41,828 after synthesis
+     - not timed
+     - not timed
+     - not timed
+     - 3,805 (first build); second build in the record
+     - not run
+     - die 4,925,016 um2

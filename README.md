@@ -12,7 +12,12 @@ Runs and their records are in [runs/](runs/README.rst); the placement picture of
 
 ## Status
 
-The current release is **release 2.1**: the layout that `make signoff` builds from an empty build folder on commit dd8bcae, in one go (run `empty-build`, runs/empty-build.rst). Later commits change only records and documents. The design and flow are release 2.0's, with two changes. Each ECO round now finds the nets that its detailed route left open, by their geometry, and routes them again before its check; this build found three and left none. The stages' input lists now name paths from the checkout's root.
+The RTL has changed since the current release. Commit 179f351 moves the lane's write point: every beat offset now writes its group in the strobe cycle after the next slice is captured. Before it, a healthy lane could time out and be declared wedged when lanes at offset 0 and lanes at a higher offset were skewed within the interface's limits (plan, sections Capture and alignment, Elastic buffer and Latency). The testbench's lanes run now covers that case, and fails on the earlier lane.
+On commit cf5845d, sign-off's source checks pass (`make sources`): bench 27 of 27, coverage 98.6% of lines and 98.0% of branches, mutants 29 of 30 and 18 of 20 caught, read latency 9 cycles on the bench.
+**This RTL has no signed-off layout yet.** Its first build from an empty folder stopped in global routing with 3,805 overflow, because the legalizer packed three lane fences into their corners when a cell straddled a fence edge (run `lane-change-build`, runs/lane-change-build.rst). Commit 3b1206e moves such cells inside their fences, and the second build passed the tree stage with every lane spread evenly; the record gives how far it has come.
+Release 2.1 below is therefore the layout of the earlier RTL (commit 376ae74) and has the lane fault.
+
+The current release is **release 2.1**: the layout that `make signoff` builds from an empty build folder on commit dd8bcae, in one go (run `empty-build`, runs/empty-build.rst). The design and flow are release 2.0's, with two changes. Each ECO round now finds the nets that its detailed route left open, by their geometry, and routes them again before its check; this build found three and left none. The stages' input lists now name paths from the checkout's root.
 Sign-off's command passes: `signoff run signoff/ckd_top.toml --release` gave SIGNOFF PASS, 29 checks passed (sign-off version 1.6d; lock passes in the main checkout). Of the project's own checks, all pass except the clock report, which fails on the insertion below. So `make signoff` ends with that one failure, and **the design is not signed off**.
 One limit of the specification is missed: the core clock tree's insertion, **3.478 ns** against 3.0 ns at ss_100C_1v60, counted from the `core_clk` pin driven by a `clkbuf_16`, without derates (4.026 ns in the sign-off view, with a `buf_2` at the pin and 5% derates). Release 2.0 read 3.471 ns and release 1.2 3.595 ns. The miss stands in `signoff/pending` with every attempt and what limits it.
 The figures in the table come from run `empty-build` on that layout, except where another run is named.
@@ -41,9 +46,9 @@ The figures in the table come from run `empty-build` on that layout, except wher
 | utilization, wire | reported | 52.9% of the core with the macros; 5,320 mm (5,319.5) | `empty-build` |
 | scan | eight chains within 10%, lockup latches | 8 chains of 1,693 to 1,694 flops, 11 lockup latches, shift simulation passes | `empty-build` |
 
-Closed: specification and review tables, reference model, RTL of every unit (frozen at commit 376ae74), self-checking testbench with a test for every mutant it can reach and proofs for the ones it cannot, constraints for both modes, the flow from synthesis to GDS and the hand-off views, scan chains with lockup latches and the shift simulation, the project's own checks (each seen to fail on a bad input under `tests/cases/`), the clock record and the integration notes on release 2.1's layout, and a build from an empty folder on one commit through sign-off (run `empty-build`).
+Closed: specification and review tables, reference model, RTL of every unit (last changed at commit 179f351), self-checking testbench with a test for every mutant it can reach and proofs for the ones it cannot, constraints for both modes, the flow from synthesis to GDS and the hand-off views, scan chains with lockup latches and the shift simulation, the project's own checks (each seen to fail on a bad input under `tests/cases/`), the clock record and the integration notes on release 2.1's layout, and a build from an empty folder on one commit through sign-off (run `empty-build`).
 
-Open: the core tree's insertion (3.478 ns against 3.0 ns), so the design is not signed off. On release 2.0, 7,093 of the 7,514 core sinks read over 3.0 ns. The root and branch on the latest path drive 0.35 and 0.37 pF and cost 0.76 to 0.86 ns each (run `feed-trial`). A feed stage under the mux gained 0.010 ns at placement (the same run). The tag queue fenced beside the mux gained 0.32 ns at placement, but the latest sinks then sat under the north pins at 2.95 ns, and global routing did not converge (run `queue-fence-trial`). Removing the read return's clock gates (finding R9 of the design review) gains 0.20 ns at most at placement (run `ungated-trial`). Meeting the limit needs much lighter trunk stages for every group 1.5 mm or more from the mux, not a change to one group. Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst), in the integration notes and in the run records: among them, the detailed route can leave a net open without reporting it (the ECO stage finds such nets and routes them again), the scrub sequencer counts probe reads taken and not yet returned in ten bits (the scheduler must not hold more than 511), density fill is not checked by the deck, and the SRAMs have a typical-only view.
+Open: a signed-off layout of the RTL at commit 179f351 (the second build of run `lane-change-build`). The core tree's insertion (3.478 ns against 3.0 ns on release 2.1), so the design is not signed off. On release 2.0, 7,093 of the 7,514 core sinks read over 3.0 ns. The root and branch on the latest path drive 0.35 and 0.37 pF and cost 0.76 to 0.86 ns each (run `feed-trial`). A feed stage under the mux gained 0.010 ns at placement (the same run). The tag queue fenced beside the mux gained 0.32 ns at placement, but the latest sinks then sat under the north pins at 2.95 ns, and global routing did not converge (run `queue-fence-trial`). Removing the read return's clock gates (finding R9 of the design review) gains 0.20 ns at most at placement (run `ungated-trial`). Meeting the limit needs much lighter trunk stages for every group 1.5 mm or more from the mux, not a change to one group. Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst), in the integration notes and in the run records: among them, the detailed route can leave a net open without reporting it (the ECO stage finds such nets and routes them again), the scrub sequencer counts probe reads taken and not yet returned in ten bits (the scheduler must not hold more than 511), density fill is not checked by the deck, and the SRAMs have a typical-only view. The lane-skew part of the lanes run holds one skew in each of its two sweeps, steps the phase by 0.28 ns, steps over phases within 20 ps of a core edge, and covers no continuous stream.
 
 ## Earlier releases
 
