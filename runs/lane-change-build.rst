@@ -67,3 +67,9 @@ Flow of commit 3b1206e, the stages from the floorplan on (synthesis reused by co
    * - latest core sink at the tree stage, placement parasitics
      - not read
      - 3.267 ns (release 2.1's flow on its RTL: 3.275 ns)
+   * - global route: overflow, wire
+     - 3,805, 7.94 m (GRT-0116)
+     - none, 6.58 m (control build of the earlier RTL: none, 6.69 m)
+   * - worst slack at the end of the global-route stage, ss
+     - not reached
+     - setup +0.25 ns; hold -1.12 ns, which the ECO stage repairs
