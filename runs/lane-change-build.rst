@@ -72,4 +72,4 @@ Flow of commit 3b1206e, the stages from the floorplan on (synthesis reused by co
      - none, 6.58 m (control build of the earlier RTL: none, 6.69 m)
    * - worst slack at the end of the global-route stage, ss
      - not reached
-     - setup +0.25 ns; hold -1.12 ns, which the ECO stage repairs
+     - setup +0.25 ns, hold -1.12 ns, as the stage reports them before the ECO stage
