@@ -73,3 +73,6 @@ Flow of commit 3b1206e, the stages from the floorplan on (synthesis reused by co
    * - worst slack at the end of the global-route stage, ss
      - not reached
      - setup +0.25 ns, hold -1.12 ns, as the stage reports them before the ECO stage
+   * - detailed route
+     - not reached
+     - 0 violations, 3,137 s at twelve threads (release 2.1's build: about 51 minutes at eight, so the thread count gained nothing here)
