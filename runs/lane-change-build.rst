@@ -76,3 +76,5 @@ Flow of commit 3b1206e, the stages from the floorplan on (synthesis reused by co
    * - detailed route
      - not reached
      - 0 violations, 3,137 s at twelve threads (release 2.1's build: about 51 minutes at eight, so the thread count gained nothing here)
+
+The antenna rounds followed, and the ECO stage's first round was in its detailed route when this record was last written. The ECO stage, the final views, sign-off and the project's checks on this layout have not run, so no timing, power or clock figure of the new RTL's layout is given here. The build folder is kept for reuse by content; the stages up to the route need not run again on the same commits.

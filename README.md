@@ -14,7 +14,7 @@ Runs and their records are in [runs/](runs/README.rst); the placement picture of
 
 The RTL has changed since the current release. Commit 179f351 moves the lane's write point: every beat offset now writes its group in the strobe cycle after the next slice is captured. Before it, a healthy lane could time out and be declared wedged when lanes at offset 0 and lanes at a higher offset were skewed within the interface's limits (plan, sections Capture and alignment, Elastic buffer and Latency). The testbench's lanes run now covers that case, and fails on the earlier lane.
 On commit cf5845d, sign-off's source checks pass (`make sources`): bench 27 of 27, coverage 98.6% of lines and 98.0% of branches, mutants 29 of 30 and 18 of 20 caught, read latency 9 cycles on the bench.
-**This RTL has no signed-off layout yet.** Its first build from an empty folder stopped in global routing with 3,805 overflow, because the legalizer packed three lane fences into their corners when a cell straddled a fence edge (run `lane-change-build`, runs/lane-change-build.rst). Commit 3b1206e moves such cells inside their fences, and the second build passed the tree stage with every lane spread evenly; the record gives how far it has come.
+**This RTL has no signed-off layout yet.** Its first build from an empty folder stopped in global routing with 3,805 overflow, because the legalizer packed three lane fences into their corners when a cell straddled a fence edge (run `lane-change-build`, runs/lane-change-build.rst). Commit 3b1206e moves such cells inside their fences, and the second build kept every lane spread evenly and routed with no overflow and no detailed-route violation. Its ECO stage, sign-off and the project's checks have not run yet.
 Release 2.1 below is therefore the layout of the earlier RTL (commit 376ae74) and has the lane fault.
 
 The current release is **release 2.1**: the layout that `make signoff` builds from an empty build folder on commit dd8bcae, in one go (run `empty-build`, runs/empty-build.rst). The design and flow are release 2.0's, with two changes. Each ECO round now finds the nets that its detailed route left open, by their geometry, and routes them again before its check; this build found three and left none. The stages' input lists now name paths from the checkout's root.
