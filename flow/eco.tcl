@@ -991,7 +991,29 @@ puts "nets with changed pins: [dict size $dirty], wires removed: $rewired"
 # The locked cells are released only after the incremental route, since the
 # router takes every released cell for a moved one and routes the whole
 # design again.
-global_route -end_incremental -congestion_report_file $flow_out/eco_${tag}_congestion.rpt
+# The incremental route routes the nets whose pins changed and leaves every
+# other net's route alone (-allow_congestion). Without it, on run
+# lane-change-build's first ECO round, this step at ss found overflow after
+# routing its 622 changed nets, routed 1,884 more nets again, most of them
+# in the south centre, and removed the wires of 1,826 of them. The round's
+# detailed route then stood at 38,277 violations after its first iteration
+# and still at 573 after fifteen, over two hours in. With congestion
+# allowed, the same step routed the 622 nets alone, removed no other wire
+# and left 271 overflow in the global router's own model, for the detailed
+# route to fit among the routed wires.
+proc nets_without_wires {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr count
+        }
+    }
+    return $count
+}
+set unwired_before [nets_without_wires]
+global_route -allow_congestion -end_incremental -congestion_report_file $flow_out/eco_${tag}_congestion.rpt
+puts "nets whose wires the incremental route removed: [expr {[nets_without_wires] - $unwired_before}]"
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

@@ -109,7 +109,8 @@ dict for {name net} $dirty {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental -congestion_report_file $flow_out/eco_${tag}_congestion.rpt
+# Only the changed nets are routed, as in flow/eco.tcl.
+global_route -allow_congestion -end_incremental -congestion_report_file $flow_out/eco_${tag}_congestion.rpt
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
