@@ -77,4 +77,56 @@ Flow of commit 3b1206e, the stages from the floorplan on (synthesis reused by co
      - not reached
      - 0 violations, 3,137 s at twelve threads (release 2.1's build: about 51 minutes at eight, so the thread count gained nothing here)
 
-The antenna rounds followed, and the ECO stage's first round was in its detailed route when this record was last written. The ECO stage, the final views, sign-off and the project's checks on this layout have not run, so no timing, power or clock figure of the new RTL's layout is given here. The build folder is kept for reuse by content; the stages up to the route need not run again on the same commits.
+The antenna rounds followed (1,059 s).
+
+ECO stage, first attempt: stopped
+---------------------------------
+
+The second build's ECO stage (flow of commit 2ce2050) was stopped once in a session stop and run again from the routed database; the second run repeated the first figure for figure. Its first round's steps were as expected: the clock balance put 32 pads (late arrivals 3.377 to 4.008 ns, skew 0.631 ns, then 3.488 to 4.008 ns, 0.520 ns, in the balance's own view), and the functional step at ss began at setup +0.162 ns, hold -0.211 ns and 417 slew and capacitance misses (one of them ``net30959``, a ``buf_16`` driving one ``a21o_1`` in lane 2 through 12 antenna diodes, at 4.98 ns of slew; most of the rest input buffers behind hold buffers at 0.83 to 0.91 ns), and mended them with 229 buffers and 206 resized cells.
+
+Its detailed route then stood at 38,277 violations after its first iteration (9,105 on run closure-eco's ECO route), at 573 after fifteen and at 462 after seventeen, over two hours in, mostly shorts and spacing on met1 and met2. That run was stopped once the third build below had passed its own first route.
+
+Cause: the step's incremental global route, after routing the 622 nets whose pins had changed, found overflow in its own model, routed 1,884 more nets again, most of them in the south centre, and removed the wires of 1,826 of them (counted in a scratch copy of the step on the same input: 1,085 nets without wires before the incremental route, 2,911 after). The detailed route therefore routed some 2,900 nets anew in the busiest part of the die. The same step with ``-allow_congestion`` routed the 622 nets alone, removed no other wire and left 271 overflow in the global router's model. With every layer adjustment at zero instead, it still removed 770 more wires; that was not kept.
+
+Fix (commit b1a9c50): every ECO step's incremental global route takes ``-allow_congestion``, and the step prints how many other nets lost their wires.
+
+Third build: ECO stage, final views and sign-off
+------------------------------------------------
+
+A clean clone of commit b1a9c50, with the second build's stage files up to the antenna rounds copied in; ``make signoff`` (``env -i``, an empty home folder) reused them by the content of their inputs and ran the ECO stage, the final database and the hand-off views. Every step of every round printed ``nets whose wires the incremental route removed: 0``, except one step in round 2 that printed 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - balance (own view)
+     - cells added, resized (all steps)
+     - detailed route
+     - open nets after the route
+     - check: setup at ss (ns), func; hold, worst of func and shift (ns)
+     - electrical misses ss, tt, ff
+   * - 1
+     - 32 pads, skew 0.520 ns
+     - 256 (21 delay cells), 206
+     - 0 violations, 1,270 s
+     - none
+     - -4.959; -0.043 (shift, ss)
+     - 192, 90, 52
+   * - 2
+     - 6 pads, skew 0.517 ns
+     - 119 (54 delay cells), 46
+     - 0 violations, 821 s
+     - none
+     - +0.203; +0.056 (shift, ss)
+     - 28, 9, 6
+   * - 3
+     - no pad, skew 0.519 ns
+     - 19 (11 delay cells), 3
+     - 0 violations, 608 s
+     - none
+     - +0.203; +0.080 (shift, ff)
+     - 0, 0, 0
+
+The third round checked clean in every mode at every corner (clock-pin slew 124 ps at tt), so the stage ended there, about 2 h 45 min after it began, at twelve route threads. The first round's check missed setup by 4.959 ns at ss and had 192 electrical misses there, from the round's new routes, and the second round mended them; that miss was not traced further. Release 2.1's round 1 checked at +0.179 ns with 20 misses at ss.
+
+The routed layout is ``runs/lane-change-build.png`` (core clock trunk in red) and its placement ``runs/lane-change-build-place.png``.
