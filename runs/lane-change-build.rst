@@ -130,3 +130,37 @@ A clean clone of commit b1a9c50, with the second build's stage files up to the a
 The third round checked clean in every mode at every corner (clock-pin slew 124 ps at tt), so the stage ended there, about 2 h 45 min after it began, at twelve route threads. The first round's check missed setup by 4.959 ns at ss and had 192 electrical misses there, from the round's new routes, and the second round mended them; that miss was not traced further. Release 2.1's round 1 checked at +0.179 ns with 20 misses at ss.
 
 The routed layout is ``runs/lane-change-build.png`` (core clock trunk in red) and its placement ``runs/lane-change-build-place.png``.
+
+Sign-off
+--------
+
+In the clean clone, on the final database, two sign-off runs side by side at seven threads each (the ``make signoff`` run was stopped at its start for them):
+
+- ``signoff run signoff/ckd_top.toml --record``: **SIGNOFF PASS**, 28 passed; record, lock, frozen, rebuilt, levels and faults not applicable; 2,985 s. It wrote ``runs/signoff.csv`` with this layout's figures: setup +0.202 ns, hold +0.077 ns, power 160.741 mW, 5,288 mm of wire, cell area 837,920 um2, 41,828 cells after synthesis, 61,412 timed and 38,784 excepted endpoints.
+- ``signoff run signoff/ckd_top.toml --release``, against the record as it stood (release 2.0's figures): 28 passed, and the record failed on one figure, ``fail excepted_endpoints: 38784, recorded as 39172 (within 0.02)``; 2,914 s. A ``--release`` run against the new record has not run, for lack of session time, so no release is declared on this layout yet.
+
+The project's checks on the same layout: scan shift simulation passes (chains of 1,704, 1,704, 1,704, 1,704, 1,704, 1,704, 1,703 and 1,703 flops), four-state simulation passes, the Gray-bus report passes at both corners (20 buses), the floorplan check passes, and the clock report fails on the insertion only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion from the pin driven by a ``clkbuf_16``, no derate (ns)
+     - sign-off view, ``buf_2`` at the pin and 5% derates (ns)
+     - skew (ns)
+   * - ss_100C_1v60
+     - 2.982 to 3.479 (fails the 3.0 ns limit)
+     - 3.175 to 4.032
+     - 0.522
+   * - tt_025C_1v80
+     - 1.633 to 1.915
+     - 1.734 to 2.212
+     - 0.295
+   * - ff_n40C_1v95
+     - 1.066 to 1.241
+     - 1.126 to 1.428
+     - 0.184
+
+Release 2.1 read 3.478 ns (4.026 ns in the sign-off view) and 0.518 ns of skew at ss. The latest path is the same: mux, ``core_clk_root_8``, ``core_clk_branch_14``, the tag queue's gate clone and ``core_clk_leaf_457``.
+
+Not done on this layout yet: the ``--release`` run on the new record, the integration notes' tables, the clock record, IR-drop and clock-pin slew figures for the README (sign-off's ir and electrical checks passed), and the record of stage times from synthesis.

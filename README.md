@@ -13,9 +13,13 @@ Runs and their records are in [runs/](runs/README.rst); the placement picture of
 ## Status
 
 The RTL has changed since the current release. Commit 179f351 moves the lane's write point: every beat offset now writes its group in the strobe cycle after the next slice is captured. Before it, a healthy lane could time out and be declared wedged when lanes at offset 0 and lanes at a higher offset were skewed within the interface's limits (plan, sections Capture and alignment, Elastic buffer and Latency). The testbench's lanes run now covers that case, and fails on the earlier lane.
-On commit cf5845d, sign-off's source checks pass (`make sources`): bench 27 of 27, coverage 98.6% of lines and 98.0% of branches, mutants 29 of 30 and 18 of 20 caught, read latency 9 cycles on the bench.
-**This RTL has no signed-off layout yet.** Its first build from an empty folder stopped in global routing with 3,805 overflow, because the legalizer packed three lane fences into their corners when a cell straddled a fence edge (run `lane-change-build`, runs/lane-change-build.rst). Commit 3b1206e moves such cells inside their fences, and the second build kept every lane spread evenly and routed with no overflow and no detailed-route violation. Its ECO stage, sign-off and the project's checks have not run yet.
-Release 2.1 below is therefore the layout of the earlier RTL (commit 376ae74) and has the lane fault.
+
+**The new RTL's layout passes sign-off's command but is not yet declared a release** (run `lane-change-build`, runs/lane-change-build.rst, routed picture runs/lane-change-build.png). Built with the flow of commit b1a9c50 (stages up to the route from the second build of that run, reused by content; the ECO stage, final database and hand-off views by `make signoff` in a clean clone), its ECO stage checked clean in every mode at every corner in its third round. On that layout:
+- `signoff run signoff/ckd_top.toml --record` gave **SIGNOFF PASS**, 28 passed (sign-off version 1.6d; record, lock, frozen, rebuilt, levels and faults not applicable), and wrote `runs/signoff.csv` with this layout's figures.
+- `signoff run signoff/ckd_top.toml --release`, run beside it and so against release 2.0's record, passed 28 checks and failed the record on one figure: excepted endpoints 38,784 against 39,172 recorded. A `--release` run on the new record has not run yet, so release 2.2 is not declared.
+- Sign-off figures: setup +0.202 ns worst, hold +0.077 ns worst, power 160.7 mW at tt_025C_1v80, 5,288 mm of wire, 41,828 cells after synthesis, bench 27 of 27, gate-level simulation 24 of 24.
+- The project's checks: the scan shift simulation (chains of 1,703 to 1,704 flops), the four-state simulation, the Gray-bus report at both corners (20 buses) and the floorplan check pass; the clock report fails on the insertion as before, **3.479 ns** from the pin driven by a `clkbuf_16` without derates (4.032 ns in the sign-off view), skew 0.522 ns at ss_100C_1v60, 0.295 ns at tt and 0.184 ns at ff.
+- The integration notes, the clock record and the table below still give release 2.1's layout.
 
 The current release is **release 2.1**: the layout that `make signoff` builds from an empty build folder on commit dd8bcae, in one go (run `empty-build`, runs/empty-build.rst). The design and flow are release 2.0's, with two changes. Each ECO round now finds the nets that its detailed route left open, by their geometry, and routes them again before its check; this build found three and left none. The stages' input lists now name paths from the checkout's root.
 Sign-off's command passes: `signoff run signoff/ckd_top.toml --release` gave SIGNOFF PASS, 29 checks passed (sign-off version 1.6d; lock passes in the main checkout). Of the project's own checks, all pass except the clock report, which fails on the insertion below. So `make signoff` ends with that one failure, and **the design is not signed off**.
@@ -48,7 +52,7 @@ The figures in the table come from run `empty-build` on that layout, except wher
 
 Closed: specification and review tables, reference model, RTL of every unit (last changed at commit 179f351), self-checking testbench with a test for every mutant it can reach and proofs for the ones it cannot, constraints for both modes, the flow from synthesis to GDS and the hand-off views, scan chains with lockup latches and the shift simulation, the project's own checks (each seen to fail on a bad input under `tests/cases/`), the clock record and the integration notes on release 2.1's layout, and a build from an empty folder on one commit through sign-off (run `empty-build`).
 
-Open: a signed-off layout of the RTL at commit 179f351 (the second build of run `lane-change-build`). The core tree's insertion (3.478 ns against 3.0 ns on release 2.1), so the design is not signed off. On release 2.0, 7,093 of the 7,514 core sinks read over 3.0 ns. The root and branch on the latest path drive 0.35 and 0.37 pF and cost 0.76 to 0.86 ns each (run `feed-trial`). A feed stage under the mux gained 0.010 ns at placement (the same run). The tag queue fenced beside the mux gained 0.32 ns at placement, but the latest sinks then sat under the north pins at 2.95 ns, and global routing did not converge (run `queue-fence-trial`). Removing the read return's clock gates (finding R9 of the design review) gains 0.20 ns at most at placement (run `ungated-trial`). Meeting the limit needs much lighter trunk stages for every group 1.5 mm or more from the mux, not a change to one group. Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst), in the integration notes and in the run records: among them, the detailed route can leave a net open without reporting it (the ECO stage finds such nets and routes them again), the scrub sequencer counts probe reads taken and not yet returned in ten bits (the scheduler must not hold more than 511), density fill is not checked by the deck, and the SRAMs have a typical-only view. The lane-skew part of the lanes run holds one skew in each of its two sweeps, steps the phase by 0.28 ns, steps over phases within 20 ps of a core edge, and covers no continuous stream.
+Open: the `--release` run on the new RTL's layout with its new record, and then release 2.2 with the integration notes and clock record of that layout (run `lane-change-build`). The core tree's insertion (3.478 ns against 3.0 ns on release 2.1), so the design is not signed off. On release 2.0, 7,093 of the 7,514 core sinks read over 3.0 ns. The root and branch on the latest path drive 0.35 and 0.37 pF and cost 0.76 to 0.86 ns each (run `feed-trial`). A feed stage under the mux gained 0.010 ns at placement (the same run). The tag queue fenced beside the mux gained 0.32 ns at placement, but the latest sinks then sat under the north pins at 2.95 ns, and global routing did not converge (run `queue-fence-trial`). Removing the read return's clock gates (finding R9 of the design review) gains 0.20 ns at most at placement (run `ungated-trial`). Meeting the limit needs much lighter trunk stages for every group 1.5 mm or more from the mux, not a change to one group. Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst), in the integration notes and in the run records: among them, the detailed route can leave a net open without reporting it (the ECO stage finds such nets and routes them again), the scrub sequencer counts probe reads taken and not yet returned in ten bits (the scheduler must not hold more than 511), density fill is not checked by the deck, and the SRAMs have a typical-only view. The lane-skew part of the lanes run holds one skew in each of its two sweeps, steps the phase by 0.28 ns, steps over phases within 20 ps of a core edge, and covers no continuous stream. In the new layout's ECO stage, the first round's check read setup at -4.959 ns at ss, which the second round mended; its cause was not traced.
 
 ## Earlier releases
 
