@@ -5,7 +5,7 @@ Integration notes
 These notes give the owner of the level above what is needed to place, power, clock and scan the block.
 What the ports and registers do is in the interface note (Aquamarine-CKD interface), and how the block works is in the plan (Aquamarine-CKD plan).
 
-This is release 2.1 of the block. Its layout passes sign-off's command (SIGNOFF PASS, with ``--release``). The miss that stands is the project's own, the core tree's insertion delay, listed at the end, so the design is not signed off. Figures marked ``empty-build`` come from that run's record (Run empty-build): the layout that ``make`` builds from an empty folder on commit dd8bcae, after the ECO stage's three rounds on the routed database. Release 2.0's figures (run ``clean-signoff``, commit ff8f4da) and release 1.2's (run ``clock-balance``, commit cf68248) are in the history of this file.
+This is release 2.2 of the block. Its layout passes sign-off's command (SIGNOFF PASS, with ``--release``). The miss that stands is the project's own, the core tree's insertion delay, listed at the end, so the design is not signed off. Figures marked ``lane-change-build`` come from that run's record (Run lane-change-build): the layout of the RTL of commit 179f351 (the lane's write point) built with the flow of commit b1a9c50, after the ECO stage's three rounds on the routed database. Release 2.1's figures (run ``empty-build``, commit dd8bcae), release 2.0's (run ``clean-signoff``, commit ff8f4da) and release 1.2's (run ``clock-balance``, commit cf68248) are in the history of this file.
 
 Outline and layers
 ------------------
@@ -126,7 +126,7 @@ The block's share is its own drop from ideal supplies at the strap pins, and the
    :header-rows: 1
 
    * - figure, on the testbench workload at tt_025C_1v80
-     - ``empty-build``
+     - ``lane-change-build``
    * - static IR drop, VDD
      - 0.048% (0.86 mV)
    * - static IR drop, VSS
@@ -134,11 +134,11 @@ The block's share is its own drop from ideal supplies at the strap pins, and the
    * - drop left to the level above, to the strap pins
      - 2.95% per rail
    * - power
-     - 161.0 mW
+     - 160.7 mW
    * - of which SRAMs
      - 66.0 mW (6 mW each plus their Liberty power)
    * - of which clock
-     - 27.6 mW
+     - 27.4 mW
 
 These figures are estimates, since the SRAM power is assumed (see Typical-only SRAM view).
 
@@ -173,7 +173,7 @@ The functional clocks are asynchronous to each other, so the level above needs n
 The PHY read slices are timed against their strobe edge at the pin, so the strobe trees need no balancing at the top either.
 The ports on ``core_clk`` (scheduler, front end and PHY write) and on ``apb_pclk`` meet neighbours that share their edge.
 The specification limits the core tree to 3.0 ns of insertion and 0.6 ns of skew at ss.
-The insertion counts from the ``core_clk`` pin driven by a ``clkbuf_16``, without derates (plan, section Clock ports and insertion). On the ``empty-build`` layout it is 3.478 ns, and 4.026 ns in the sign-off view (a ``buf_2`` at the pin and 5% derates), which is how the arrivals below are given. The tree meets the skew (0.518 ns) and misses the insertion.
+The insertion counts from the ``core_clk`` pin driven by a ``clkbuf_16``, without derates (plan, section Clock ports and insertion). On the ``lane-change-build`` layout it is 3.479 ns, and 4.032 ns in the sign-off view (a ``buf_2`` at the pin and 5% derates), which is how the arrivals below are given. The tree meets the skew (0.522 ns) and misses the insertion.
 
 Each clock pin must be driven as the block's figures assume:
 
@@ -204,24 +204,24 @@ To balance a neighbour's tree to the block's registers, use the arrivals below.
 
 Arrival at the registers after the clock pin, as routed and extracted:
 
-================================ ============ ================================ ============================
-clock                            corner       arrival, ``empty-build`` (ns)    skew, ``empty-build`` (ns)
-================================ ============ ================================ ============================
-``core_clk``                     ss_100C_1v60 3.173 to 4.026                   0.518
-``core_clk``                     tt_025C_1v80 1.719 to 2.212                   0.312
-``core_clk``                     ff_n40C_1v95 1.117 to 1.430                   0.195
-``phy_rd{d}_clk``, ten trees     ss_100C_1v60 2.120 to 2.832                   0.298 in the worst lane
-``phy_rd{d}_clk``, ten trees     tt_025C_1v80 1.161 to 1.522                   0.139 in the worst lane
-``phy_rd{d}_clk``, ten trees     ff_n40C_1v95 0.773 to 0.990                   0.081 in the worst lane
-``apb_pclk``                     ss_100C_1v60 1.323 to 1.480                   0.015
-``apb_pclk``                     tt_025C_1v80 0.724 to 0.811                   0.010
-``apb_pclk``                     ff_n40C_1v95 0.482 to 0.539                   0.007
-``scan_clk``, shift              ss_100C_1v60 7.447 to 9.349                   1.115
-``scan_clk``, shift              tt_025C_1v80 4.085 to 4.987                   0.472
-``scan_clk``, shift              ff_n40C_1v95 2.667 to 3.196                   0.248
-================================ ============ ================================ ============================
+============================ ============ =================================== ================================
+clock                        corner       arrival, ``lane-change-build`` (ns) skew, ``lane-change-build`` (ns)
+============================ ============ =================================== ================================
+``core_clk``                 ss_100C_1v60 3.175 to 4.032                      0.522
+``core_clk``                 tt_025C_1v80 1.734 to 2.212                      0.295
+``core_clk``                 ff_n40C_1v95 1.126 to 1.428                      0.184
+``phy_rd{d}_clk``, ten trees ss_100C_1v60 2.164 to 2.833                      0.379 in the worst lane
+``phy_rd{d}_clk``, ten trees tt_025C_1v80 1.186 to 1.521                      0.182 in the worst lane
+``phy_rd{d}_clk``, ten trees ff_n40C_1v95 0.789 to 0.992                      0.105 in the worst lane
+``apb_pclk``                 ss_100C_1v60 1.35 to 1.511                       0.016
+``apb_pclk``                 tt_025C_1v80 0.737 to 0.826                      0.011
+``apb_pclk``                 ff_n40C_1v95 0.489 to 0.548                      0.007
+``scan_clk``, shift          ss_100C_1v60 7.327 to 9.99                       1.889
+``scan_clk``, shift          tt_025C_1v80 4.062 to 5.268                      0.778
+``scan_clk``, shift          ff_n40C_1v95 2.706 to 3.304                      0.312
+============================ ============ =================================== ================================
 
-These come from the project's clock report on the ``empty-build`` layout with sign-off's parasitics of each corner; each range runs from the earliest early arrival to the latest late arrival, and the skew is the spread of the late arrivals. The clock record (runs, Clock record) gives each of the ten strobe trees on its own.
+These come from the project's clock report on the ``lane-change-build`` layout with sign-off's parasitics of each corner; each range runs from the earliest early arrival to the latest late arrival, and the skew is the spread of the late arrivals. The clock record (runs, Clock record) gives each of the ten strobe trees on its own.
 
 In shift mode ``scan_clk`` passes delay buffers ahead of each port mux, which bring the mean arrivals of the twelve trees within 0.35 ns of each other.
 
@@ -231,7 +231,7 @@ Port budgets
 The budgets are the specification's and stand in ``constraints/ckd_func.sdc`` and ``constraints/ckd_shift.sdc``.
 Each is the delay outside the block, and the block keeps the rest of the period less 0.4 ns of setup uncertainty.
 The SDC assumes that a ``sky130_fd_sc_hd__buf_2`` drives every input and that every output sees 20 fF.
-The slacks are the worst over each interface in the ``empty-build`` sign-off timing (the ``--release`` run), at ss for setup and at the worst corner for hold, with the port that gives each (``scripts/port_slack_table.py`` on that run's timing tables).
+The slacks are the worst over each interface in the ``lane-change-build`` sign-off timing (the ``--release`` run), at ss for setup and at the worst corner for hold, with the port that gives each (``scripts/port_slack_table.py`` on that run's timing tables).
 
 .. list-table::
    :header-rows: 1
@@ -244,56 +244,58 @@ The slacks are the worst over each interface in the ``empty-build`` sign-off tim
    * - PHY read slices, in
      - own strobe, edge at the pin
      - valid 1.0 to 6.0 after the edge
-     - 4.812 (``phy_rd5_data[12]``)
-     - 0.142 at ss (``phy_rd7_data[20]``)
+     - 1.569 (``phy_rd4_data[12]``)
+     - 0.558 at ss (``phy_rd3_data[15]``)
    * - PHY write, out
      - ``core_clk``, mean arrival
      - 5.3
-     - 4.777 (``phy_wr_data[19]``)
-     - 0.232 at ff (``phy_wr_data[273]``)
+     - 4.288 (``phy_wr_data[16]``)
+     - 0.239 at ff (``phy_wr_data[67]``)
    * - front end, in
      - ``core_clk``, mean arrival
      - 6.6
-     - 0.179 (``fe_rd_ready``)
-     - 0.251 at ff (``fe_wr_data[166]``)
+     - 0.202 (``fe_rd_ready``)
+     - 0.265 at ff (``fe_wr_data[161]``)
    * - front end, out
      - ``core_clk``, mean arrival
      - 6.6
-     - 2.818 (``fe_wr_ready``)
-     - 0.181 at ff (``fe_rd_data[88]``)
+     - 3.195 (``fe_wr_ready``)
+     - 0.187 at ff (``fe_rd_data[114]``)
    * - scheduler, in
      - ``core_clk``, mean arrival
      - 7.3
-     - 0.617 (``sch_scrub_ready``)
-     - 0.250 at ff (``sch_issue_addr[8]``)
+     - 0.311 (``sch_scrub_ready``)
+     - 0.284 at ff (``sch_issue_addr[12]``)
    * - scheduler, out
      - ``core_clk``, mean arrival
      - 7.3
-     - 2.209 (``sch_scrub_cmd[11]``)
-     - 0.700 at ff (``sch_scrub_valid``)
+     - 2.432 (``sch_scrub_cmd[3]``)
+     - 0.547 at ff (``sch_scrub_valid``)
    * - APB, in
      - ``apb_pclk``, mean arrival
      - 18.0
-     - 17.159 (``apb_psel``)
-     - 0.367 at ff (``apb_psel``)
+     - 18.445 (``apb_psel``)
+     - 0.407 at ff (``apb_psel``)
    * - APB, out
      - ``apb_pclk``, mean arrival
      - 18.0
-     - 20.095 (``apb_prdata[12]``)
-     - 0.292 at ff (``apb_pslverr``)
+     - 18.947 (``apb_prdata[10]``)
+     - 0.342 at ff (``apb_pready``)
    * - every port in shift mode, in
      - ``scan_clk``, mean arrival
      - 16.0
-     - 16.938 (``fe_rd_ready``)
-     - 0.078 at ff (``sch_issue_addr[8]``)
+     - 14.838 (``phy_rd4_data[12]``)
+     - 0.077 at ff (``fe_wr_data[161]``)
    * - every port in shift mode, out
      - ``scan_clk``, mean arrival
      - 16.0
-     - 19.595 (``scan_out[4]``)
-     - 0.185 at ff (``fe_rd_data[88]``)
+     - 19.560 (``scan_out[4]``)
+     - 0.088 at ss (``apb_prdata[11]``)
+
+The PHY read figure comes from one slice, ``phy_rd4_data[12]``, whose route inside the block runs about 3.9 mm round the south-west with ten buffers (Run lane-change-build, section Release run); the next worst slice keeps 3.594 ns. The window at the pin is the same for every slice.
 
 The minimum outside delay is 0 ns for every port timed on ``core_clk``, ``apb_pclk`` or ``scan_clk``.
-The registers on port paths lie within 0.20 ns of the mean arrival at ss (``core_clk``, 0.194 ns from a mean of 3.507 ns, ``empty-build``), inside sign-off's 0.5 ns.
+The registers on port paths lie within 0.20 ns of the mean arrival at ss (``core_clk``, 0.172 ns from a mean of 3.501 ns, ``lane-change-build``), inside sign-off's 0.5 ns.
 
 In functional mode the resets and the scan ports are asynchronous. The resets are bounded to 6.0 ns from the pin to every synchronizer and the scan ports to one core period, with no hold check.
 
@@ -345,24 +347,24 @@ Scan
 ``scan_mode`` and ``scan_en`` must be 0 in functional operation.
 Shift is the only test mode that the constraints time, with ``scan_mode`` and ``scan_en`` at 1. Capture cycles (``scan_en`` low) are not timed.
 
-Every one of the 13,550 registers is a scan flop. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and the chains follow the clock trees in the order APB, core, then lanes 9 down to 0.
+Every one of the 13,630 registers is a scan flop. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and the chains follow the clock trees in the order APB, core, then lanes 9 down to 0.
 Where a chain passes from one tree to the next, a lockup latch (``dlxtn``, named ``scan_lockup_<n>``) on the launching flop's clock net holds the bit for the low phase of that clock, so that skew between the trees cannot cause a hold miss.
-The scan stage ends no tree's segment of a chain on the first stage of a synchronizer, and the crossings check passes on the ``empty-build`` layout.
+The scan stage ends no tree's segment of a chain on the first stage of a synchronizer, and the crossings check passes on the ``lane-change-build`` layout.
 
 ===== ===== ===================== ==============
 chain flops trees, in shift order lockup latches
 ===== ===== ===================== ==============
-0     1,694 APB, core             1
-1     1,694 core                  0
-2     1,694 core                  0
-3     1,694 core                  0
-4     1,694 core, lane 9, lane 8  2
-5     1,694 lanes 8, 7, 6, 5      3
-6     1,693 lanes 5, 4, 3, 2      3
-7     1,693 lanes 2, 1, 0         2
+0     1,704 APB, core             1
+1     1,704 core                  0
+2     1,704 core                  0
+3     1,704 core                  0
+4     1,704 core, lane 9, lane 8  2
+5     1,704 lanes 8, 7, 6, 5      3
+6     1,703 lanes 5, 4, 3, 2      3
+7     1,703 lanes 2, 1, 0         2
 ===== ===== ===================== ==============
 
-The scan shift simulation passes on the ``empty-build`` layout with these lengths.
+The scan shift simulation passes on the ``lane-change-build`` layout with these lengths.
 
 Rules the neighbours keep
 -------------------------
@@ -432,7 +434,7 @@ The timing models leave out the SDC's input driving cells, derates and uncertain
 Open misses
 -----------
 
-This stands against the ``empty-build`` layout, whose whole sign-off run passed (SIGNOFF PASS, with ``--release``): setup, hold, slew, capacitance, fanout and clock-pin slew pass in both modes at every corner.
+This stands against the ``lane-change-build`` layout, whose whole sign-off run passed (SIGNOFF PASS, with ``--release``): setup, hold, slew, capacitance, fanout and clock-pin slew pass in both modes at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -441,8 +443,8 @@ This stands against the ``empty-build`` layout, whose whole sign-off run passed 
      - figure
      - what it means at the boundary
    * - core tree insertion
-     - 3.478 ns against 3.0 ns at ss from the pin driven by a ``clkbuf_16`` without derates (4.026 ns in the sign-off view)
+     - 3.479 ns against 3.0 ns at ss from the pin driven by a ``clkbuf_16`` without derates (4.032 ns in the sign-off view)
      - the scheduler and the PHY write path must be balanced to the arrivals in Clocks (mean 3.50 ns at ss in the sign-off view), not to 3.0 ns
 
-Not done in the ``empty-build`` run: density fill (the deck does not check density), and any check inside the SRAMs.
-The hand-off views of the ``empty-build`` layout are written by ``make handoff`` with the kit's per-corner extraction rules, one corner a session.
+Not done in the ``lane-change-build`` run: density fill (the deck does not check density), and any check inside the SRAMs.
+The hand-off views of the ``lane-change-build`` layout are written by ``make handoff`` with the kit's per-corner extraction rules, one corner a session.

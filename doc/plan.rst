@@ -395,7 +395,7 @@ tap          ``clkbuf_16``    up to 8 leaves within 500 um, 0.175 pF            
 leaf         ``clkbuf_16``    up to 20 registers within 250 um, 0.091 pF                      0.32     0.42     2.85
 ============ ================ ============================================================== ======== ======== ============
 
-- The sum comes to 2.85 ns to a gated sink and 2.76 ns to an ungated one on placement parasitics. The first tree built to this plan read 2.977 ns at placement, 3.182 ns on the global routes and 3.355 ns routed and extracted (run ``planned-tree``), so routing added 0.38 ns, as it did to the release 1.2 tree (0.30 to 0.43 ns, most of it on clock wire routed on met1 and met2). With the trunk kept on met3 and met4 (item Routed trunk), a clean build with one mux read 3.243 ns at placement and 3.440 ns routed and extracted, 0.20 ns more (run ``trunk-route``). The budget leaves no room even for that, and the limit is not met by five stages at these loads: the plan holds only if the stages above the leaves get lighter. Release 2.0, built to this plan with a root for each far branch, reads 3.471 ns after its ECO stage (run ``clean-signoff``), and release 2.1, the same design built from an empty folder, 3.478 ns (run ``empty-build``). On release 2.0's routes, the root and branch on the latest path drive 0.35 and 0.37 pF, and 7,093 of the 7,514 core sinks read over 3.0 ns (run ``feed-trial``).
+- The sum comes to 2.85 ns to a gated sink and 2.76 ns to an ungated one on placement parasitics. The first tree built to this plan read 2.977 ns at placement, 3.182 ns on the global routes and 3.355 ns routed and extracted (run ``planned-tree``), so routing added 0.38 ns, as it did to the release 1.2 tree (0.30 to 0.43 ns, most of it on clock wire routed on met1 and met2). With the trunk kept on met3 and met4 (item Routed trunk), a clean build with one mux read 3.243 ns at placement and 3.440 ns routed and extracted, 0.20 ns more (run ``trunk-route``). The budget leaves no room even for that, and the limit is not met by five stages at these loads: the plan holds only if the stages above the leaves get lighter. Release 2.0, built to this plan with a root for each far branch, reads 3.471 ns after its ECO stage (run ``clean-signoff``), release 2.1, the same design built from an empty folder, 3.478 ns (run ``empty-build``), and release 2.2, with the lane's new write point, 3.479 ns (run ``lane-change-build``). On release 2.0's routes, the root and branch on the latest path drive 0.35 and 0.37 pF, and 7,093 of the 7,514 core sinks read over 3.0 ns (run ``feed-trial``).
 - Slew. The leaf's output, 0.17 ns at ss, keeps every register's clock pin under sign-off's 150 ps at tt. A gate over its registers directly would need clusters of at most nine registers in 90 um for that, and 1,109 gates.
 - Reach. A root drives at most 1.4 mm and a branch, tap and leaf add up to about 0.9 mm, so the tree reaches about 2.3 mm (Manhattan) from the mux without a further stage. A branch further out stands 1.4 mm from the mux toward its taps, and its own wires take the rest, which costs less than a repeater (0.14 ns against 0.5 ns).
 - Mux. One mux at the pin drives the whole root bank. A copy of it on the same three inputs, driving the east half of the bank, read 0.16 ns earlier at placement (one mux over 17 roots took 0.67 ns with a slew of 0.44 ns), but it puts a second cell on the ``core_clk`` port, and sign-off requires a buffer or pad at every port: with the copy, its electrical check failed on ``core_clk`` (run ``planned-tree``). A feed stage stands only where the roots would be more than 20 on the mux.

@@ -329,11 +329,11 @@ Timing at placement is at ss_100C_1v60 with ideal clocks, 5% derates, 10% on the
      - die 4,925,016 um2, 52.9% with the macros
    * - `lane-change-build <lane-change-build.rst>`_
      - 179f351, flow of commits 2aa5918, 3b1206e and b1a9c50 from an empty folder
-     - first build: global route stopped with GRT-0116 (3,805 overflow, 7.94 m of wire), after the legalizer packed lanes 7 and 9 (placement) and lane 5 (tree stage) into their fence corners where a cell straddled a fence edge; control build of the earlier RTL converged (6.69 m, no overflow); second build with every fenced cell moved inside its fence: every lane spread evenly, routed clean; its ECO route crawled (573 violations after fifteen iterations) after the incremental global route removed 1,826 other nets' wires; third build's ECO stage with ``-allow_congestion``: clean in its third round; SIGNOFF PASS (28 passed) with --record; --release against the old record failed only on excepted endpoints; clock report fails on insertion, 3.479 ns (4.032 ns in the sign-off view, skew 0.522 ns)
-     - 41,828 after synthesis
+     - first build: global route stopped with GRT-0116 (3,805 overflow, 7.94 m of wire), after the legalizer packed lanes 7 and 9 (placement) and lane 5 (tree stage) into their fence corners where a cell straddled a fence edge; control build of the earlier RTL converged (6.69 m, no overflow); second build with every fenced cell moved inside its fence: every lane spread evenly, routed clean; its ECO route crawled (573 violations after fifteen iterations) after the incremental global route removed 1,826 other nets' wires; third build's ECO stage with ``-allow_congestion``: clean in its third round; SIGNOFF PASS (28 passed) with --record; --release against the old record failed only on excepted endpoints; sign-off, release 2.2: --release on the new record SIGNOFF PASS (29 passed); project checks pass except the clock report's insertion, 3.479 ns (4.032 ns in the sign-off view, skew 0.522 ns); six short nets routed 1.3 to 4.0 mm round in the first ECO round and given repeaters along those routes in the second (``phy_rd4_data[12]`` at 1.569 ns of setup slack)
+     - 41,828 after synthesis; 63,535 placed
      - +0.202 (func, ss)
      - 0.00
-     - +0.077 ns
+     - +0.077 ns (shift, ff)
      - 3,805 (first build); none in the second
      - 0
-     - die 4,925,016 um2
+     - die 4,925,016 um2, 52.9% with the macros

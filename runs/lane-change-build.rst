@@ -163,4 +163,18 @@ The project's checks on the same layout: scan shift simulation passes (chains of
 
 Release 2.1 read 3.478 ns (4.026 ns in the sign-off view) and 0.518 ns of skew at ss. The latest path is the same: mux, ``core_clk_root_8``, ``core_clk_branch_14``, the tag queue's gate clone and ``core_clk_leaf_457``.
 
-Not done on this layout yet: the ``--release`` run on the new record, the integration notes' tables, the clock record, IR-drop and clock-pin slew figures for the README (sign-off's ir and electrical checks passed), and the record of stage times from synthesis.
+Not done on this layout: the record of stage times from synthesis.
+
+Release run
+-----------
+
+In the same clone (commit 57f5b61, which carries the new record), on the same final database, on an otherwise idle machine, with an empty home folder:
+
+- ``signoff run signoff/ckd_top.toml -j 14 --release``: **SIGNOFF PASS**, 29 passed (lock, frozen, rebuilt, levels and faults not applicable; lock passes in the main checkout, ``--only lock``); 2,949 s. The record check passed on all 19 figures.
+- Figures of that run: setup +0.202 ns (func, ss, ``fe_rd_ready`` to a clock gate of the read return), hold +0.077 ns (shift, ff, ``fe_wr_data[161]``), static IR drop 0.048% on VDD and 0.050% on VSS (0.91 mV), clock-pin slew 123.6 ps at tt, no slew, capacitance or fanout miss at any corner, 160.7 mW (66.0 mW in the SRAMs, 27.4 mW in the clock), 5,288 mm of wire, 63,535 placed cells, 52.9% of the core with the macros, line and branch coverage 98.6% and 98.0%, mutants 96.7% and 90% (survivors 3, 90 and 98, as before).
+- Its parasitics are those that the project's checks above read (the same files but for the date line).
+
+So this layout is release 2.2.
+
+One reading of that run's port timing: ``phy_rd4_data[12]`` has 1.569 ns of setup slack at ss, where the next worst PHY read slice (``phy_rd6_data[6]``) has 3.594 ns and the median of the 320 slices 5.272 ns. Its path runs about 3.9 mm from cell to cell, for a pin whose input buffer stands 28 um from it. The repair stage's hold buffer on that port (``hold29098``) stands 242 um north of the pin. The first ECO round put a repair buffer on the 98 um net from it to the input buffer, and that round's route took the net through guides 4,002 um long, west and back through the south-west of the core. The second round's detour step then gave that route four repeaters along its guides, and repair added six more buffers, so the detour stayed. The same step found five more nets of 92 to 134 um routed 1,264 to 2,324 um in that round and gave them repeaters (ECO log of the second round's functional step at ss). All of them meet timing, and sign-off passes. The detour step assumes that a detour comes back at the next route, and has no way to route the net short instead. This stands as a weakness of the flow.
+

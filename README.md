@@ -3,59 +3,52 @@
 Aquamarine-CKD is the chipkill data path of a space-grade DDR2 controller, built as one flat block, `ckd_top`, in sky130hd.
 It captures ten x8 devices on their own strobe clocks, aligns them into the 75 MHz core clock, and corrects four RS(10,8) codewords (256 data bits) per core cycle, with one bad symbol or up to two erased devices per codeword.
 Writes pass through four encoders. Beside the codec sit four histogram banks, a probe checker and device classifier, an error log, a rebuild queue with a scrub sequencer, and APB3 registers.
-The design has about 42,000 cells after synthesis (63,546 placed in release 2.1, with buffers, clock tree and diodes) and seven SRAMs.
+The design has about 42,000 cells after synthesis (63,535 placed in release 2.2, with buffers, clock tree and diodes) and seven SRAMs.
 
-![Routed ckd_top, release 2.1 (run `empty-build`): grey shading is the cell density, dark blocks are the seven SRAMs (three 2 kbyte in the west column, four 1 kbyte in the east wing), blue boxes are the ten lane tiles along the south edge; red is the core clock trunk from the mux through the roots, branches, pads and taps, orange the rest of the core clock tree, and pale blue the other routing](runs/empty-build.png)
+![Routed ckd_top, release 2.2 (run `lane-change-build`): grey shading is the cell density, dark blocks are the seven SRAMs (three 2 kbyte in the west column, four 1 kbyte in the east wing), blue boxes are the ten lane tiles along the south edge; red is the core clock trunk from the mux through the roots, branches, pads and taps, orange the rest of the core clock tree, and pale blue the other routing](runs/lane-change-build.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review findings are in [doc/design_review.rst](doc/design_review.rst), and what the level above needs is in [doc/integration.rst](doc/integration.rst).
-Runs and their records are in [runs/](runs/README.rst); the placement picture of release 2.1, the same as release 2.0's placement, is [runs/clean-signoff-place.png](runs/clean-signoff-place.png).
+Runs and their records are in [runs/](runs/README.rst); the placement picture of release 2.2 is [runs/lane-change-build-place.png](runs/lane-change-build-place.png).
 
 ## Status
 
-The RTL has changed since the current release. Commit 179f351 moves the lane's write point: every beat offset now writes its group in the strobe cycle after the next slice is captured. Before it, a healthy lane could time out and be declared wedged when lanes at offset 0 and lanes at a higher offset were skewed within the interface's limits (plan, sections Capture and alignment, Elastic buffer and Latency). The testbench's lanes run now covers that case, and fails on the earlier lane.
-
-**The new RTL's layout passes sign-off's command but is not yet declared a release** (run `lane-change-build`, runs/lane-change-build.rst, routed picture runs/lane-change-build.png). Built with the flow of commit b1a9c50 (stages up to the route from the second build of that run, reused by content; the ECO stage, final database and hand-off views by `make signoff` in a clean clone), its ECO stage checked clean in every mode at every corner in its third round. On that layout:
-- `signoff run signoff/ckd_top.toml --record` gave **SIGNOFF PASS**, 28 passed (sign-off version 1.6d; record, lock, frozen, rebuilt, levels and faults not applicable), and wrote `runs/signoff.csv` with this layout's figures.
-- `signoff run signoff/ckd_top.toml --release`, run beside it and so against release 2.0's record, passed 28 checks and failed the record on one figure: excepted endpoints 38,784 against 39,172 recorded. A `--release` run on the new record has not run yet, so release 2.2 is not declared.
-- Sign-off figures: setup +0.202 ns worst, hold +0.077 ns worst, power 160.7 mW at tt_025C_1v80, 5,288 mm of wire, 41,828 cells after synthesis, bench 27 of 27, gate-level simulation 24 of 24.
-- The project's checks: the scan shift simulation (chains of 1,703 to 1,704 flops), the four-state simulation, the Gray-bus report at both corners (20 buses) and the floorplan check pass; the clock report fails on the insertion as before, **3.479 ns** from the pin driven by a `clkbuf_16` without derates (4.032 ns in the sign-off view), skew 0.522 ns at ss_100C_1v60, 0.295 ns at tt and 0.184 ns at ff.
-- The integration notes, the clock record and the table below still give release 2.1's layout.
-
-The current release is **release 2.1**: the layout that `make signoff` builds from an empty build folder on commit dd8bcae, in one go (run `empty-build`, runs/empty-build.rst). The design and flow are release 2.0's, with two changes. Each ECO round now finds the nets that its detailed route left open, by their geometry, and routes them again before its check; this build found three and left none. The stages' input lists now name paths from the checkout's root.
-Sign-off's command passes: `signoff run signoff/ckd_top.toml --release` gave SIGNOFF PASS, 29 checks passed (sign-off version 1.6d; lock passes in the main checkout). Of the project's own checks, all pass except the clock report, which fails on the insertion below. So `make signoff` ends with that one failure, and **the design is not signed off**.
-One limit of the specification is missed: the core clock tree's insertion, **3.478 ns** against 3.0 ns at ss_100C_1v60, counted from the `core_clk` pin driven by a `clkbuf_16`, without derates (4.026 ns in the sign-off view, with a `buf_2` at the pin and 5% derates). Release 2.0 read 3.471 ns and release 1.2 3.595 ns. The miss stands in `signoff/pending` with every attempt and what limits it.
-The figures in the table come from run `empty-build` on that layout, except where another run is named.
+The current release is **release 2.2**: the layout of the RTL of commit 179f351, built with the flow of commit b1a9c50 (run `lane-change-build`, runs/lane-change-build.rst). Commit 179f351 moves the lane's write point: every beat offset now writes its group in the strobe cycle after the next slice is captured. Before it, a healthy lane could time out and be declared wedged when lanes at offset 0 and lanes at a higher offset were skewed within the interface's limits (plan, sections Capture and alignment, Elastic buffer and Latency). The testbench's lanes run covers that case, and fails on the earlier lane.
+The layout was built in a clean clone: the stages up to the route from the second build of that run, reused by their inputs' content, then the ECO stage, final database and hand-off views by `make signoff` on commit b1a9c50, whose ECO steps route only the nets whose pins changed. The ECO stage checked clean in every mode at every corner in its third round.
+Sign-off's command passes: `signoff run signoff/ckd_top.toml --release` on commit 57f5b61 (which carries this layout's record) gave SIGNOFF PASS, 29 checks passed (sign-off version 1.6d; lock passes in the main checkout). Of the project's own checks, all pass except the clock report, which fails on the insertion below. So **the design is not signed off**.
+One limit of the specification is missed: the core clock tree's insertion, **3.479 ns** against 3.0 ns at ss_100C_1v60, counted from the `core_clk` pin driven by a `clkbuf_16`, without derates (4.032 ns in the sign-off view, with a `buf_2` at the pin and 5% derates). Release 2.1 read 3.478 ns, release 2.0 3.471 ns and release 1.2 3.595 ns. The miss stands in `signoff/pending` with every attempt and what limits it.
+The figures in the table come from the `--release` run and the project's checks on that layout (run `lane-change-build`), except where another run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| read throughput | 256 bits per cycle | 256 | sign-off bench, `empty-build` |
-| write throughput | 256 bits per cycle | 256 | sign-off bench, `empty-build` |
-| read latency, slice pins to front end | at most 12 cycles | 9 | sign-off bench, `empty-build` |
-| bench runs, on RTL and on both netlists | all pass | all pass (bench 27 of 27, gatesim 24 of 24) | `empty-build` |
-| mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30 drawn; 15 set aside and redrawn by the tool), 90% (18 of 20); 3, 90 and 98 survive and are proved to change no output (`make mutant-proofs`) | `empty-build` |
-| line and branch coverage | 90% | 98.6%, 98.0% | `empty-build` |
-| cells after synthesis | about 35,000 (ceiling 105,000) | 41,858 | `empty-build` |
-| die outline at 45% starting utilization, aspect | 45%, 1.5:1; die_area_um2 at most 4,925,016 | 2,718 x 1,812 um (4,925,016 um2) | `empty-build` |
-| setup at every corner, both modes | no negative slack | +0.179 ns worst (func, ss) | `empty-build` |
-| hold at every corner, both modes | no negative slack | +0.078 ns worst (shift, ff) | `empty-build` |
-| core clock insertion, from the pin driven by a `clkbuf_16`, without derates | at most 3.0 ns | **3.478 ns** at ss_100C_1v60 (open); 4.026 ns in the sign-off view | clock report, `empty-build` |
-| core clock skew | at most 0.6 ns | 0.518 ns at ss_100C_1v60, 0.312 ns at tt, 0.195 ns at ff | clock report, `empty-build` |
-| clock-pin slew | sign-off's 150 ps at tt_025C_1v80 | 123.7 ps worst | `empty-build` |
-| slew, capacitance, fanout, port buffers | Liberty and the SDC's 0.75 ns | no miss at any corner; every port buffered | `empty-build` |
-| Gray bus delay and spread, both corners | 6.0 ns, 1.5 ns | pass at both corners, 20 buses | Gray-bus report, `empty-build` |
-| clock-domain crossings | every crossing listed and built to its scheme | pass | `empty-build` |
-| static IR drop, 6 mW per SRAM | 3% per rail | 0.050% | `empty-build` |
-| power on the workload | reported | 161.0 mW at tt_025C_1v80 (66.0 mW in the SRAMs, an estimate on their typical-only view; 27.6 mW in the clock) | `empty-build` |
-| DRC, LVS, routing, antennas | clean | clean | `empty-build` |
-| utilization, wire | reported | 52.9% of the core with the macros; 5,320 mm (5,319.5) | `empty-build` |
-| scan | eight chains within 10%, lockup latches | 8 chains of 1,693 to 1,694 flops, 11 lockup latches, shift simulation passes | `empty-build` |
+| read throughput | 256 bits per cycle | 256 | sign-off bench, `lane-change-build` |
+| write throughput | 256 bits per cycle | 256 | sign-off bench, `lane-change-build` |
+| read latency, slice pins to front end | at most 12 cycles | 9 | sign-off bench, `lane-change-build` |
+| bench runs, on RTL and on both netlists | all pass | all pass (bench 27 of 27, gatesim 24 of 24) | `lane-change-build` |
+| mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30 drawn; 15 set aside and redrawn by the tool), 90% (18 of 20); 3, 90 and 98 survive and are proved to change no output (`make mutant-proofs`) | `lane-change-build` |
+| line and branch coverage | 90% | 98.6%, 98.0% | `lane-change-build` |
+| cells after synthesis | about 35,000 (ceiling 105,000) | 41,828 | `lane-change-build` |
+| die outline at 45% starting utilization, aspect | 45%, 1.5:1; die_area_um2 at most 4,925,016 | 2,718 x 1,812 um (4,925,016 um2) | `lane-change-build` |
+| setup at every corner, both modes | no negative slack | +0.202 ns worst (func, ss) | `lane-change-build` |
+| hold at every corner, both modes | no negative slack | +0.077 ns worst (shift, ff) | `lane-change-build` |
+| core clock insertion, from the pin driven by a `clkbuf_16`, without derates | at most 3.0 ns | **3.479 ns** at ss_100C_1v60 (open); 4.032 ns in the sign-off view | clock report, `lane-change-build` |
+| core clock skew | at most 0.6 ns | 0.522 ns at ss_100C_1v60, 0.295 ns at tt, 0.184 ns at ff | clock report, `lane-change-build` |
+| clock-pin slew | sign-off's 150 ps at tt_025C_1v80 | 123.6 ps worst | `lane-change-build` |
+| slew, capacitance, fanout, port buffers | Liberty and the SDC's 0.75 ns | no miss at any corner; every port buffered | `lane-change-build` |
+| Gray bus delay and spread, both corners | 6.0 ns, 1.5 ns | pass at both corners, 20 buses | Gray-bus report, `lane-change-build` |
+| clock-domain crossings | every crossing listed and built to its scheme | pass | `lane-change-build` |
+| static IR drop, 6 mW per SRAM | 3% per rail | 0.050% | `lane-change-build` |
+| power on the workload | reported | 160.7 mW at tt_025C_1v80 (66.0 mW in the SRAMs, an estimate on their typical-only view; 27.4 mW in the clock) | `lane-change-build` |
+| DRC, LVS, routing, antennas | clean | clean | `lane-change-build` |
+| utilization, wire | reported | 52.9% of the core with the macros; 5,288 mm | `lane-change-build` |
+| scan | eight chains within 10%, lockup latches | 8 chains of 1,703 to 1,704 flops, 11 lockup latches, shift simulation passes | `lane-change-build` |
 
-Closed: specification and review tables, reference model, RTL of every unit (last changed at commit 179f351), self-checking testbench with a test for every mutant it can reach and proofs for the ones it cannot, constraints for both modes, the flow from synthesis to GDS and the hand-off views, scan chains with lockup latches and the shift simulation, the project's own checks (each seen to fail on a bad input under `tests/cases/`), the clock record and the integration notes on release 2.1's layout, and a build from an empty folder on one commit through sign-off (run `empty-build`).
+Closed: specification and review tables, reference model, RTL of every unit (last changed at commit 179f351), self-checking testbench with a test for every mutant it can reach and proofs for the ones it cannot, constraints for both modes, the flow from synthesis to GDS and the hand-off views, scan chains with lockup latches and the shift simulation, the project's own checks (each seen to fail on a bad input under `tests/cases/`), the clock record and the integration notes on release 2.2's layout, a build from an empty folder on one commit through sign-off (run `empty-build`, release 2.1), and the lane's write point, mended in the RTL and laid out again (run `lane-change-build`, release 2.2).
 
-Open: the `--release` run on the new RTL's layout with its new record, and then release 2.2 with the integration notes and clock record of that layout (run `lane-change-build`). The core tree's insertion (3.478 ns against 3.0 ns on release 2.1), so the design is not signed off. On release 2.0, 7,093 of the 7,514 core sinks read over 3.0 ns. The root and branch on the latest path drive 0.35 and 0.37 pF and cost 0.76 to 0.86 ns each (run `feed-trial`). A feed stage under the mux gained 0.010 ns at placement (the same run). The tag queue fenced beside the mux gained 0.32 ns at placement, but the latest sinks then sat under the north pins at 2.95 ns, and global routing did not converge (run `queue-fence-trial`). Removing the read return's clock gates (finding R9 of the design review) gains 0.20 ns at most at placement (run `ungated-trial`). Meeting the limit needs much lighter trunk stages for every group 1.5 mm or more from the mux, not a change to one group. Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst), in the integration notes and in the run records: among them, the detailed route can leave a net open without reporting it (the ECO stage finds such nets and routes them again), the scrub sequencer counts probe reads taken and not yet returned in ten bits (the scheduler must not hold more than 511), density fill is not checked by the deck, and the SRAMs have a typical-only view. The lane-skew part of the lanes run holds one skew in each of its two sweeps, steps the phase by 0.28 ns, steps over phases within 20 ps of a core edge, and covers no continuous stream. In the new layout's ECO stage, the first round's check read setup at -4.959 ns at ss, which the second round mended; its cause was not traced.
+Open: the core tree's insertion (3.479 ns against 3.0 ns on release 2.2), so the design is not signed off. On release 2.0, 7,093 of the 7,514 core sinks read over 3.0 ns. The root and branch on the latest path drive 0.35 and 0.37 pF and cost 0.76 to 0.86 ns each (run `feed-trial`). A feed stage under the mux gained 0.010 ns at placement (the same run). The tag queue fenced beside the mux gained 0.32 ns at placement, but the latest sinks then sat under the north pins at 2.95 ns, and global routing did not converge (run `queue-fence-trial`). Removing the read return's clock gates (finding R9 of the design review) gains 0.20 ns at most at placement (run `ungated-trial`). Meeting the limit needs much lighter trunk stages for every group 1.5 mm or more from the mux, not a change to one group. Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst), in the integration notes and in the run records: among them, the detailed route can leave a net open without reporting it (the ECO stage finds such nets and routes them again), the scrub sequencer counts probe reads taken and not yet returned in ten bits (the scheduler must not hold more than 511), density fill is not checked by the deck, and the SRAMs have a typical-only view. The lane-skew part of the lanes run holds one skew in each of its two sweeps, steps the phase by 0.28 ns, steps over phases within 20 ps of a core edge, and covers no continuous stream. In release 2.2's ECO stage, the first round's check read setup at -4.959 ns at ss, which the second round mended; its cause was not traced. In the same stage, the first round's route took six short nets near the PHY read pins (92 to 134 um between pins) 1.3 to 4.0 mm round, and the second round's detour step gave those routes repeaters instead of routing them short; they meet timing, but `phy_rd4_data[12]` keeps 1.569 ns of setup slack at ss where the other slices keep 3.594 ns or more (runs/lane-change-build.rst, section Release run).
 
 ## Earlier releases
 
+- Release 2.1, commit dd8bcae, built by `make signoff` from an empty folder in one go: SIGNOFF PASS with `--release`; insertion 3.478 ns from the pin (4.026 ns in the sign-off view), skew 0.518 ns at ss; this RTL lets a healthy lane time out when lanes at different beat offsets are skewed (run `empty-build`).
 - Release 2.0, commit ff8f4da (flow of commit cdaa0f7, stages up to the route reused from an earlier build): SIGNOFF PASS with `--release`; insertion 3.471 ns from the pin (4.020 ns in the sign-off view), skew 0.518 ns at ss (run `clean-signoff`).
 - Release 1.2, commit cf68248: SIGNOFF PASS; insertion 3.595 ns from the pin (4.152 ns in the sign-off view), skew 0.537 ns at ss, after eight ECO rounds on the tree builder's tree (run `clock-balance`).
 - Release 1.1, commit a4dd322: SIGNOFF PASS; insertion 4.176 ns and skew 1.051 ns at ss in the sign-off view (run `electrical-eco`).
