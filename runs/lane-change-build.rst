@@ -127,9 +127,36 @@ A clean clone of commit b1a9c50, with the second build's stage files up to the a
      - +0.203; +0.080 (shift, ff)
      - 0, 0, 0
 
-The third round checked clean in every mode at every corner (clock-pin slew 124 ps at tt), so the stage ended there, about 2 h 45 min after it began, at twelve route threads. The first round's check missed setup by 4.959 ns at ss and had 192 electrical misses there, from the round's new routes, and the second round mended them; that miss was not traced further. Release 2.1's round 1 checked at +0.179 ns with 20 misses at ss.
+The third round checked clean in every mode at every corner (clock-pin slew 124 ps at tt), so the stage ended there, about 2 h 45 min after it began, at twelve route threads. The first round's check missed setup by 4.959 ns at ss and had 192 electrical misses there, from the round's new routes, and the second round mended them (traced in section Detours of the first ECO round, below). Release 2.1's round 1 checked at +0.179 ns with 20 misses at ss.
 
 The routed layout is ``runs/lane-change-build.png`` (core clock trunk in red) and its placement ``runs/lane-change-build-place.png``.
+
+Detours of the first ECO round
+------------------------------
+
+The first round's setup miss, read again on that round's routed database with its slow-corner extraction (the check's own files, ``report_checks`` at ss in functional mode): the -4.959 ns path is ``phy_rd4_data[12]`` into lane 4's capture flop, through the 98 um net from ``hold29098`` to the repair buffer ``wire31337`` that the round's functional step at ss had put on it; 11.07 ns of slew reached ``wire31337/A``, the worst line of the round's 192 electrical misses at ss. The next worst is a ``set_max_delay`` path of the core reset at -1.962 ns, whose buffer ``wire31016`` drove 0.907 pF.
+
+Counting the nets whose global-route guides run over three times their pins' half-perimeter plus 300 um (a rough sum of guide lengths, which counts layers twice, so only the comparison holds):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - such nets
+     - among the longest
+   * - first round, after the clock steps
+     - 286
+     - a clock-step net of 501 um at 6,824 um
+   * - first round, after the functional step at ss
+     - 368
+     - ``net31016`` (the reset buffer's net) 606 um at 7,480 um; ``net29098`` 99 um at 5,106 um; seven more nets of 92 to 108 um from the hold buffers on PHY read slices (``phy_rd2_data[3]``, ``[30]``, ``phy_rd3_data[16]``, ``phy_rd4_data[1]``, ``phy_rd6_data[6]``, ``[12]``, ``[16]``) at 1,911 to 7,093 um
+   * - second round, before its route
+     - 317
+     - ``net31179`` 226 um at 6,155 um, as in the first round; the PHY read nets above now split by repeaters and repair buffers
+
+So the detours came from the functional step's incremental global route, which routes only the nets whose pins changed and, with ``-allow_congestion``, takes them round where the routed neighbourhood leaves no room, instead of ripping up other nets. The south edge beside the lane tiles is that neighbourhood.
+
+A trial of the same step on the same input with every layer's routing adjustment at 0 for the incremental route (a scratch copy of the flow, twelve threads, 261 s) still left 359 such nets, ``net29098`` at 4,616 um among them, and removed no other net's wire. More capacity in the global router's view does not keep the changed nets short, so that change was not kept, and the flow is unchanged. What stands: an ECO step's new nets can be routed round congestion by the incremental global route, the round's check sees it and the next round mends it by timing repair and the detour step's repeaters, which keep the detour (six nets in this build).
 
 Sign-off
 --------

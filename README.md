@@ -44,7 +44,7 @@ The figures in the table come from the `--release` run and the project's checks 
 
 Closed: specification and review tables, reference model, RTL of every unit (last changed at commit 179f351), self-checking testbench with a test for every mutant it can reach and proofs for the ones it cannot, constraints for both modes, the flow from synthesis to GDS and the hand-off views, scan chains with lockup latches and the shift simulation, the project's own checks (each seen to fail on a bad input under `tests/cases/`), the clock record and the integration notes on release 2.2's layout, a build from an empty folder on one commit through sign-off (run `empty-build`, release 2.1), and the lane's write point, mended in the RTL and laid out again (run `lane-change-build`, release 2.2).
 
-Open: the core tree's insertion (3.479 ns against 3.0 ns on release 2.2), so the design is not signed off. On release 2.0, 7,093 of the 7,514 core sinks read over 3.0 ns. The root and branch on the latest path drive 0.35 and 0.37 pF and cost 0.76 to 0.86 ns each (run `feed-trial`). A feed stage under the mux gained 0.010 ns at placement (the same run). The tag queue fenced beside the mux gained 0.32 ns at placement, but the latest sinks then sat under the north pins at 2.95 ns, and global routing did not converge (run `queue-fence-trial`). Removing the read return's clock gates (finding R9 of the design review) gains 0.20 ns at most at placement (run `ungated-trial`). Meeting the limit needs much lighter trunk stages for every group 1.5 mm or more from the mux, not a change to one group. Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst), in the integration notes and in the run records: among them, the detailed route can leave a net open without reporting it (the ECO stage finds such nets and routes them again), the scrub sequencer counts probe reads taken and not yet returned in ten bits (the scheduler must not hold more than 511), density fill is not checked by the deck, and the SRAMs have a typical-only view. The lane-skew part of the lanes run holds one skew in each of its two sweeps, steps the phase by 0.28 ns, steps over phases within 20 ps of a core edge, and covers no continuous stream. In release 2.2's ECO stage, the first round's check read setup at -4.959 ns at ss, which the second round mended; its cause was not traced. In the same stage, the first round's route took six short nets near the PHY read pins (92 to 134 um between pins) 1.3 to 4.0 mm round, and the second round's detour step gave those routes repeaters instead of routing them short; they meet timing, but `phy_rd4_data[12]` keeps 1.569 ns of setup slack at ss where the other slices keep 3.594 ns or more (runs/lane-change-build.rst, section Release run).
+Open: the core tree's insertion (3.479 ns against 3.0 ns on release 2.2), so the design is not signed off. On release 2.0, 7,093 of the 7,514 core sinks read over 3.0 ns. The root and branch on the latest path drive 0.35 and 0.37 pF and cost 0.76 to 0.86 ns each (run `feed-trial`). A feed stage under the mux gained 0.010 ns at placement (the same run). The tag queue fenced beside the mux gained 0.32 ns at placement, but the latest sinks then sat under the north pins at 2.95 ns, and global routing did not converge (run `queue-fence-trial`). Removing the read return's clock gates (finding R9 of the design review) gains 0.20 ns at most at placement (run `ungated-trial`). Meeting the limit needs much lighter trunk stages for every group 1.5 mm or more from the mux, not a change to one group. Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst), in the integration notes and in the run records: among them, the detailed route can leave a net open without reporting it (the ECO stage finds such nets and routes them again), the scrub sequencer counts probe reads taken and not yet returned in ten bits (the scheduler must not hold more than 511), density fill is not checked by the deck, and the SRAMs have a typical-only view. The lane-skew part of the lanes run holds one skew in each of its two sweeps, steps the phase by 0.28 ns, steps over phases within 20 ps of a core edge, and covers no continuous stream. In release 2.2's ECO stage, the first round's incremental global route took nets that its steps had changed round the congested south edge (among them hold-buffer nets at the PHY read pins of about 100 um routed 1.9 to 7.1 mm of guides round; the next round gave six such nets, 92 to 134 um between pins, repeaters along routes of 1.3 to 4.0 mm), so that round's check read setup at -4.959 ns at ss (on `phy_rd4_data[12]`) with 192 electrical misses; the second round mended them, and its detour step gave those routes repeaters instead of routing them short; a trial with more global-route capacity kept the detours; they meet timing, but `phy_rd4_data[12]` keeps 1.569 ns of setup slack at ss where the other slices keep 3.594 ns or more (runs/lane-change-build.rst, section Release run).
 
 ## Earlier releases
 
