@@ -203,5 +203,7 @@ In the same clone (commit 57f5b61, which carries the new record), on the same fi
 
 So this layout is release 2.2.
 
+The input list of every stage in that build folder, from the SRAM views and synthesis to the hand-off views, checked with ``md5sum -c`` against the files of commit a1c9e90 in a new clone: all match, so ``make`` at that commit takes every stage of this layout as built.
+
 One reading of that run's port timing: ``phy_rd4_data[12]`` has 1.569 ns of setup slack at ss, where the next worst PHY read slice (``phy_rd6_data[6]``) has 3.594 ns and the median of the 320 slices 5.272 ns. Its path runs about 3.9 mm from cell to cell, for a pin whose input buffer stands 28 um from it. The repair stage's hold buffer on that port (``hold29098``) stands 242 um north of the pin. The first ECO round put a repair buffer on the 98 um net from it to the input buffer, and that round's route took the net through guides 4,002 um long, west and back through the south-west of the core. The second round's detour step then gave that route four repeaters along its guides, and repair added six more buffers, so the detour stayed. The same step found five more nets of 92 to 134 um routed 1,264 to 2,324 um in that round and gave them repeaters (ECO log of the second round's functional step at ss). All of them meet timing, and sign-off passes. The detour step assumes that a detour comes back at the next route, and has no way to route the net short instead. This stands as a weakness of the flow.
 
