@@ -515,6 +515,7 @@ Rebuild scrub reads, probe reads, fills of erased devices and uncorrectable beat
 A row equal to the last row pushed is not pushed again, until a copy of that row has been taken off the queue for its rebuild. Any copy ends this filter, even while a later copy still waits, and a push in the cycle of that take is still a repeat.
 A push that finds 512 rows waiting is lost and counted in ``REBUILD_LOST``. A lost push does not become the last row pushed, so the second group of the same burst is counted as lost too.
 The row handed to the sequencer counts as waiting until the sequencer takes it, in the cycle before it offers the row's first scrub read.
+A core reset empties the queue, with the row fetched for the sequencer and a fetch under way, so that no rebuild starts after the reset until a row is pushed, and ``REBUILD_COUNT`` reads 0.
 
 Scrub and probe commands
 ~~~~~~~~~~~~~~~~~~~~~~~~

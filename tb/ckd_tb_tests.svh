@@ -690,7 +690,57 @@
     if (count != 32'(queued) && count + 1 != 32'(queued))
       fail($sformatf("last-row filter: REBUILD_COUNT %0d, expected %0d", count, queued));
     restart_core(0.21);
+    rebuild_reset_sweep();
     final_checks(32'h0, "log and rebuild");
+  endtask
+
+  // A core reset empties the rebuild queue, also in the cycle after it has fetched a row into
+  // its head. Two corrected reads push two rows, three cycles apart. The queue fetches a row
+  // once it is stored and the head is free: here the first three cycles before the sequencer
+  // offers that row's first scrub read, and the second in the cycle of that offer, after the
+  // take. The reset lands a swept number of cycles after the first read is issued, from six
+  // cycles before that offer to four after it. After each release no rebuild may start, and
+  // REBUILD_COUNT reads 0. The first step whose reset comes after the offer must be step 4 or
+  // later, so that the steps cover both fetches.
+  localparam int REBUILD_RESET_FIRST = 13;
+  localparam int REBUILD_RESET_STEPS = 11;
+
+  task automatic rebuild_reset_sweep();
+    int first_offered;
+    first_offered = -1;
+    for (int step = 0; step < REBUILD_RESET_STEPS; step++) begin
+      int    marker;
+      int    started;
+      real   fraction;
+      string what;
+      what = $sformatf("core reset as the rebuild queue fetches, step %0d", step);
+      fraction = 0.15 + 0.7 * ((step * 37) % 100) / 100.0;
+      scrub_ready_mode = 0;
+      started = rebuilds_started;
+      marker = next_read_id;
+      queue_read({3'd3, 16'(200 + 2 * step), 7'd1}, symbol_error(0, 1, 3, 8'h35));
+      queue_read({3'd3, 16'(201 + 2 * step), 7'd2}, symbol_error(1, 2, 8, 8'h6B));
+      wait_issued(marker + 1, 200, what);
+      while (cycle < reads[marker].issue_cycle + REBUILD_RESET_FIRST + step)
+        @(posedge core_clk);
+      #(period_ns * fraction);
+      core_reset_assert();
+      if (rebuilds_started != started && first_offered < 0)
+        first_offered = step;
+      started = rebuilds_started;
+      repeat (16) @(posedge core_clk);
+      #(period_ns * (1.0 - fraction));
+      core_rst_n = 1'b1;
+      wait_core_ready();
+      wait_bus_side();
+      wait_cycles(60);
+      if (rebuilds_started != started)
+        fail($sformatf("%s: a rebuild started after the reset, with no row queued", what));
+      reg_expect(REG_REBUILD_COUNT, 32'h0, 32'h3FF, {what, ": REBUILD_COUNT"});
+    end
+    if (first_offered < 4)
+      fail($sformatf("core reset sweep of the rebuild queue: the first rebuild was offered before the reset in step %0d, not in step 4 to %0d",
+                     first_offered, REBUILD_RESET_STEPS - 1));
   endtask
 
   // SCRUB AND WRITE ORDER
