@@ -16,6 +16,7 @@ The current release is **release 2.2**: the layout of the RTL of commit 179f351,
 The layout was built in a clean clone: the stages up to the route from the second build of that run, reused by their inputs' content, then the ECO stage, final database and hand-off views by `make signoff` on commit b1a9c50, whose ECO steps route only the nets whose pins changed. The ECO stage checked clean in every mode at every corner in its third round.
 Sign-off's command passes: `signoff run signoff/ckd_top.toml --release` on commit 57f5b61 (which carries this layout's record) gave SIGNOFF PASS, 29 checks passed (sign-off version 1.6d; lock passes in the main checkout). Of the project's own checks, all pass except the clock report, which fails on the insertion below. So **the design is not signed off**.
 One limit of the specification is missed: the core clock tree's insertion, **3.479 ns** against 3.0 ns at ss_100C_1v60, counted from the `core_clk` pin driven by a `clkbuf_16`, without derates (4.032 ns in the sign-off view, with a `buf_2` at the pin and 5% derates). Release 2.1 read 3.478 ns, release 2.0 3.471 ns and release 1.2 3.595 ns. The miss stands in `signoff/pending` with every attempt and what limits it.
+The testbench changed after release 2.2: commit f36aa94 ends the log run with core resets swept over the cycles in which the rebuild queue fetches a row for the sequencer, and fails if a rebuild starts after the release or `REBUILD_COUNT` does not read 0 (run `rebuild-reset-test`). The RTL is unchanged. Sign-off's source checks pass on that commit with release 2.2's coverage and mutant figures; sign-off's gate-level runs of the new bench have not been run, since they need release 2.2's synthesis and final netlists, which the repository does not keep and a build from an empty folder takes about 6 h to make again.
 The figures in the table come from the `--release` run and the project's checks on that layout (run `lane-change-build`), except where another run is named.
 
 | target | limit | measured | run |
@@ -23,9 +24,9 @@ The figures in the table come from the `--release` run and the project's checks 
 | read throughput | 256 bits per cycle | 256 | sign-off bench, `lane-change-build` |
 | write throughput | 256 bits per cycle | 256 | sign-off bench, `lane-change-build` |
 | read latency, slice pins to front end | at most 12 cycles | 9 | sign-off bench, `lane-change-build` |
-| bench runs, on RTL and on both netlists | all pass | all pass (bench 27 of 27, gatesim 24 of 24) | `lane-change-build` |
-| mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30 drawn; 15 set aside and redrawn by the tool), 90% (18 of 20); 3, 90 and 98 survive and are proved to change no output (`make mutant-proofs`) | `lane-change-build` |
-| line and branch coverage | 90% | 98.6%, 98.0% | `lane-change-build` |
+| bench runs, on RTL and on both netlists | all pass | all pass (bench 27 of 27, gatesim 24 of 24); the bench of commit f36aa94 passes 27 of 27 on RTL (`rebuild-reset-test`) and is not run on the netlists | `lane-change-build`, `rebuild-reset-test` |
+| mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30 drawn; 15 set aside and redrawn by the tool), 90% (18 of 20); 3, 90 and 98 survive and are proved to change no output (`make mutant-proofs`); the same on commit f36aa94 | `lane-change-build`, `rebuild-reset-test` |
+| line and branch coverage | 90% | 98.6%, 98.0%; the same on commit f36aa94 | `lane-change-build`, `rebuild-reset-test` |
 | cells after synthesis | about 35,000 (ceiling 105,000) | 41,828 | `lane-change-build` |
 | die outline at 45% starting utilization, aspect | 45%, 1.5:1; die_area_um2 at most 4,925,016 | 2,718 x 1,812 um (4,925,016 um2) | `lane-change-build` |
 | setup at every corner, both modes | no negative slack | +0.202 ns worst (func, ss) | `lane-change-build` |
@@ -44,7 +45,7 @@ The figures in the table come from the `--release` run and the project's checks 
 
 Closed: specification and review tables, reference model, RTL of every unit (last changed at commit 179f351), self-checking testbench with a test for every mutant it can reach and proofs for the ones it cannot, constraints for both modes, the flow from synthesis to GDS and the hand-off views, scan chains with lockup latches and the shift simulation, the project's own checks (each seen to fail on a bad input under `tests/cases/`), the clock record and the integration notes on release 2.2's layout, a build from an empty folder on one commit through sign-off (run `empty-build`, release 2.1), and the lane's write point, mended in the RTL and laid out again (run `lane-change-build`, release 2.2).
 
-Open: the core tree's insertion (3.479 ns against 3.0 ns on release 2.2), so the design is not signed off. On release 2.0, 7,093 of the 7,514 core sinks read over 3.0 ns. The root and branch on the latest path drive 0.35 and 0.37 pF and cost 0.76 to 0.86 ns each (run `feed-trial`). A feed stage under the mux gained 0.010 ns at placement (the same run). The tag queue fenced beside the mux gained 0.32 ns at placement, but the latest sinks then sat under the north pins at 2.95 ns, and global routing did not converge (run `queue-fence-trial`). Removing the read return's clock gates (finding R9 of the design review) gains 0.20 ns at most at placement (run `ungated-trial`). Meeting the limit needs much lighter trunk stages for every group 1.5 mm or more from the mux, not a change to one group. Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst), in the integration notes and in the run records: among them, the detailed route can leave a net open without reporting it (the ECO stage finds such nets and routes them again), the scrub sequencer counts probe reads taken and not yet returned in ten bits (the scheduler must not hold more than 511), density fill is not checked by the deck, and the SRAMs have a typical-only view. The lane-skew part of the lanes run holds one skew in each of its two sweeps, steps the phase by 0.28 ns, steps over phases within 20 ps of a core edge, and covers no continuous stream. In release 2.2's ECO stage, the first round's incremental global route took nets that its steps had changed round the congested south edge (among them hold-buffer nets at the PHY read pins of about 100 um routed 1.9 to 7.1 mm of guides round; the next round gave six such nets, 92 to 134 um between pins, repeaters along routes of 1.3 to 4.0 mm), so that round's check read setup at -4.959 ns at ss (on `phy_rd4_data[12]`) with 192 electrical misses; the second round mended them, and its detour step gave those routes repeaters instead of routing them short; a trial with more global-route capacity kept the detours; they meet timing, but `phy_rd4_data[12]` keeps 1.569 ns of setup slack at ss where the other slices keep 3.594 ns or more (runs/lane-change-build.rst, section Release run).
+Open: the core tree's insertion (3.479 ns against 3.0 ns on release 2.2), so the design is not signed off. On release 2.0, 7,093 of the 7,514 core sinks read over 3.0 ns. The root and branch on the latest path drive 0.35 and 0.37 pF and cost 0.76 to 0.86 ns each (run `feed-trial`). A feed stage under the mux gained 0.010 ns at placement (the same run). The tag queue fenced beside the mux gained 0.32 ns at placement, but the latest sinks then sat under the north pins at 2.95 ns, and global routing did not converge (run `queue-fence-trial`). Removing the read return's clock gates (finding R9 of the design review) gains 0.20 ns at most at placement (run `ungated-trial`). Meeting the limit needs much lighter trunk stages for every group 1.5 mm or more from the mux, not a change to one group. Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst), in the integration notes and in the run records: among them, the detailed route can leave a net open without reporting it (the ECO stage finds such nets and routes them again), the scrub sequencer counts probe reads taken and not yet returned in ten bits (the scheduler must not hold more than 511), density fill is not checked by the deck, and the SRAMs have a typical-only view. The bench's twelve runs take 72 s together on commit f36aa94 (the probe run 33 s), over the 40 s within which sign-off asks them to stay, so its gate-level and mutant checks run slow (run `rebuild-reset-test`). The lane-skew part of the lanes run holds one skew in each of its two sweeps, steps the phase by 0.28 ns, steps over phases within 20 ps of a core edge, and covers no continuous stream. In release 2.2's ECO stage, the first round's incremental global route took nets that its steps had changed round the congested south edge (among them hold-buffer nets at the PHY read pins of about 100 um routed 1.9 to 7.1 mm of guides round; the next round gave six such nets, 92 to 134 um between pins, repeaters along routes of 1.3 to 4.0 mm), so that round's check read setup at -4.959 ns at ss (on `phy_rd4_data[12]`) with 192 electrical misses; the second round mended them, and its detour step gave those routes repeaters instead of routing them short; a trial with more global-route capacity kept the detours; they meet timing, but `phy_rd4_data[12]` keeps 1.569 ns of setup slack at ss where the other slices keep 3.594 ns or more (runs/lane-change-build.rst, section Release run).
 
 ## Earlier releases
 
