@@ -339,7 +339,7 @@ Timing at placement is at ss_100C_1v60 with ideal clocks, 5% derates, 10% on the
      - die 4,925,016 um2, 52.9% with the macros
    * - `rebuild-reset-test <rebuild-reset-test.rst>`_
      - 179f351, testbench of commit f36aa94
-     - source checks: the log run's new core-reset sweep over the rebuild queue's fetches fails on the queue without the reset of its fetch flag (steps 3 and 6) and passes on the RTL; ``make sources`` passes (bench 27 of 27, coverage 98.571% and 97.955%, mutants 96.667% and 90%); the bench's runs took 72 s in all
+     - source checks: the log run's new core-reset sweep over the rebuild queue's fetches fails on the queue without the reset of its fetch flag (steps 3 and 6) and passes on the RTL; ``make sources`` passes (bench 27 of 27, coverage 98.571% and 97.955%, mutants 96.667% and 90%); the bench's runs took 72 s in all; gate-level runs pass on the synthesis netlist (12 of 12), the final netlist not run
      - n/a
      - n/a
      - n/a

@@ -55,7 +55,12 @@ Source checks
 - coverage: lines 98.571% (1,035 of 1,050), branches 97.955% (431 of 440).
 - mutants: 96.667% (29 of 30), control 90% (18 of 20), 15 set aside by rule and redrawn; survivors 3, 90 and 98, the three that ``make mutant-proofs`` proves change no output. These are the same figures as release 2.2's.
 
+Gate-level runs
+---------------
+
+In a clean clone of commit f36aa94 whose folder ``.ci/run`` had filled through placement (passed, 1,835 s), ``signoff run signoff/ckd_top.toml -j 8 --only gatesim`` ran every bench run on the synthesis netlist (41,835 cells with the macros, the count of release 2.2's synthesis) from seeds 1 to 3 and from all ones: 12 of 12 pass, the log run among them. The check ends in ERROR, since the final netlist's part needs ``build/flow/final.odb``, which that folder does not have.
+
 Not run
 -------
 
-Sign-off's gate-level runs of this bench. They need release 2.2's synthesis and final netlists, which this machine no longer holds, and rebuilding them takes about 6 h. The RTL and the layout are unchanged.
+Sign-off's gate-level runs of this bench on the final netlist. They need release 2.2's final database, which only a build through the route and ECO stages makes again (about 6 h from an empty folder). The RTL and the layout are unchanged.

@@ -16,7 +16,7 @@ The current release is **release 2.2**: the layout of the RTL of commit 179f351,
 The layout was built in a clean clone: the stages up to the route from the second build of that run, reused by their inputs' content, then the ECO stage, final database and hand-off views by `make signoff` on commit b1a9c50, whose ECO steps route only the nets whose pins changed. The ECO stage checked clean in every mode at every corner in its third round.
 Sign-off's command passes: `signoff run signoff/ckd_top.toml --release` on commit 57f5b61 (which carries this layout's record) gave SIGNOFF PASS, 29 checks passed (sign-off version 1.6d; lock passes in the main checkout). Of the project's own checks, all pass except the clock report, which fails on the insertion below. So **the design is not signed off**.
 One limit of the specification is missed: the core clock tree's insertion, **3.479 ns** against 3.0 ns at ss_100C_1v60, counted from the `core_clk` pin driven by a `clkbuf_16`, without derates (4.032 ns in the sign-off view, with a `buf_2` at the pin and 5% derates). Release 2.1 read 3.478 ns, release 2.0 3.471 ns and release 1.2 3.595 ns. The miss stands in `signoff/pending` with every attempt and what limits it.
-The testbench changed after release 2.2: commit f36aa94 ends the log run with core resets swept over the cycles in which the rebuild queue fetches a row for the sequencer, and fails if a rebuild starts after the release or `REBUILD_COUNT` does not read 0 (run `rebuild-reset-test`). The RTL is unchanged. Sign-off's source checks pass on that commit with release 2.2's coverage and mutant figures; sign-off's gate-level runs of the new bench have not been run, since they need release 2.2's synthesis and final netlists, which the repository does not keep and a build from an empty folder takes about 6 h to make again.
+The testbench changed after release 2.2: commit f36aa94 ends the log run with core resets swept over the cycles in which the rebuild queue fetches a row for the sequencer, and fails if a rebuild starts after the release or `REBUILD_COUNT` does not read 0 (run `rebuild-reset-test`). The RTL is unchanged. Sign-off's source checks pass on that commit with release 2.2's coverage and mutant figures; sign-off's gate-level runs of the new bench pass on the synthesis netlist (41,835 cells with the macros, the same count as release 2.2's; every run from four starts), and have not been run on the final netlist, which only a build through the route and ECO stages (about 6 h from an empty folder) makes again.
 The figures in the table come from the `--release` run and the project's checks on that layout (run `lane-change-build`), except where another run is named.
 
 | target | limit | measured | run |
@@ -24,7 +24,7 @@ The figures in the table come from the `--release` run and the project's checks 
 | read throughput | 256 bits per cycle | 256 | sign-off bench, `lane-change-build` |
 | write throughput | 256 bits per cycle | 256 | sign-off bench, `lane-change-build` |
 | read latency, slice pins to front end | at most 12 cycles | 9 | sign-off bench, `lane-change-build` |
-| bench runs, on RTL and on both netlists | all pass | all pass (bench 27 of 27, gatesim 24 of 24); the bench of commit f36aa94 passes 27 of 27 on RTL (`rebuild-reset-test`) and is not run on the netlists | `lane-change-build`, `rebuild-reset-test` |
+| bench runs, on RTL and on both netlists | all pass | all pass (bench 27 of 27, gatesim 24 of 24); the bench of commit f36aa94 passes 27 of 27 on RTL and 12 of 12 runs on the synthesis netlist, and is not run on the final netlist (`rebuild-reset-test`) | `lane-change-build`, `rebuild-reset-test` |
 | mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30 drawn; 15 set aside and redrawn by the tool), 90% (18 of 20); 3, 90 and 98 survive and are proved to change no output (`make mutant-proofs`); the same on commit f36aa94 | `lane-change-build`, `rebuild-reset-test` |
 | line and branch coverage | 90% | 98.6%, 98.0%; the same on commit f36aa94 | `lane-change-build`, `rebuild-reset-test` |
 | cells after synthesis | about 35,000 (ceiling 105,000) | 41,828 | `lane-change-build` |
